@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan and their cover
+.. ===========================================================================
+
+========================
+Radome-UPE design review
+========================
+
+1. Scope
+========
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it. A second reading added cases D1 to
+D5. Each row below gives the failing case, its severity, the fix that is now
+in the specification, and the test or run that covers it. Run names are
+those of the testbench (``+test=NAME``) or of the flow.
+
+2. Findings
+===========
+
+The findings are listed in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A one-beat packet of 90 bytes behind a 40-byte header needs two egress
+       cycles, but the header size was known only in cycle 3, so the next
+       packet was accepted in cycle 1 and met the tail beat.
+     - high
+     - Header-size table of two bits a slot in flip-flops, read with the
+       port's TUSER slot in the acceptance cycle, written by refills in their
+       order cycle.
+     - ``lengths``, ``one_bearer`` (full-rate 90-byte packets behind 36),
+       ``refills`` (header size changed between two packets)
+   * - R2
+     - A refill sweep through one bank, one a cycle, overflowed the write
+       buffer because the throttle acted only on ingress.
+     - high
+     - The throttle also holds refills to the bank. Depth 8, level 3,
+       derived from the reaction time.
+     - ``refills`` (sweep with and without traffic), buffer overflow
+       assertion
+   * - R3
+     - Refills waiting for one bank forced a stall every 16 cycles while
+       packets used only the other banks.
+     - high
+     - Refills issue on a lane of their own beside a packet start in another
+       bank.
+     - ``refills`` (``s_axis_tready`` never falls), ``workload``
+   * - R4
+     - Bank 0 starts at cycles 0 (S), 3 (T), 4 (S), 5 (U), 6 (V). A buffered
+       old value of S drained over a newer direct write-back.
+     - medium
+     - While a bank's buffer holds anything, every write-back goes into it,
+       replacing an entry of the same slot.
+     - ``one_bank`` (that pattern), pipeline model
+   * - R5
+     - With a two-entry slice and the hold decided late, a beat was accepted
+       into a held port register and lost, and a hold swallowed the
+       extra-beat gap.
+     - medium
+     - Hold and ready registered from the same next count, extra-beat stall
+       taken in an advancing cycle only (see also D1).
+     - ``backpressure``
+   * - R6
+     - A core reset alone reset ``CLK_SEL`` and stopped clk_core, leaving
+       ``refill_rsp_valid`` stuck high.
+     - high
+     - The mux and ``CLK_SEL`` are reset only at power-on. Port qualifiers
+       are forced low during a core reset.
+     - ``core_reset`` (mode A and mode B)
+   * - R7
+     - A ring read of a core counter during a core reset waited for a
+       snapshot that never came.
+     - high
+     - Core registers are answered at once with status 1 while the ring
+       node sees the core in reset. All ring responses are in place.
+     - ``core_reset``, ``registers``
+   * - R8
+     - The ring chain's scan pins were timed on clk_core, leaving the first
+       SI pin of chain 31 unconstrained in shift.
+     - medium
+     - ``scan_in[31]`` and ``scan_out[31]`` are timed on clk_ring.
+     - early sign-off in shift mode, scan shift simulation of chain 31
+   * - R9
+     - An 8 um bank channel cannot hold an 8-entry write buffer with its
+       forwarding select.
+     - medium
+     - Buffers and selects are placed at the channel mouths. The channels
+       hold only the SRAM port muxes and hold buffers.
+     - first placement, channel density and global-route congestion
+   * - R10
+     - clk_a's 500 ps phases leave no margin in a delay-annotated switch
+       simulation.
+     - medium
+     - Switch simulation with zero cell delay. Duty-cycle distortion is
+       judged by the pulse-width checks of static timing.
+     - netlist switch simulation, sign-off pulse-width checks
+   * - R11
+     - The budget table's distances did not match the floorplan.
+     - low
+     - Read path about 520 ps and issue path about 275 ps, recomputed.
+     - placed timing at the slow corner, worst SRAM paths
+   * - R12
+     - The kit's SRAM model ORs writes, so a refill over a used slot
+       corrupted the TEID in simulation.
+     - low
+     - The project's own overwriting model is used in every simulation.
+     - ``refills`` (refill over a used slot, then a packet of it)
+   * - R13
+     - The refill response delay varied with waits and holds.
+     - low
+     - Responses in request order, at most 64 advancing cycles.
+     - ``refills``, ``backpressure`` (order and bound checked)
+   * - D1
+     - One refused egress beat stopped ingress for eight cycles, because the
+       pipeline kept delivering while the slice held two. Refusing every
+       fifth beat left 563 Gb/s where the MAC takes 819.
+     - high
+     - The pipeline holds when the buffer holds two, decided from the same
+       next count as the ingress stop, so one refused beat costs one held
+       cycle and a two-entry buffer suffices.
+     - ``backpressure`` (tready low every fifth cycle, throughput 4/5)
+   * - D2
+     - A core reset cleared the write buffers but kept the SRAMs, so a
+       bearer repeated numbers, and a cleared header-size table no longer
+       matched the static words.
+     - high
+     - A core reset sets every header-size entry to the invalid code, so
+       every slot must be refilled. The first response after it is
+       undefined.
+     - ``core_reset`` (packets dropped until refilled)
+   * - D3
+     - The asynchronous assertion of core reset reached running logic and
+       the ports in the middle of a cycle.
+     - medium
+     - Two flip-flops set only at power-on follow each reset synchronizer,
+       so the domain reset asserts at a clock edge.
+     - ``core_reset`` (outputs fall at an edge within 3 cycles), crossing
+       check
+   * - D4
+     - After a core reset in mid-packet, the rest of the packet was taken
+       as a new one, and an open egress packet was never closed.
+     - high
+     - In-packet flags kept through a core reset. The ingress discards up
+       to TLAST and the egress sends a closing beat.
+     - ``core_reset`` (cut ingress and egress packets)
+   * - D5
+     - A read repeated in a held cycle met a refill's static write on the
+       same single-port SRAM.
+     - medium
+     - Nothing is ordered or written in a held cycle. Reads in flight are
+       repeated with the address of the consuming stage.
+     - ``backpressure`` (refill right behind a packet of the slot during a
+       hold)

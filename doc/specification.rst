@@ -1,0 +1,465 @@
+.. ===========================================================================
+.. specification.rst : Radome-UPE block specification
+.. ===========================================================================
+
+=====================================
+Radome-UPE specification
+=====================================
+
+1. Design
+=========
+
+The UPE is the GTP-U user-plane encapsulator that sits on each 800GbE port
+of the core-network load tester. Inner packets arrive on a 1,024-bit
+AXI4-Stream. The block reads the bearer's context from its slot, updates the
+bearer's sequence number, IPv4 identification and packet count, and sends
+the packet to the MAC wrapped in outer IPv4, zero-checksum UDP and GTP-U
+headers of 36, 40 or 44 bytes. The tester emulates millions of bearers by
+rotating contexts from DRAM into the block's slots over the refill port.
+
+The block is one flat level, ``upe``, in ASAP7. It runs at 1.0 GHz in
+mode A (800GbE rate plan) and at 625 MHz in mode B (400GbE) on one layout.
+It sustains one egress beat and up to one packet start per cycle, which is
+1.024 Tb/s at 1.0 GHz. Ingress stalls only for inserted header bytes, for
+bank conflicts and for egress backpressure.
+
+Everything seen at the ports and registers is defined in the interface
+document. This specification gives the structure behind it.
+
+1.1 Parameters
+--------------
+
+The design has one sizing parameter.
+
+============= ======= ===== ============================================
+Parameter     Default Range Effect
+============= ======= ===== ============================================
+``NUM_BANKS`` 8       7-10  context banks, ``2 * NUM_BANKS + 1`` SRAMs
+============= ======= ===== ============================================
+
+With 8 banks the block has 2,048 slots and 17 SRAM macros.
+
+2. Units
+========
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are
+instantiated only through the wrappers in the last row.
+
+============================ ======================= =======================================================
+Unit                         Module                  Function
+============================ ======================= =======================================================
+Ingress pipeline             ``upe_ingress``         port register, TUSER parse, header-size table, drops,
+                                                     every ingress stall decided before the handshake
+Data delay line              ``upe_delay_line``      1,153-bit beats (data, keep, last) and their flags,
+                                                     held to the merge stage
+Refill port                  ``upe_refill``          two-entry request queue, order decision, starvation
+                                                     stall, response register
+Context banks and crossbar   ``upe_context_banks``   static and dynamic SRAM per bank, packet and refill
+                                                     issue lanes, read crossbar, write buffers, throttle
+Bearer update                ``upe_bearer_update``   one-ahead forwarding, increments, write-back
+Outer header builder         ``upe_header_build``    address table SRAM, lengths, checksum, header assembly
+Header merge and egress      ``upe_merge``           header insertion, byte shift, extra tail beat, two-beat
+                                                     output buffer, pipeline hold
+Register ring node           ``upe_ring_node``       ring frames, registers, counters, crossings
+Top                          ``upe``                 clock mux, reset synchronizers, unit wiring
+Wrappers                     ``upe_sram_256x64``,    kit SRAM, ICG cell, clock mux, two-flop
+                             ``upe_clock_gate``,     synchronizer, reset synchronizer
+                             ``upe_clock_mux``,
+                             ``upe_sync``,
+                             ``upe_reset_sync``
+============================ ======================= =======================================================
+
+3. Pipeline
+===========
+
+3.1 Schedule
+------------
+
+A packet's first beat follows the schedule below, counted in cycles after
+its acceptance at the port. The stage signals named in the third column are
+registers that are valid during that cycle. The refill lane runs beside the
+packet lane with the same cycle numbers, counted from its order cycle.
+
+===== ================================================================== ==============
+Cycle Stage                                                              Registers
+===== ================================================================== ==============
+0     beat accepted at the port, header-size table read, refill order    (port)
+1     ingress register, bank decode                                      ``st1_*``
+2     issue register drives the bank's SRAM address, enable and write    ``iss_*``
+3     static and dynamic read data, two-ahead and write-buffer compare,  (SRAM output)
+      crossbar to the context register
+4     one-ahead compare, select and increment, address table read        ``ctx_*``
+5     address pair read data, write-back to the bank, partial checksum   ``upd_*``
+6     checksum folded and inverted, header assembled                     ``hdr6_*``
+7     merge of the header with the shifted first beat                    ``hdr7_*``, ``dly7_*``
+8     output buffer drives ``m_axis_*``                                  (output buffer)
+===== ================================================================== ==============
+
+The first-beat latency is therefore 8 cycles in both modes, within the
+11-cycle limit of the requirements. The three spare cycles are kept for
+stages that placement may show to be needed.
+
+3.2 Pipeline hold
+-----------------
+
+The output buffer holds up to two beats. Its count is a register. The
+register ``advance`` is computed from the count's next value and is 1 when
+that value is below 2. ``s_axis_tready`` is registered from the same next
+value, so a beat is never accepted in a held cycle. In a held cycle every
+stage register from ``st1`` to the output buffer keeps its value through its
+clock gate, no refill is ordered, and no SRAM is written.
+
+An SRAM's output is valid only in the cycle after a read. A read in flight
+is therefore repeated in every held cycle: each SRAM takes the address of
+the operation whose read data is being consumed (the cycle-3 operation for
+the bank SRAMs and the cycle-5 operation for the address table) with the
+write enable low. The first advancing cycle then sees the same read data as
+the held one.
+
+With the hold decided from the count at two, one refused beat costs exactly
+one held cycle. A refused beat in every fifth cycle therefore leaves the
+block at four fifths of the full rate, which is what the MAC accepts.
+
+3.3 Ingress stalls
+------------------
+
+Every stall is decided before the handshake from registered state or from
+the port's own first-beat fields, so that the latency from acceptance is
+constant whenever ``m_axis_tready`` is high. ``s_axis_tready`` is the
+register ``ready_q``. Its next value is low for the reasons of the interface
+document, section 3.3.
+
+The extra-beat decision for a packet of one beat must be made in its
+acceptance cycle, before the static word is read. ``upe_ingress`` therefore
+keeps a header-size table of two bits a slot (``NUM_BANKS * 256`` entries)
+in flip-flops, read with the port's TUSER slot in the acceptance cycle.
+
+========== ==========================================
+Code       Meaning
+========== ==========================================
+0          header of 36 bytes
+1          header of 40 bytes
+2          header of 44 bytes
+3          no valid context, packets are dropped
+========== ==========================================
+
+A core reset sets every entry to 3. A context refill writes the code of its
+static word at the end of its order cycle, so the packet accepted in the
+next cycle already reads it. A packet's stall and drop decisions and its
+static word therefore always agree.
+
+For a packet of more than one beat the code read on the first beat is kept
+in a register and used when its last beat is accepted. The extra-beat stall
+is kept pending until it has been taken in an advancing cycle.
+
+An ingress packet that was cut by a core reset is discarded after release
+up to its TLAST beat. Its in-packet flag is cleared only by the power-on
+reset.
+
+4. Context banks
+================
+
+4.1 Banks and lanes
+-------------------
+
+Each bank has one 256x64 SRAM for static words and one for dynamic words.
+The packet lane issues the packet starts and the refill lane issues context
+refills and address pair writes. A refill is ordered only in a cycle in
+which the packet accepted at the port is not a start in its bank, so the two
+lanes never meet on one bank, and a bank takes at most one operation a
+cycle.
+
+At issue (cycle 2) an operation reads its bank's static and dynamic SRAMs.
+A context refill reads only the dynamic SRAM and writes its static word into
+the static SRAM in the same cycle. A static write therefore never meets a
+read, and a later packet of the slot reads the new static word directly.
+
+4.2 Forwarding
+--------------
+
+An operation X that reads slot S takes the newest dynamic value of S from
+the first of these that holds S.
+
+================================= =========== =============================================
+Source                            Compared in Position relative to X
+================================= =========== =============================================
+operation one ahead, either lane  cycle 4     its result in the ``upd`` register
+operation two ahead, either lane  cycle 3     its result in the ``upd`` register
+the bank's write buffer           cycle 3     every older write-back that did not reach
+                                              the SRAM
+the SRAM                          cycle 3     every write-back that reached it
+================================= =========== =============================================
+
+The one-ahead compare, the select and the 16-, 16- and 32-bit increments
+form a single-cycle loop in cycle 4. This is what lets back-to-back packets
+of one bearer get consecutive numbers without a stall. A context refill is
+ordered with the packets, so its write-back value (its new dynamic word) is
+forwarded to later packets exactly as a packet's result is, and the value
+it selects is its response.
+
+4.3 Write buffer
+----------------
+
+Each bank's dynamic SRAM has one port and a read takes it. A write-back
+(cycle 5) goes straight to the SRAM when the bank's write buffer is empty and
+no read of the bank is issued in the same cycle. Every other write-back goes
+into the buffer. A write-back of a slot that is already in the buffer
+replaces that entry, so the buffer holds at most one value of a slot and
+never a value older than the SRAM's. The buffer writes its oldest entry into
+the SRAM in every advancing cycle without a read of the bank, and forwards
+to reads of its slots. A write-back whose slot matches the entry being
+written into the SRAM in the same cycle takes a new entry instead.
+
+The buffer has 8 entries and a throttle level of 3. At the throttle level,
+ingress stops and refills to the bank are held. The level follows from the
+reaction time. The throttle register is set from the count's next value, and
+``s_axis_tready`` falls in the next cycle. By then up to five operations of
+the bank can still be in flight (issued in the two cycles before the count
+reached the level and in the three after), and each may add one entry. The
+count therefore never exceeds 3 + 5 = 8.
+
+A context refill is not ordered three advancing cycles after another context
+refill of its bank, because its read would take the SRAM port in the cycle of
+that refill's write-back. Refills alone therefore never make a buffer grow,
+and a stream of refills to one bank runs at the SRAM's rate without stopping
+ingress.
+
+All operations on one bank every cycle, with distinct slots, add one entry a
+cycle and drain none, so the throttle then holds about every second cycle.
+That is the conflict stall of a single hot bank.
+
+4.4 Address table
+-----------------
+
+The address pairs are held in one further 256x64 SRAM in
+``upe_header_build``. A packet reads its pair in cycle 4 with the index from
+its static word. An address pair write is ordered in a cycle without a first
+beat, so in its cycle 4 no packet reads the table and the write takes the
+port.
+
+5. Header build and merge
+=========================
+
+The header builder forms the outer header of the interface document,
+section 4.1, from the context selected in cycle 4. It adds the IPv4 header's
+16-bit words in two steps. The fields known in cycle 5 (constants, length,
+DSCP, TTL, identification) and the address pair are added in cycle 5 into two
+partial sums, which are added, folded and inverted in cycle 6. The cycle-7
+header registers are loaded only by a packet start and keep their values
+until the next one, so the merge reads the packet's code, outer length and
+slot from them on every beat.
+
+The merge shifts the inner packet by *H* bytes. Output beat *k* holds the
+last *H* bytes of input beat *k-1* followed by the first ``128 - H`` bytes of
+input beat *k*, and the first output beat holds the header in place of the
+first part. A packet that needs an extra beat sends its tail in the cycle
+after its last input beat, which the ingress left empty for it.
+
+An egress packet cut by a core reset is closed after release by one beat
+with TLAST, zero TKEEP, zero data and zero TUSER. The egress in-packet flag is
+cleared only by the power-on reset.
+
+6. Refill port
+==============
+
+The refill port accepts one request a cycle into a two-entry queue.
+``refill_ready`` is registered from the queue's next count. The head of the
+queue is ordered as the interface document, section 5.2, gives, and its
+order decision uses the bank of the first beat at the ingress port in the
+same cycle. The head's wait is counted in advancing cycles. After it has
+waited 16, the next value of ``s_axis_tready`` is low until the head is
+ordered, which is one advancing cycle unless its bank is at the throttle
+level.
+
+A context refill's response is registered in cycle 6 of the refill lane and
+given on ``refill_rsp_*`` for one cycle. The longest wait is bounded as
+follows. The head waits at most 16 advancing cycles for a start-free cycle,
+and at most 8 more while its bank's buffer drains below the level. A second
+request can wait as long behind it. With the lane's 6 cycles, a response
+comes at most 2 x (16 + 8) + 6 = 54 advancing cycles after its request,
+within the 64 of the interface document.
+
+7. Clocks, modes and resets
+===========================
+
+7.1 Clocks
+----------
+
+Five clocks are defined in every mode.
+
+============= ====================================== ================= ===============
+Clock         Source                                 Period (ns)       Uncertainty
+                                                                       setup / hold
+============= ====================================== ================= ===============
+clk_a         port, port PLL                         1.000             30 ps / 8 ps
+clk_b         port, second PLL                       1.600             48 ps / 8 ps
+clk_core      generated on the mux output            1.0 / 1.6 / 10    3 % / 8 ps
+clk_ring      port, asynchronous to all              10.0              300 ps / 8 ps
+clk_scan      port, shift only                       10.0              300 ps / 8 ps
+============= ====================================== ================= ===============
+
+7.2 Modes
+---------
+
+The three modes differ only in case analysis and in the master of clk_core.
+
+======== ============= =========== ==============
+Mode     ``test_mode`` ``scan_en`` clk_core from
+======== ============= =========== ==============
+func_a   0             0           clk_a
+func_b   0             0           clk_b
+shift    1             1           clk_scan
+======== ============= =========== ==============
+
+7.3 Clock mux
+-------------
+
+``upe_clock_mux`` has one ICG cell on each source, an OR of the two gated
+clocks and a test mux that selects clk_scan while ``test_mode`` is 1. The
+ring register ``CLK_SEL`` is synchronized by two flip-flops into each source
+domain. Each side enables its gate only after it has seen the other side's
+enable low through its own two-flop synchronizer. An ICG takes a new enable
+only while its clock is low, so clk_core never carries a truncated phase.
+Both enables are synchronized into clk_ring as ``CLK_STATUS``.
+
+The mux handshake is reset only by the power-on reset, which is both
+``core_rst_n`` and ``ring_rst_n`` asserted. After it, clk_a's gate opens
+first. A switch from A to B holds clk_core low for at least two periods of
+each source, and its shortest phase stays the 500 ps of clk_a.
+
+The switch simulation runs on the netlist with zero cell delay, where
+clk_core's phases are exact copies of source phases and a truncated or
+zero-width pulse shows as such. The duty-cycle distortion of a few
+picoseconds that the gate and OR cells add is judged by the pulse-width
+checks of static timing in every mode.
+
+7.4 Resets
+----------
+
+Each reset is asserted asynchronously and released synchronously in its
+domain by a two-flop reset synchronizer. Behind the synchronizers of the
+core and the ring reset stand two more flip-flops that only the power-on
+reset sets asynchronously. Their output is the domain reset. So the domain
+reset also asserts at a clock edge, and no register takes it in the middle
+of a cycle. The power-on reset has synchronizers of its own in clk_a and
+clk_b (the mux handshake), in clk_ring (``CLK_SEL``) and in clk_core (the
+in-packet flags of the ingress and the egress).
+
+============== ===================================================================
+Domain reset   Resets
+============== ===================================================================
+core           datapath valid bits, queues, write buffers, header-size table,
+               counters, core registers, port qualifiers
+ring           ring node frame state and ring registers except ``CLK_SEL``
+power-on       clock mux handshake, ``CLK_SEL``, ingress and egress in-packet flags
+============== ===================================================================
+
+The ring node sees the core reset through a two-flop synchronizer into
+clk_ring. While it sees it, every access to a core register is answered at
+once with status 1, so no ring access waits on a domain in reset.
+
+7.5 Crossings
+-------------
+
+Every signal that crosses between clocks is listed here with its scheme.
+
+============ ======================= ================================ ====================================
+From         To                      Signals                          Scheme
+============ ======================= ================================ ====================================
+clk_ring     clk_a, clk_b            ``CLK_SEL``                      two-flop synchronizer
+clk_a        clk_b, clk_ring         gate A enable                    two-flop synchronizer
+clk_b        clk_a, clk_ring         gate B enable                    two-flop synchronizer
+clk_ring     clk_core                core register writes, snapshot   held data qualified by a
+                                     request                          synchronized four-phase request
+clk_core     clk_ring                counter snapshot, write          held data qualified by a
+                                     acknowledge                      synchronized acknowledge
+clk_core     clk_ring                core reset status                two-flop synchronizer
+ports        every domain            ``core_rst_n``, ``ring_rst_n``   reset synchronizer
+============ ======================= ================================ ====================================
+
+8. Memories
+===========
+
+Every memory is the kit's ``fakeram_256x64`` (16.72 x 42.0 um, pins on the
+left edge in M4, typical timing view only) behind ``upe_sram_256x64``. The
+kit's simulation view ORs each write into the old word, so the project's own
+model of the macro (``sim/fakeram_256x64.v``) overwrites. Like the kit's
+view, it drives X on its output after a cycle without a read.
+
+=============================== ============= ===============
+Instance                        Count         Contents
+=============================== ============= ===============
+``u_banks.u_bank[b].u_static``  ``NUM_BANKS`` static words
+``u_banks.u_bank[b].u_dynamic`` ``NUM_BANKS`` dynamic words
+``u_header.u_addr_table``       1             address pairs
+=============================== ============= ===============
+
+9. Unit boundaries
+==================
+
+The units meet at the stage registers of section 3.1. The signals below are
+all on clk_core. Names ending in ``_next`` are combinational next-state
+values. All others come from registers.
+
+=========================== =================== ===================================================
+Signal                      From to             Meaning
+=========================== =================== ===================================================
+``advance``                 merge to all        the pipeline advances in this cycle
+``egress_stop_next``        merge to ingress    the next cycle is held
+``throttle_q[NUM_BANKS]``   banks to refill     bank at its throttle level
+``throttle_next``           banks to ingress    some bank reaches its throttle level next cycle
+``refill_stall_next``       refill to ingress   starvation stall in the next cycle
+``port_first``              ingress to refill   a first beat is accepted this cycle (comb.)
+``port_bank[3:0]``          ingress to refill   its bank (comb.)
+``order``, ``order_slot``,  refill to ingress   a context refill is ordered this cycle (comb.),
+``order_code``                                  its slot and header-size code
+``st1_*``                   ingress to delay    beat, first, last, drop, and first-beat fields
+                            line and banks      (slot, length, code, extra)
+``rl1_*``                   refill to banks     refill lane operation in cycle 1
+``ctx_*``, ``ctxr_*``       banks to update     both lanes' operations in cycle 4 with the
+                                                static word and the dynamic value so far
+``upd_*``, ``updr_*``       update to banks,    both lanes' results in cycle 5 (write-back,
+                            header, refill      header fields, refill response)
+``hdr7_*``                  header to merge     assembled header, code and lengths in cycle 7
+``dly7_*``                  delay line to merge beats in cycle 7
+``event_*``                 units to ring node  one-cycle counter events
+``config_*``                ring node to header outer TTL and UDP ports
+=========================== =================== ===================================================
+
+10. Verification
+================
+
+The testbench is self-checking against the reference model in ``model/``. It
+is written from the interface document and this specification, not from the
+RTL. It has at most twelve runs, each in mode A unless named, with a
+watchdog.
+
+============================ =====================================================================
+Run                          Content
+============================ =====================================================================
+workload                     sustained mixed traffic with refills running; prints
+                             ``FIGURE egress_gbps`` and ``FIGURE latency_cycles``
+mode_b                       traffic at the period of clk_b
+switch                       A to B to A with both clocks running, traffic before and after
+backpressure                 ``m_axis_tready`` dropped in every phase of a packet, in the cycle
+                             after an extra-beat stall, every fifth cycle (throughput figure),
+                             with refills running
+one_bearer                   back-to-back packets of one bearer, full-rate one-beat packets with
+                             short headers (90 bytes behind 36)
+one_bank                     every start on one bank, the stale-write pattern of the review
+refills                      refills under traffic, a refill sweep in slot order through a bank,
+                             a refill that changes a slot's header size between two packets
+core_reset                   core reset in mid-traffic in mode A and in mode B, with a ring
+                             access during it and a packet and refill in the first cycle after
+ring_reset                   ring reset in mid-traffic with an access in the first cycle after
+registers                    every ring register and error status
+lengths                      inner lengths 1, 84, 85, 88, 89, 92, 93, 128, 129 and the largest,
+                             drops for every reason
+============================ =====================================================================
+
+Every traffic run prints ``FIGURE latency_cycles`` and fails if any packet's
+first-beat latency differs from 8 cycles while ``m_axis_tready`` was high.
+The project's own scripts cover the scan shift through every chain, the
+four-state reset simulation, the netlist clock switch with its shortest
+clk_core phase, skew and insertion per mode, the SLVT share and the
+floorplan rules.
