@@ -1,0 +1,41 @@
+#==============================================================================
+# synth.mk  Synthesis and equivalence rules for the upe block
+#==============================================================================
+
+SYNTH_DIR     := build/upe/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/upe.v
+SYNTH_THREADS ?= 8
+BLOCK_NETLIST ?= $(SYNTH_NETLIST)
+
+SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_INPUTS  := design.json $(SYNTH_SOURCES) tools/synth.tcl tools/synth_inputs.tcl \
+                 $(wildcard constraints/*.sdc constraints/*.tcl)
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+
+# Writes the netlist, the stages that guide the equivalence proof, and cell
+# counts by unit (cells_by_unit.txt) beside it
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+#------------------------------------------------------------------------------
+# Equivalence
+#------------------------------------------------------------------------------
+
+# Proves EQ_NETLIST (the synthesized one by default, or a later netlist of the
+# flow with its chains stitched) equal to the RTL with scan_en held at 0. The
+# checker refuses paths through links, so it runs in the real folder.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	@folder=$$(realpath -m build/upe/eqcheck) && \
+	mkdir -p $$folder && \
+	gatesyn tools/eqcheck.tcl $(EQ_NETLIST) $$folder > $$folder/prepare.log 2>&1 && \
+	cd $$folder && eqcheck --config job.yaml > run.log 2>&1; \
+	status=$$?; grep -h "Verdict" $$folder/run.log; exit $$status
