@@ -1,0 +1,115 @@
+# ==============================================================================
+# upe.toml: sign-off configuration of the flat upe block
+# ==============================================================================
+
+include = "signoff/upe.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Modes, the main one first
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func_a"
+sdc  = ["constraints/upe_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc  = ["constraints/upe_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/upe_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------------
+
+# The synthesized netlist, and the DEF and GDS that the last stage of the flow
+# writes from its final database
+[files]
+synth = "build/upe/synth/upe.v"
+def   = "build/upe/final.def"
+gds   = "build/upe/final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word, so the project's own
+# overwriting model stands in for it
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.clock_select_q*"]
+reason = "CLK_SEL, a ring register, enters a two-flop synchronizer in each of the clk_a and clk_b handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_mux.enable_a_q*", "u_clock_mux.enable_b_q*"]
+reason = "each gate enable enters a two-flop synchronizer in the other source's handshake and one in clk_ring as CLK_STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.transfer_request_q*"]
+reason = "the four-phase request of a core register write or snapshot enters a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.transfer_data_q*", "u_ring.transfer_select_q*"]
+reason = "ring data and register select are held while the request is high and taken in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_core.ack_q*"]
+reason = "the acknowledge of the four-phase transfer enters a two-flop synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_core.snapshot_*"]
+reason = "counter snapshots are held in clk_core and copied in clk_ring only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst$*"]
+reason = "the core domain reset enters a two-flop synchronizer in clk_ring, which answers core accesses while it is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func_a", "func_b"]
+reason = "asynchronous reset pins, asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers, which no scan chain passes, still take the pins alone"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The corner and the SRAM power stand in the specification's limits. The drop
+# is fed at the bumps, 40 um apart on each rail with VDD and VSS offset by
+# 20 um. The floorplan stage writes their places to build/upe/power_sources.toml,
+# and they go here as sources.VDD and sources.VSS.
+[power]
+mode = "func_a"
