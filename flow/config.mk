@@ -1,0 +1,83 @@
+#==============================================================================
+# config.mk  Layout flow settings for the upe block
+#==============================================================================
+
+export DESIGN_NAME     = upe
+export DESIGN_NICKNAME = upe
+export PLATFORM        = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+#------------------------------------------------------------------------------
+# Inputs
+#------------------------------------------------------------------------------
+
+# The synthesized netlist and the flow constraints are named by the top-level
+# Makefile, which runs a stage again when their contents change.
+export SYNTH_NETLIST_FILES = $(BLOCK_NETLIST)
+export SDC_FILE            = $(BLOCK_SDC)
+
+#------------------------------------------------------------------------------
+# Kit
+#------------------------------------------------------------------------------
+
+# LVT first: flip-flops, clock buffers and ties come from it, and repair may
+# swap critical cells to SLVT.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# The platform sets this list after the design, so it is overridden here.
+# DFFHQx4 has Q rather than QN and no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+# Cells and macros over the core, in percent. The aspect ratio is height over
+# width, so the core is 1.2 times as wide as tall.
+export FLOORPLAN_UTILIZATION = 52
+export CORE_ASPECT_RATIO     = 0.8333
+export CORE_MARGIN           = 1.08
+
+export MACRO_CHANNEL         = 8
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export TAP_DISTANCE          = 25
+export BUMP_PITCH            = 40
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL           = $(FLOW_DIR)/taps.tcl
+export POST_TAPCELL_TCL      = $(FLOW_DIR)/clock_mux.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/bumps.tcl
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export SCAN_CHAINS           = 32
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
