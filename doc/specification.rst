@@ -34,10 +34,40 @@ The design has one sizing parameter.
 ============= ======= ===== ============================================
 Parameter     Default Range Effect
 ============= ======= ===== ============================================
-``NUM_BANKS`` 8       7-10  context banks, ``2 * NUM_BANKS + 1`` SRAMs
+``NUM_BANKS`` 7       7-10  context banks, ``2 * NUM_BANKS + 1`` SRAMs
 ============= ======= ===== ============================================
 
-With 8 banks the block has 2,048 slots and 17 SRAM macros.
+The plan started from 8 banks (2,048 slots, 17 SRAMs) and a planned size of
+about 50,000 placed cells. Its first synthesis gave 54,068 cells, and each
+bank costs about 3,700 cells (its share of the header-size table, its write
+buffer and its SRAM ports). Seven banks come nearest the planned size, so
+the block has 1,792 slots and 15 SRAM macros. A slot of bank 7 or above is
+out of range.
+
+1.2 Size
+--------
+
+The cell counts of the first synthesis at 7 banks (run ``place-02``) are
+given by unit below. Flip-flops are counted before the scan swap.
+
+================== ======== ==============================================
+Unit               Cells    Largest part
+================== ======== ==============================================
+``u_ingress``      15,508   header-size table, 3,584 flip-flops
+``u_banks``        14,924   write buffers, 4,032 flip-flops
+``u_delay``        7,010    six stages of 1,153 bits
+``u_merge``        6,079    byte shift and output buffer
+``u_ring``         2,229    ring node, counters, crossings
+``u_header``       1,426    checksum and header registers
+``u_update``       1,235    increments and forwarding
+``u_refill``       988      request queue and response
+others             99       clock mux, reset synchronizers, top
+total              49,495
+================== ======== ==============================================
+
+Placement adds port buffers and repair, which gave 55,700 placed cells
+without taps. The corrected planned size is therefore about 56,000 placed
+cells, before the clock tree and hold repair.
 
 2. Units
 ========
@@ -228,6 +258,17 @@ All operations on one bank every cycle, with distinct slots, add one entry a
 cycle and drain none, so the throttle then holds about every second cycle.
 That is the conflict stall of a single hot bank.
 
+Three rules of the buffer are needed for the ordering to hold, and the
+pipeline model (section 11.1) fails without each of them.
+
+- The throttle acts in the cycle after the count's next value reaches the
+  level, so ``s_axis_tready`` is registered from ``throttle_next``. Reacting
+  one cycle later would need 9 entries at a level of 3.
+- A write-back of slot S in the cycle in which S's entry drains is written as
+  a new entry, and the draining entry is left out of the match. Replacing the
+  draining entry instead loses the update.
+- A replaced entry keeps its place in the drain order.
+
 4.4 Address table
 -----------------
 
@@ -271,13 +312,24 @@ waited 16, the next value of ``s_axis_tready`` is low until the head is
 ordered, which is one advancing cycle unless its bank is at the throttle
 level.
 
-A context refill's response is registered in cycle 6 of the refill lane and
-given on ``refill_rsp_*`` for one cycle. The longest wait is bounded as
-follows. The head waits at most 16 advancing cycles for a start-free cycle,
-and at most 8 more while its bank's buffer drains below the level. A second
-request can wait as long behind it. With the lane's 6 cycles, a response
-comes at most 2 x (16 + 8) + 6 = 54 advancing cycles after its request,
-within the 64 of the interface document.
+Requests can be transferred in held cycles. ``refill_ready`` is high when
+the queue will hold fewer than two requests, and a request is ordered one
+cycle after its transfer at the earliest. The starvation counter counts the
+advancing cycles in which the head is not ordered and restarts for each new
+head. From the cycle after it reaches 16, ``s_axis_tready`` stays low until
+the head is ordered, through held and throttled cycles. A stall of exactly
+one cycle would be lost when that cycle is throttled, and the head could
+then starve.
+
+A context refill's response is registered in cycle 6 of the refill lane.
+``refill_rsp_valid`` is that register's valid bit ANDed with ``advance``, so
+a response that meets a held cycle is given once, in the next advancing
+cycle. The longest wait is bounded as follows. The head waits at most 16
+advancing cycles for a start-free cycle, one more for the stall, and at most
+8 more while its bank's buffer drains below the level. A second request can
+wait as long behind it. With the lane's 6 cycles, a response comes at most
+2 x (16 + 1 + 8) + 6 = 56 advancing cycles after its request, within the 64
+of the interface document.
 
 7. Clocks, modes and resets
 ===========================
@@ -394,8 +446,108 @@ Instance                        Count         Contents
 ``u_header.u_addr_table``       1             address pairs
 =============================== ============= ===============
 
-9. Unit boundaries
-==================
+9. Floorplan, power and clock tree
+==================================
+
+9.1 Outline
+-----------
+
+The core is sized from the first synthesis for a starting utilization of
+52 % (cells and macros over the core) at 1.2 times as wide as tall. The
+flip-flops are counted at the size of their scan twins, because they are
+swapped before placement.
+
+===================================== ==========================
+Quantity                              Value
+===================================== ==========================
+cell area, flip-flops at scan size    10,545 um2
+macro area, 15 x 16.72 x 42.0 um      10,534 um2
+core area at 52 %                     40,536 um2
+core                                  220.59 x 183.87 um
+die, 1.08 um margin                   222.75 x 186.03 um
+===================================== ==========================
+
+9.2 Macros and cells
+--------------------
+
+The macros stand in two rows along the north and south core edges, flush
+with them, because rows shorter than 14 um beside a macro get no taps. Each
+bank's static SRAM is mirrored (MY) and faces its dynamic SRAM (R0) across
+an 8 um channel, so the pins of both sit in the channel, which holds their
+port muxes and hold buffers. Banks 0 to 3 stand in the south row with the
+address table in its middle, and banks 4 to 6 in the north row, which leaves
+its middle open for the clock, reset and ring entry. Halos are 2 um.
+
+The band of about 100 um between the rows holds the ingress and its
+header-size table at the west edge, the issue, crossbar, update and header
+logic in the middle, and the merge and output buffer at the east edge. The
+write buffers and forwarding selects sit at the mouths of the bank channels.
+The delay line runs the width of the band and may use M6 over the macro
+rows.
+
+9.3 Pins
+--------
+
+The ingress pins are spread in bit order on M4 and M6 along the west edge
+between the macro rows, and the egress pins likewise along the east edge,
+1,183 on each side. The refill pins stand at the middle of the south edge,
+and the clock, reset, ring and test pins at the middle of the north edge.
+
+9.4 Power grid
+--------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, sparse M7 straps that join
+M6 to M8 (both run east to west), and an M8 and M9 mesh. Each SRAM has a
+grid of M5 straps over its M4 supply pins. The chip feeds each rail through
+bumps on a 40 um pitch, VDD and VSS 20 um apart, and these bumps are the
+sources of the drop analysis. Signals use M1 to M7 only. The static drop is
+limited to 3 % of 0.63 V (18.9 mV) on each rail at the slow corner, with
+each SRAM counted at 4 mW.
+
+9.5 Clock tree
+--------------
+
+The clock mux is placed at the die centre and the clk_core tree is rooted on
+its output, with the SRAM clock pins on the register tree. The targets are
+at most 350 ps of insertion from the mux output and 80 ps of skew in each
+mode. clk_ring has a tree of its own, and clk_a and clk_b reach only the mux.
+
+9.6 Scan
+--------
+
+Scan uses 32 chains stitched by location after the first global placement,
+31 on clk_core and chain 31 on clk_ring, so no chain mixes clocks. The
+synchronizers, the reset synchronizers and the clock mux flip-flops are the
+only flip-flops left out. The ASAP7 scan flip-flop has only an inverted
+output, so every chain inverts at each stage, and the shift simulation
+accounts for it.
+
+9.7 Timing budgets
+------------------
+
+The paths that set the clock were budgeted at the slow corner with 5 % OCV,
+the 10 % derate of the SRAMs' typical view and 30 ps of uncertainty. The
+first placement found the ingress path over its budget. Only the next values
+of ``s_axis_tready`` and of the pending extra-beat stall are now decided from
+the table read in the acceptance cycle, and the other first-beat decisions
+are formed in cycle 1 from registered fields.
+
+=========================================================== =======================
+Path                                                        Budget
+=========================================================== =======================
+``s_axis_tuser`` at 45 %, table read, ready register        450 + 300 + 60 + 30 ps
+SRAM read, 160 um to the crossbar, select, context register 240 + 160 + 90 + 30 ps
+forwarding compare, select, 32-bit increment, result        60 + 30 + 150 + 30 ps
+issue register to the SRAM pins of the farthest bank        220 ps plus 55 ps setup
+``advance`` register to the pipeline clock-gate enables     250 ps
+input port to its first register                            55 % of the period
+=========================================================== =======================
+
+``advance`` is kept as seven equal registers, one for each unit, to keep the
+fan-out of each within its budget.
+
+10. Unit boundaries
+===================
 
 The units meet at the stage registers of section 3.1. The signals below are
 all on clk_core. Names ending in ``_next`` are combinational next-state
@@ -426,7 +578,7 @@ Signal                      From to             Meaning
 ``config_*``                ring node to header outer TTL and UDP ports
 =========================== =================== ===================================================
 
-10. Verification
+11. Verification
 ================
 
 The testbench is self-checking against the reference model in ``model/``. It
@@ -459,6 +611,20 @@ lengths                      inner lengths 1, 84, 85, 88, 89, 92, 93, 128, 129 a
 
 Every traffic run prints ``FIGURE latency_cycles`` and fails if any packet's
 first-beat latency differs from 8 cycles while ``m_axis_tready`` was high.
+11.1 Ordering models
+--------------------
+
+The ordering rules of sections 4 and 6 are model-checked with two Murphi
+models (``make model``, outside continuous integration). The message model
+covers one slot and one other slot of the same bank with the two-entry refill
+queue, the order rule and the responses. The pipeline model covers one bank,
+cycle by cycle, with both lanes, forwarding, the write buffer, the throttle
+and held cycles. Their sizes, run times, what they leave out and the directed
+tests taken from their counterexamples are in ``model/murphi/README.rst``.
+
+11.2 Own scripts
+----------------
+
 The project's own scripts cover the scan shift through every chain, the
 four-state reset simulation, the netlist clock switch with its shortest
 clk_core phase, skew and insertion per mode, the SLVT share and the
