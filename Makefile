@@ -17,7 +17,8 @@ export FLOW_HOME
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
--include tools/synth.mk
+include tools/synth.mk
+include model/murphi/model.mk
 
 BLOCK_NETLIST ?= $(RESULTS)/synth/upe.v
 BLOCK_SDC     ?= constraints/upe_flow.sdc
