@@ -1,0 +1,71 @@
+#==============================================================================
+# checks.mk  Simulator runs of the project's own checks
+#==============================================================================
+
+# Poppy runs every simulation in four states. Netlists run without their
+# specify blocks, so the cells switch with zero delay.
+SIM         := poppy sim --timescale 1ns/1ps --threads 4
+SIM_NETLIST := $(SIM) -nospecify
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_MODELS  := sim/asap7_cells.v sim/fakeram_256x64.v
+NET_MODELS   = $(CHECKS)/cells.v sim/fakeram_256x64.v
+
+.PHONY: scan-shift scan-shift-test reset-4state reset-4state-test clock-switch clock-switch-test
+
+#------------------------------------------------------------------------------
+# Scan shift
+#------------------------------------------------------------------------------
+
+scan-shift: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.hex $(CHECK_NETLIST)
+	$(SIM_NETLIST) --top scan_shift_tb $(NET_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.sv \
+	  +lengths=$(CHECKS)/scan_lengths.hex > $(CHECKS)/scan_shift.log 2>&1; \
+	status=$$?; $(call judge,$(CHECKS)/scan_shift) && exit $$status; exit 1
+
+scan-shift-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.hex $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/tests
+	awk -v chain=5 -v position=300 -f tests/cases/broken_chain.awk $(RESULTS)/scan_chains.txt \
+	  $(CHECK_NETLIST) > $(CHECKS)/tests/broken_chain.v
+	! $(SIM_NETLIST) --top scan_shift_tb $(NET_MODELS) $(CHECKS)/tests/broken_chain.v \
+	  tests/scan_shift_tb.sv +lengths=$(CHECKS)/scan_lengths.hex > $(CHECKS)/tests/broken_chain.log 2>&1
+	grep "^FAIL  chain  5 " $(CHECKS)/tests/broken_chain.log
+
+#------------------------------------------------------------------------------
+# Four-state reset
+#------------------------------------------------------------------------------
+
+reset-4state: $(CHECKS)/cells.v $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(SIM) --top reset_tb $(RTL_MODELS) $(RTL_SOURCES) tests/reset_tb.sv \
+	  > $(CHECKS)/reset_rtl.log 2>&1; \
+	status=$$?; $(call judge,$(CHECKS)/reset_rtl) && exit $$status; exit 1
+	$(SIM_NETLIST) --top reset_tb $(NET_MODELS) $(CHECK_NETLIST) tests/reset_tb.sv +skip_scan_out \
+	  > $(CHECKS)/reset_netlist.log 2>&1; \
+	status=$$?; $(call judge,$(CHECKS)/reset_netlist) && exit $$status; exit 1
+
+reset-4state-test:
+	@mkdir -p $(CHECKS)/tests
+	rm -rf $(CHECKS)/tests/reset_removed
+	mkdir -p $(CHECKS)/tests/reset_removed
+	cp -r rtl $(CHECKS)/tests/reset_removed/
+	patch -s -p1 -d $(CHECKS)/tests/reset_removed < tests/cases/reset_removed.patch
+	! $(SIM) --top reset_tb $(RTL_MODELS) $(addprefix $(CHECKS)/tests/reset_removed/,$(RTL_SOURCES)) \
+	  tests/reset_tb.sv > $(CHECKS)/tests/reset_removed.log 2>&1
+	grep "^FAIL  m_axis_tvalid unknown" $(CHECKS)/tests/reset_removed.log
+
+#------------------------------------------------------------------------------
+# Clock switch
+#------------------------------------------------------------------------------
+
+clock-switch: $(CHECKS)/cells.v $(CHECK_NETLIST)
+	$(SIM_NETLIST) --top switch_tb $(NET_MODELS) $(CHECK_NETLIST) tests/switch_tb.sv \
+	  > $(CHECKS)/clock_switch.log 2>&1; \
+	status=$$?; $(call judge,$(CHECKS)/clock_switch) && exit $$status; exit 1
+
+clock-switch-test: $(CHECKS)/cells.v $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/tests
+	awk -f tests/cases/no_handshake.awk $(CHECK_NETLIST) $(CHECK_NETLIST) > $(CHECKS)/tests/no_handshake.v
+	! $(SIM_NETLIST) --top switch_tb $(NET_MODELS) $(CHECKS)/tests/no_handshake.v tests/switch_tb.sv \
+	  > $(CHECKS)/tests/no_handshake.log 2>&1
+	grep -E "^FAIL  (high|low) phase of" $(CHECKS)/tests/no_handshake.log
