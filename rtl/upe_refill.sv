@@ -223,16 +223,20 @@ module upe_refill #(
   // Response, cycle 6
   // --------------------------------------------------------------------------
 
-  // The strobe is not held with the pipeline, so a held cycle never repeats it.
+  // The response register holds with the pipeline, and its strobe is masked
+  // in held cycles, so a response is given once, in an advancing cycle.
+  logic response_valid_q;
   logic response_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      refill_rsp_valid <= 1'b0;
-    end else begin
-      refill_rsp_valid <= advance & updr_valid;
+      response_valid_q <= 1'b0;
+    end else if (advance) begin
+      response_valid_q <= updr_valid;
     end
   end
+
+  assign refill_rsp_valid = response_valid_q & advance;
 
   upe_clock_gate u_response_gate (
     .clk         (clk),
