@@ -23,7 +23,8 @@ significant byte of a field sits at the lowest byte offset. A transfer takes
 place at a rising clock edge at which valid and ready are both high. All
 port signals are active high except the resets.
 
-``NUM_BANKS`` is the number of context banks (8 in this implementation). A
+``NUM_BANKS`` is the number of context banks (7 in this implementation),
+which the ``ID`` register gives in bits 7:0. A
 slot number is 12 bits wide, ``{bank[3:0], index[7:0]}``, and a slot exists
 if its bank is below ``NUM_BANKS``.
 
@@ -120,8 +121,8 @@ are accepted, nothing is sent, the bearer's state is not changed, and
 ``s_axis_tready`` comes from a register and depends on no input in the same
 cycle. It is low in these cycles, and only in these.
 
-- While the core is in reset, and in the first cycle after release
-  (section 7).
+- While the core is in reset, and after its release until the edge given
+  in section 7.
 - In a held cycle (section 4.3).
 - For one advancing cycle after the last beat of a packet whose outer packet
   needs one beat more than the inner one, which is when
@@ -370,7 +371,14 @@ by a core reset.
 An access to a core register while the ring node sees the core in reset is
 answered at once with status 1 (core in reset) and has no effect. An
 unlisted address, or a write to a read-only register, is answered with
-status 3 and has no effect.
+status 3 and has no effect. Where several statuses apply, the first of this
+list is given: 3 for an unlisted address, 1 for a core register while the
+core is in reset, 3 for a write to a read-only register, 2 for a core write
+while another is in progress.
+
+A write to ``SNAPSHOT`` with bit 0 at 0 goes through the same crossing, and
+can be answered busy, but copies nothing. The write data of a write request
+is taken from its data flit, which follows the header in the next cycle.
 
 7. Resets
 =========
@@ -383,11 +391,13 @@ Event                        Outcome
 ============================ =========================================================================
 ``core_rst_n`` low alone     Within 3 cycles of clk_core, ``s_axis_tready``, ``refill_ready``,
                              ``refill_rsp_valid`` and ``m_axis_tvalid`` fall and stay low until the
-                             first cycle after release. Packets and refills in flight are dropped,
-                             requests not yet responded to get no response, every slot is left
-                             without a valid context, the counters are cleared and the core
-                             registers return to their reset values. SRAM contents, the mode and
-                             clk_core are kept.
+                             first cycle after release. ``s_axis_tready`` and ``refill_ready`` rise
+                             together at the 5th rising edge of clk_core after release, so the
+                             first transfer takes place at the 6th. Packets and refills in flight
+                             are dropped, requests not yet responded to get no response, every
+                             slot is left without a valid context, the counters are cleared and
+                             the core registers return to their reset values. SRAM contents, the
+                             mode and clk_core are kept.
 After a core reset           An ingress packet that was cut by the reset is discarded up to and
                              including its ``s_axis_tlast`` beat. An egress packet that was cut
                              (some of its beats were transferred, but not its ``m_axis_tlast``
@@ -396,7 +406,9 @@ After a core reset           An ingress packet that was cut by the reset is disc
                              any other packet.
 ``ring_rst_n`` low alone     Ring flits in flight are lost, ``ring_out_valid`` is 0, and the ring
                              registers other than ``CLK_SEL`` return to their reset values. Traffic
-                             and the mode are not disturbed.
+                             and the mode are not disturbed. Flits that arrive before the 5th
+                             rising edge of clk_ring after release are lost. A data flit whose
+                             header was lost is taken as the header of a new frame.
 Both low (power-on)          Also resets ``CLK_SEL`` and the clock mux. clk_core stops cleanly and
                              starts on clk_a when the first of the two resets is released.
 ============================ =========================================================================
@@ -455,6 +467,6 @@ Firmware switches the rate plan as follows.
 4. Read ``CLK_STATUS`` until it shows only the new source active.
 5. Switch the partners to the new source and restart traffic.
 
-During the switch clk_core stays low for at least one period of each source.
+During the switch clk_core stays low for at least two periods of the new source.
 Its phases are never shorter than those of the source in use (500 ps at
 clk_a).

@@ -376,8 +376,9 @@ Both enables are synchronized into clk_ring as ``CLK_STATUS``.
 
 The mux handshake is reset only by the power-on reset, which is both
 ``core_rst_n`` and ``ring_rst_n`` asserted. After it, clk_a's gate opens
-first. A switch from A to B holds clk_core low for at least two periods of
-each source, and its shortest phase stays the 500 ps of clk_a.
+first. A switch holds clk_core low for at least two periods of the new
+source, because the new gate opens only after the old enable has passed its
+two-flop synchronizer. The shortest phase stays the 500 ps of clk_a.
 
 The switch simulation runs on the netlist with zero cell delay, where
 clk_core's phases are exact copies of source phases and a truncated or

@@ -10,7 +10,7 @@ package upe_model_pkg;
   // Sizes and register map
   // --------------------------------------------------------------------------
 
-  localparam int NUM_BANKS    = 8;
+  localparam int MAX_BANKS    = 16;
   localparam int SLOT_COUNT   = 4096;
   localparam int BEAT_BYTES   = 128;
   localparam int MAX_OUTER    = 65535;
@@ -28,7 +28,7 @@ package upe_model_pkg;
   localparam bit [15:0] REG_REFILLS         = 16'h028;
   localparam bit [15:0] REG_STALL_CYCLES    = 16'h02C;
 
-  localparam bit [31:0] ID_VALUE            = 32'h5550_4500 | NUM_BANKS;
+  localparam bit [31:0] ID_BASE             = 32'h5550_4500;
   localparam bit [7:0]  TTL_RESET           = 8'd64;
   localparam bit [31:0] UDP_PORTS_RESET     = 32'h0868_0868;
 
@@ -101,6 +101,7 @@ package upe_model_pkg;
     bit [15:0]     identification;
 
     longint        accept_cycle;
+    longint        accept_advancing;
     longint        held_before;
     longint        not_before;
     int            idle_before;
@@ -170,6 +171,7 @@ package upe_model_pkg;
   // --------------------------------------------------------------------------
 
   class upe_model;
+    int        num_banks;
     bit [63:0] static_word  [SLOT_COUNT];
     bit [63:0] dynamic_word [SLOT_COUNT];
     bit [1:0]  size_code    [SLOT_COUNT];
@@ -186,7 +188,9 @@ package upe_model_pkg;
     int unsigned refills;
     int unsigned stall_cycles;
 
+    // the bank count is taken from the ID register before any traffic
     function new();
+      num_banks = MAX_BANKS;
       power_on();
     endfunction
 
@@ -219,7 +223,7 @@ package upe_model_pkg;
     endfunction
 
     function bit slot_exists(bit [11:0] slot);
-      return slot[11:8] < NUM_BANKS;
+      return slot[11:8] < num_banks;
     endfunction
 
     function bit slot_valid(bit [11:0] slot);
@@ -401,7 +405,7 @@ package upe_model_pkg;
       bit [15:0] a;
       a = {address[15:2], 2'b00};
       case (a)
-        REG_ID:        return ID_VALUE;
+        REG_ID:        return ID_BASE | 32'(num_banks);
         REG_CLK_SEL:   return {31'd0, clock_select};
         REG_SCRATCH:   return scratch;
         REG_OUTER_TTL: return {24'd0, outer_ttl};

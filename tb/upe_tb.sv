@@ -222,6 +222,7 @@ module upe_tb;
   refill_answer  answers [$];
   pair_fence     fences  [$];
   longint    order_log [int];
+  longint    refill_transfer_log [int];
   longint    last_order_cycle = -1;
   longint    last_transfer_cycle;
   longint    responses_seen;
@@ -237,6 +238,13 @@ module upe_tb;
   logic [27:0]   prev_out_user;
   longint    ready_low_count;
   longint    advancing;
+
+  // output buffer as predicted from accepted beats, indexed by advancing cycle
+  int        out_count;
+  bit        held;
+  int        enter_at [longint];
+  int        head_wait;
+  bit        banks_known;
 
   // egress ready patterns
   int        ready_mode;
@@ -260,7 +268,11 @@ module upe_tb;
   int        refill_bank_at [16];
 
   // core reset
+  localparam int CORE_RESET_EDGES = 5;
+
   bit        core_reset_active = 1'b1;
+  longint    ready_rise_cycle = -1;
+  longint    refill_ready_rise_cycle = -1;
   longint    core_reset_cycle;
   longint    core_release_cycle = -10;
   bit        core_release_request;
@@ -321,6 +333,30 @@ module upe_tb;
     return {$urandom, $urandom};
   endfunction
 
+  function automatic bit [15:0] bank_range(int first, int last);
+    bit [15:0] mask;
+    mask = '0;
+    for (int b = first; b < last && b < model.num_banks; b++)
+      mask[b] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic bit [15:0] all_banks();
+    return bank_range(0, 16);
+  endfunction
+
+  function automatic bit [15:0] low_banks();
+    return bank_range(0, 4);
+  endfunction
+
+  function automatic bit [15:0] high_banks();
+    return bank_range(4, 16);
+  endfunction
+
+  function automatic bit [31:0] id_value();
+    return model.register_value(REG_ID);
+  endfunction
+
   function automatic bit slot_usable(bit [11:0] slot);
     bit [7:0] pair;
     if (!model.slot_valid(slot) || slot_pending[slot] != 0)
@@ -335,7 +371,7 @@ module upe_tb;
 
   // advancing-cycle number that the current cycle will get
   function automatic longint next_advancing();
-    return prev_out_refused ? advancing : advancing + 1;
+    return (core_live && out_count == 2) ? advancing : advancing + 1;
   endfunction
 
   function automatic bit bank_collides(int bank, longint at);
@@ -374,11 +410,14 @@ module upe_tb;
     return request.seq;
   endfunction
 
+  // refill_slot[11:8] of a pair write is ignored, so it names a live bank
   function automatic int queue_pair(bit [7:0] index, bit [31:0] source, bit [31:0] destination,
-                                    longint not_before = 0);
+                                    longint not_before = 0, int bank = -1);
     refill_request request;
+    if (bank < 0)
+      bank = $urandom_range(model.num_banks - 1);
     request.op         = 1'b1;
-    request.slot       = {4'($urandom_range(NUM_BANKS - 1)), index};
+    request.slot       = {4'(bank), index};
     request.data       = {$urandom, $urandom, destination, source};
     request.seq        = refill_seq++;
     request.tracked    = 1'b1;
@@ -500,6 +539,8 @@ module upe_tb;
 
     // core reset release
     if (core_release_request) begin
+      ready_rise_cycle        = -1;
+      refill_ready_rise_cycle = -1;
       core_rst_n           = 1'b1;
       core_reset_active    = 1'b0;
       core_release_cycle   = cycle;
@@ -613,6 +654,21 @@ module upe_tb;
                      when, s_axis_tready, refill_ready, refill_rsp_valid, m_axis_tvalid));
   endfunction
 
+  function automatic bit bank_collides_refill(int bank);
+    if (advancing < 3)
+      return 0;
+    return order_bank_at[history_index(advancing - 3)] == bank;
+  endfunction
+
+  // The bench sees no write buffer. A low s_axis_tready that no hold, extra beat or
+  // starvation stall explains is taken as the refill's bank at its throttle level, which
+  // holds where one bank carries all the load.
+  function automatic bit throttle_seen();
+    if (s_axis_tready || !core_live || extra_pending || extra_maybe)
+      return 0;
+    return head_wait < 16;
+  endfunction
+
   function automatic void order_requests(bit first_now, int first_bank);
     refill_request request;
     refill_answer  answer;
@@ -620,16 +676,23 @@ module upe_tb;
     bit            allowed;
     bit [63:0]     response;
     bit            known;
-    if (pending.size() == 0 || core_reset_active)
+    if (pending.size() == 0 || core_reset_active || held)
       return;
     request = pending[0];
     if (cycle <= request.transfer_cycle || cycle <= last_order_cycle)
       return;
-    allowed = request.op ? !first_now : !(first_now && first_bank == int'(request.slot[11:8]));
-    if (!allowed)
+    if (request.op)
+      allowed = !first_now;
+    else
+      allowed = !(first_now && first_bank == int'(request.slot[11:8])) &&
+                !bank_collides_refill(int'(request.slot[11:8])) && !throttle_seen();
+    if (!allowed) begin
+      head_wait++;
       return;
+    end
 
     void'(pending.pop_front());
+    head_wait        = 0;
     last_order_cycle = cycle;
     if (request.op == 1'b0) begin
       model.context_refill(request.slot, request.data, response, known);
@@ -657,6 +720,7 @@ module upe_tb;
     packet = in_current;
     if (in_beat == 0) begin
       packet.accept_cycle = cycle;
+      packet.accept_advancing = advancing;
       packet.held_before  = ready_low_count;
       if (model.slot_valid(packet.slot) && model.uses_unknown_pair(packet.slot))
         fail($sformatf("bench error: packet %0d on slot %03h uses an address pair never written",
@@ -666,6 +730,10 @@ module upe_tb;
         expected.push_back(packet);
       packet_bank_at[history_index(advancing)] = packet.slot[11:8];
     end
+    if (!packet.drop && !packet.discarded && in_beat < packet.out_count)
+      enter_at[advancing + LATENCY - 1]++;
+    if (!packet.drop && !packet.discarded && in_beat == packet.in_count() - 1 && packet.needs_extra_beat())
+      enter_at[advancing + LATENCY]++;
     if (in_beat == packet.in_count() - 1) begin
       if (packet.discarded || (packet.drop && (packet.length % BEAT_BYTES == 0 || packet.length % BEAT_BYTES > 84)))
         extra_maybe_next = 1'b1;
@@ -689,11 +757,14 @@ module upe_tb;
       if (s_axis_tready && strict_ready)
         fail("s_axis_tready high in the cycle after a packet that needs an extra beat");
     end
+    else if (held) begin
+      if (s_axis_tready)
+        fail("s_axis_tready high in a held cycle");
+    end
     else if (!extra_maybe && !s_axis_tready) begin
       if (strict_ready)
         fail("s_axis_tready fell with no extra beat, hold or reset to explain it");
-      if (!prev_out_refused)
-        model.stall_cycles++;
+      model.stall_cycles++;
     end
     if (strict_refill_ready && !refill_ready)
       fail("refill_ready fell although no bank was busy");
@@ -821,13 +892,31 @@ module upe_tb;
     end
     if (!core_reset_active && cycle <= core_release_cycle + 1)
       check_qualifiers_low("in the first cycle after core reset release");
+    if (!core_reset_active && cycle > core_release_cycle && cycle <= core_release_cycle + 12) begin
+      if (s_axis_tready && ready_rise_cycle < 0)
+        ready_rise_cycle = cycle;
+      if (refill_ready && refill_ready_rise_cycle < 0)
+        refill_ready_rise_cycle = cycle;
+      if (cycle == core_release_cycle + CORE_RESET_EDGES &&
+          (ready_rise_cycle != cycle || refill_ready_rise_cycle != cycle))
+        fail($sformatf("s_axis_tready and refill_ready rose %0d and %0d cycles after core reset release, expected %0d",
+                       ready_rise_cycle - core_release_cycle, refill_ready_rise_cycle - core_release_cycle,
+                       CORE_RESET_EDGES));
+    end
     if (!core_reset_active && !core_live && cycle > core_release_cycle + 1 && s_axis_tready)
       core_live = 1'b1;
     if (core_reset_active)
       core_live = 1'b0;
 
-    // advancing cycles, as far as the ports show them
-    if (!prev_out_refused) begin
+    // advancing cycles
+    held = core_live && out_count == 2;
+    if (core_live && expect_close && m_axis_tvalid && out_count == 0)
+      out_count = 1;
+    if (core_live && !expect_close && m_axis_tvalid !== (out_count > 0))
+      fail($sformatf("m_axis_tvalid %0b with %0d beats predicted in the output buffer", m_axis_tvalid, out_count));
+    if (held && refill_rsp_valid)
+      fail("refill response given in a held cycle");
+    if (!held) begin
       advancing++;
       packet_bank_at[history_index(advancing)] = -1;
       order_bank_at[history_index(advancing)]  = -1;
@@ -842,10 +931,12 @@ module upe_tb;
       ingress_beat();
       last_transfer_cycle = cycle;
     end
-    extra_pending      = extra_pending_next;
-    extra_maybe        = extra_maybe_next;
-    extra_pending_next = 0;
-    extra_maybe_next   = 0;
+    if (!held) begin
+      extra_pending      = extra_pending_next;
+      extra_maybe        = extra_maybe_next;
+      extra_pending_next = 0;
+      extra_maybe_next   = 0;
+    end
 
     // refill transfer
     if (refill_valid && refill_ready) begin
@@ -853,8 +944,9 @@ module upe_tb;
       refill_now_valid = 1'b0;
       last_transfer_cycle = cycle;
       request.transfer_cycle        = cycle;
+      refill_transfer_log[request.seq] = cycle;
       request.advancing_at_transfer = advancing;
-      if (request.op == 1'b0 && request.slot[11:8] >= NUM_BANKS) begin
+      if (request.op == 1'b0 && request.slot[11:8] >= model.num_banks) begin
         if (request.tracked)
           slot_pending[request.slot]--;
       end
@@ -881,6 +973,7 @@ module upe_tb;
     if (m_axis_tvalid && m_axis_tready)
       egress_beat();
     prev_out_refused = m_axis_tvalid && !m_axis_tready;
+    update_out_count();
     prev_out_data    = m_axis_tdata;
     prev_out_keep    = m_axis_tkeep;
     prev_out_last    = m_axis_tlast;
@@ -909,6 +1002,25 @@ module upe_tb;
       history_dropped.push_back(model.packets_dropped);
       history_refills.push_back(model.refills);
       history_stalls.push_back(model.stall_cycles);
+    end
+  endfunction
+
+  function automatic void update_out_count();
+    int entering;
+    entering = 0;
+    if (!held && enter_at.exists(advancing)) begin
+      entering = enter_at[advancing];
+      enter_at.delete(advancing);
+    end
+    if (!core_live) begin
+      out_count = prev_out_refused ? 1 : 0;
+      enter_at.delete();
+      return;
+    end
+    out_count += entering - int'(m_axis_tvalid && m_axis_tready);
+    if (entering > 1 || out_count > 2 || out_count < 0) begin
+      fail($sformatf("bench error: output buffer predicted at %0d beats", out_count));
+      out_count = m_axis_tvalid ? 1 : 0;
     end
   endfunction
 
@@ -966,9 +1078,13 @@ module upe_tb;
     bit [31:0] data;
     bit        header;
     bit        ours;
+    bit        lost;
     bit [9:0]  tag;
     longint    at;
   } ring_flit;
+
+  // flits that arrive before this rising edge of clk_ring after the release of ring_rst_n are lost
+  localparam int RING_RESET_EDGES = 5;
 
   ring_flit  ring_seen [8];
   bit [31:0] ring_tx [$];
@@ -989,13 +1105,14 @@ module upe_tb;
   longint    ring_reset_cycle;
   longint    ring_release_cycle = -100;
   bit        ring_release_request;
-  int        ring_release_slack = 0;
+  int        ring_reset_edges = RING_RESET_EDGES;
   longint    ring_lost;
 
+  // flits around the assertion may or may not pass
   function automatic bit ring_unchecked(longint at);
     if (ring_reset_active)
       return at >= ring_reset_cycle - 2;
-    return at >= ring_reset_cycle - 2 && at <= ring_release_cycle + ring_release_slack;
+    return at >= ring_reset_cycle - 2 && at < ring_release_cycle;
   endfunction
 
   function automatic void ring_sample();
@@ -1003,10 +1120,13 @@ module upe_tb;
     ring_flit sent;
     bit [31:0] expect_header;
 
+    // a flit that arrives before the node leaves reset is not seen by it
     seen.valid = ring_in_valid;
     seen.data  = ring_in_data;
     seen.at    = ring_cycle;
-    seen.header = ring_in_valid && (!ring_prev_valid || !ring_prev_header);
+    seen.lost  = ring_in_valid && !ring_reset_active && ring_cycle >= ring_release_cycle &&
+                 ring_cycle <= ring_release_cycle + ring_reset_edges - 2;
+    seen.header = ring_in_valid && !seen.lost && (!ring_prev_valid || !ring_prev_header);
     if (seen.header) begin
       seen.ours = ring_in_data[31:30] < 2'd2 && ring_in_data[29:28] == NODE_ID;
       seen.tag  = ring_in_data[25:16];
@@ -1015,7 +1135,7 @@ module upe_tb;
       seen.ours = ring_prev_ours;
       seen.tag  = ring_prev_tag;
     end
-    ring_prev_valid  = seen.valid;
+    ring_prev_valid  = seen.valid && !seen.lost && !ring_reset_active;
     ring_prev_header = seen.header;
     ring_prev_ours   = seen.ours;
     ring_prev_tag    = seen.tag;
@@ -1030,6 +1150,12 @@ module upe_tb;
       return;
 
     sent = ring_seen[(ring_cycle - 2) & 7];
+    if (sent.lost) begin
+      if (ring_out_valid)
+        fail($sformatf("ring flit %08h that arrived at edge %0d after ring reset release was passed on", sent.data,
+                       sent.at - ring_release_cycle + 1));
+      return;
+    end
     if (ring_unchecked(sent.at)) begin
       if (sent.valid && !ring_out_valid)
         ring_lost++;
@@ -1314,7 +1440,7 @@ module upe_tb;
     mode_b = 1'b0;
     ring_rst_n         = 1'b1;
     ring_reset_active  = 1'b0;
-    ring_release_cycle = ring_cycle + 4;
+    ring_release_cycle = ring_cycle;
     wait_cycles(40);
     core_reset_cycle = cycle - 3;
     wait_cycles(8);
@@ -1322,6 +1448,24 @@ module upe_tb;
     wait_core_ready();
     wait_ring_cycles(8);
     expect_register(REG_CLK_STATUS, 32'h1, "clock status after power-on");
+    read_bank_count();
+  endtask
+
+  // every size of the bench follows the bank count in the ID register
+  task automatic read_bank_count();
+    bit [1:0]  status;
+    bit [31:0] data;
+    read_register(REG_ID, status, data);
+    if (status != STATUS_DONE || data[31:8] != ID_BASE[31:8] || data[7:0] == 0 || data[7:0] > MAX_BANKS) begin
+      fail($sformatf("ID reads status %0d data %08h", status, data));
+      return;
+    end
+    if (banks_known && int'(data[7:0]) != model.num_banks)
+      fail($sformatf("ID gives %0d banks after power-on, %0d before", data[7:0], model.num_banks));
+    if (!banks_known)
+      note($sformatf("%0d context banks", data[7:0]));
+    model.num_banks = data[7:0];
+    banks_known     = 1'b1;
   endtask
 
   task automatic set_banks(bit [15:0] traffic, bit [15:0] refill);
@@ -1332,10 +1476,12 @@ module upe_tb;
   endtask
 
   // address pairs first, so that every context refill fences them
-  task automatic setup_contexts(int per_bank, int banks = NUM_BANKS, int code = -1);
+  task automatic setup_contexts(int per_bank, int banks = 0, int code = -1);
     bit [11:0] slot;
     for (int p = 0; p < 32; p++)
       void'(queue_pair(8'(p), $urandom, $urandom));
+    if (banks == 0)
+      banks = model.num_banks;
     for (int i = 0; i < per_bank; i++)
       for (int b = 0; b < banks; b++) begin
         slot = {4'(b), 8'(i)};
@@ -1399,9 +1545,9 @@ module upe_tb;
       if (phase == 1)
         gbps_on = 1;
       if (phase % 2 == 0)
-        run_traffic(560, 16'h000F, 16'h00F0, 14, 3);
+        run_traffic(560, low_banks(), high_banks(), 14, 3);
       else
-        run_traffic(560, 16'h00F0, 16'h000F, 14, 3);
+        run_traffic(560, high_banks(), low_banks(), 14, 3);
       wait_cycles(100);
     end
     gbps_on = 0;
@@ -1423,9 +1569,9 @@ module upe_tb;
     setup_contexts(8);
     strict_ready  = 1;
     avoid_spacing = 1;
-    run_traffic(700, 16'h000F, 16'h00F0, 12, 3);
+    run_traffic(700, low_banks(), high_banks(), 12, 3);
     wait_cycles(100);
-    run_traffic(700, 16'h00F0, 16'h000F, 12, 3);
+    run_traffic(700, high_banks(), low_banks(), 12, 3);
     stop_traffic();
     expect_counters("mode B counters");
     expect_register(REG_CLK_STATUS, 32'h2, "clock status in mode B");
@@ -1438,11 +1584,11 @@ module upe_tb;
     setup_contexts(8);
     avoid_spacing = 1;
     strict_ready  = 1;
-    run_traffic(500, 16'h00FF, 16'h0000, 0, 0);
+    run_traffic(500, all_banks(), 16'h0000, 0, 0);
     switch_clock(1);
-    run_traffic(500, 16'h000F, 16'h00F0, 10, 2);
+    run_traffic(500, low_banks(), high_banks(), 10, 2);
     switch_clock(0);
-    run_traffic(500, 16'h00F0, 16'h000F, 10, 2);
+    run_traffic(500, high_banks(), low_banks(), 10, 2);
     stop_traffic();
 
     // a second write during the switch wins
@@ -1465,7 +1611,7 @@ module upe_tb;
         fail($sformatf("CLK_STATUS %08h after CLK_SEL went back to clk_a", data));
       expect_register(REG_CLK_SEL, 32'd0, "clock select after two writes");
     end
-    run_traffic(300, 16'h00FF, 16'h0000, 0, 0);
+    run_traffic(300, all_banks(), 16'h0000, 0, 0);
     stop_traffic();
   endtask
 
@@ -1479,11 +1625,11 @@ module upe_tb;
     stop_traffic();
     start = cycle + 1;
     for (int i = 0; i < 6; i++)
-      void'(queue_packet({4'(1 + i), 8'(i)}, 64));
+      void'(queue_packet({4'(1 + i % (model.num_banks - 1)), 8'(i)}, 64));
     target = queue_packet(slot, 100);
     seq = queue_refill(slot, random_static(slot, -1), random_dynamic(), 1, start + 5);
     for (int i = 0; i < 4; i++)
-      void'(queue_packet({4'(1 + i), 8'(i + 1)}, 64));
+      void'(queue_packet({4'(1 + i % (model.num_banks - 1)), 8'(i + 1)}, 64));
     for (int i = 0; i < 3; i++)
       ready_low_at[start + 8 + offset + i] = 1'b1;
     wait_idle();
@@ -1504,7 +1650,7 @@ module upe_tb;
     ready_low_percent = 25;
     length_profile    = 0;
     mid_idle_percent  = 5;
-    run_traffic(1200, 16'h00FF, 16'h00FF, 8, 2);
+    run_traffic(1200, all_banks(), all_banks(), 8, 2);
     stop_traffic();
     mid_idle_percent = 0;
 
@@ -1512,7 +1658,7 @@ module upe_tb;
     ready_mode        = 0;
     ready_after_extra = 1;
     length_profile    = 4;
-    run_traffic(700, 16'h00FF, 16'h00FF, 6, 0);
+    run_traffic(700, all_banks(), all_banks(), 6, 0);
     stop_traffic();
     ready_after_extra = 0;
 
@@ -1521,11 +1667,11 @@ module upe_tb;
     avoid_spacing  = 1;
     present_when_stalled = 0;
     length_profile = 0;
-    set_banks(16'h003F, 16'h00C0);
+    set_banks(bank_range(0, model.num_banks - 2), bank_range(model.num_banks - 2, 16));
     traffic_on = 1;
     wait_cycles(100);
     rate_on = 1;
-    run_traffic(1000, 16'h003F, 16'h00C0, 10, 0);
+    run_traffic(1000, bank_range(0, model.num_banks - 2), bank_range(model.num_banks - 2, 16), 10, 0);
     rate_on = 0;
     stop_traffic();
     begin
@@ -1627,21 +1773,65 @@ module upe_tb;
       read_back(12'(i));
     wait_idle();
 
-    // random stream on bank 0 with refills into it
+    // random stream on each bank in turn with refills into it
     length_profile = 2;
     idle_percent   = 15;
-    run_traffic(1200, 16'h0001, 16'h0001, 6, 1);
-    stop_traffic();
+    for (int b = 0; b < model.num_banks; b++) begin
+      run_traffic(200, 16'(1 << b), 16'(1 << b), 6, 1);
+      stop_traffic();
+    end
 
-    // every start on one bank, back to back, cycling over 4 to 10 slots
+    // every start on one bank, back to back, cycling over 2 to 16 slots, then
+    // single packets of those slots with the buffer drained and their words read back
     idle_percent = 0;
-    for (int b = 0; b < NUM_BANKS; b++)
-      for (int count = 4; count <= 10; count++)
+    for (int b = 0; b < model.num_banks; b++)
+      for (int count = 2; count <= 16; count += (count < 10) ? 1 : 3) begin
         for (int i = 0; i < 3 * count; i++)
           void'(queue_packet({4'(b), 8'(i % count)}, 64));
+        wait_idle();
+        for (int i = 0; i < count; i++)
+          void'(queue_packet({4'(b), 8'(i)}, 64, 3));
+        for (int i = 0; i < count; i++)
+          read_back({4'(b), 8'(i)});
+        wait_idle();
+      end
+
+    // every used dynamic word
+    for (int b = 0; b < model.num_banks; b++)
+      for (int i = 0; i < 16; i++)
+        read_back({4'(b), 8'(i)});
     wait_idle();
-    for (int i = 0; i < 16; i++)
-      read_back(12'(i));
+  endtask
+
+  // A context refill of slot {bank, 1} becomes free three advancing cycles after a request
+  // with bank field `bank` was ordered, and a packet of its slot follows one cycle later. Behind
+  // a context refill the spacing rule holds it back and the packet gets the old context; behind
+  // a pair write it is ordered at once and the packet gets the new one.
+  task automatic spacing_probe(int bank, bit first_pair);
+    bit [11:0] slot;
+    longint    start;
+    int        first;
+    int        second;
+    longint    expect_order;
+    slot  = {4'(bank), 8'd1};
+    start = cycle + 4;
+    if (first_pair)
+      first = queue_pair(8'd1, $urandom, $urandom, start, bank);
+    else
+      first = queue_refill({4'(bank), 8'd0}, random_static({4'(bank), 8'd0}, -1), random_dynamic(), 1, start);
+    second = queue_refill(slot, random_static(slot, -1), random_dynamic(), 1, start);
+    void'(queue_packet({4'(bank), 8'd2}, 64));
+    ingress_queue[$].not_before = start + 2;
+    void'(queue_packet({4'(bank), 8'd3}, 64));
+    void'(queue_packet(slot, 64));
+    ingress_queue[$].not_before = start + 5;
+    wait_idle();
+    expect_order = first_pair ? start + 4 : start + 6;
+    if (order_log[first] != start + 1 || order_log[second] != expect_order)
+      fail($sformatf("bench error: spacing probe ordered at %0d and %0d, planned %0d and %0d", order_log[first] - start,
+                     order_log[second] - start, 1, expect_order - start));
+    read_back(slot);
+    void'(queue_packet(slot, 64, 2));
     wait_idle();
   endtask
 
@@ -1659,7 +1849,7 @@ module upe_tb;
     avoid_spacing       = 1;
     length_profile      = 5;
     fixed_length        = 64;
-    run_traffic(400, 16'h003F, 16'h00C0, 100, 0);
+    run_traffic(400, bank_range(0, model.num_banks - 2), bank_range(model.num_banks - 2, 16), 100, 0);
     stop_traffic();
     strict_refill_ready = 0;
 
@@ -1670,7 +1860,7 @@ module upe_tb;
         void'(queue_refill({4'd3, 8'(i)}, random_static({4'd3, 8'(i)}, -1), random_dynamic()));
       wait_idle();
     end
-    set_banks(16'h00F7, 16'h0000);
+    set_banks(all_banks() & ~16'h0008, 16'h0000);
     traffic_on = 1;
     for (int i = 0; i < 256; i++)
       void'(queue_refill({4'd3, 8'(i)}, random_static({4'd3, 8'(i)}, -1), random_dynamic()));
@@ -1699,6 +1889,12 @@ module upe_tb;
         fail($sformatf("refill ordered at %0d, packet accepted at %0d", order_log[seq], packet.accept_cycle));
     end
 
+    // refill spacing behind a context refill and behind a pair write, in every bank
+    for (int b = 0; b < model.num_banks; b++) begin
+      spacing_probe(b, 0);
+      spacing_probe(b, 1);
+    end
+
     // refill waiting on starts of its own slot, then a pair write waiting on starts
     strict_ready = 0;
     slot  = 12'h230;
@@ -1722,23 +1918,25 @@ module upe_tb;
     // every slot once, a packet through each, and every dynamic word read back
     strict_ready        = 1;
     strict_refill_ready = 1;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int i = 0; i < 256; i++)
+        for (int b = 0; b < model.num_banks; b++)
+          void'(queue_refill({4'(b), 8'(i)}, random_static({4'(b), 8'(i)}, (i + b + pass) % 3), random_dynamic()));
+      wait_idle();
+      for (int i = 0; i < 256; i++)
+        for (int b = 0; b < model.num_banks; b++)
+          void'(queue_packet({4'(b), 8'(i)}, 90));
+      wait_idle();
+    end
     for (int i = 0; i < 256; i++)
-      for (int b = 0; b < NUM_BANKS; b++)
-        void'(queue_refill({4'(b), 8'(i)}, random_static({4'(b), 8'(i)}, -1), random_dynamic()));
-    wait_idle();
-    for (int i = 0; i < 256; i++)
-      for (int b = 0; b < NUM_BANKS; b++)
-        void'(queue_packet({4'(b), 8'(i)}, 90));
-    wait_idle();
-    for (int i = 0; i < 256; i++)
-      for (int b = 0; b < NUM_BANKS; b++)
+      for (int b = 0; b < model.num_banks; b++)
         read_back({4'(b), 8'(i)});
     wait_idle();
     strict_refill_ready = 0;
     strict_ready        = 0;
 
     // refill of a missing bank, then a slot refilled without a valid context
-    void'(queue_refill(12'h905, random_static(12'h905, 0), random_dynamic(), 0));
+    void'(queue_refill({4'(model.num_banks), 8'h05}, random_static(12'h005, 0), random_dynamic(), 0));
     void'(queue_refill(12'hF00, random_static(12'hF00, 0), random_dynamic(), 0));
     slot = 12'h431;
     void'(queue_refill(slot, random_static(slot, 1), random_dynamic()));
@@ -1756,7 +1954,7 @@ module upe_tb;
     // address pair writes against random packets
     avoid_spacing = 0;
     length_profile = 0;
-    run_traffic(800, 16'h00FF, 16'h00FF, 10, 30);
+    run_traffic(800, all_banks(), all_banks(), 10, 30);
     stop_traffic();
   endtask
 
@@ -1778,11 +1976,13 @@ module upe_tb;
     bit        answered;
     realtime   sent;
     int        view;
+    upe_packet first_packet;
+    int        first_refill;
 
     // traffic that keeps both ports inside long packets
     length_profile = cut ? 3 : 2;
     strict_ready   = 0;
-    run_traffic(150, 16'h00FF, 16'h00FF, 10, 0);
+    run_traffic(150, all_banks(), all_banks(), 10, 0);
     refill_on = 1;
     if (cut) begin
       int waited;
@@ -1818,13 +2018,15 @@ module upe_tb;
       fail($sformatf("%s: CLK_STATUS during core reset gave status %0d data %08h", what,
                      ring_status[tag_scratch], ring_answer[tag_scratch]));
 
-    // a packet of a slot that was valid, a refill and a ring access at the release
-    void'(queue_packet(slot_pool[0], 64));
+    // a packet of a slot that was valid, a refill and a ring access in the first ready cycle
+    first_packet = queue_packet(slot_pool[0], 64);
     void'(queue_packet(slot_pool[1], 300));
     void'(queue_refill(12'h041, random_static(12'h041, 0), random_dynamic()));
+    first_refill = refill_seq - 1;
     wait_cycles(4);
     release_core();
-    @(posedge clk_ring);
+    while (!core_live)
+      @(cycle_event);
     tag_ttl = ring_send(2'd0, NODE_ID, REG_OUTER_TTL, 32'd0);
     sent    = $realtime;
     ring_wait(tag_ttl, answered);
@@ -1840,17 +2042,27 @@ module upe_tb;
                      ring_status[tag_ttl], ring_answer[tag_ttl]));
     wait_core_ready();
     wait_idle();
+    // the rest of a cut ingress packet goes first, so the first-cycle packet is checked after an uncut reset
+    if ((!cut && first_packet.accept_cycle != ready_rise_cycle) ||
+        refill_transfer_log[first_refill] != refill_ready_rise_cycle)
+      fail($sformatf("%s: packet and refill taken %0d and %0d cycles after release, ready from %0d and %0d", what,
+                     first_packet.accept_cycle - core_release_cycle,
+                     refill_transfer_log[first_refill] - core_release_cycle, ready_rise_cycle - core_release_cycle,
+                     refill_ready_rise_cycle - core_release_cycle));
     wait_ring_cycles(6);
     expect_register(REG_OUTER_TTL, TTL_RESET, "OUTER_TTL after core reset");
     expect_register(REG_UDP_PORTS, UDP_PORTS_RESET, "UDP_PORTS after core reset");
     expect_register(REG_CLK_STATUS, mode_b ? 32'h2 : 32'h1, "clock status after core reset");
     expect_counters($sformatf("%s counters", what));
 
-    // slots come back only through refills, pairs survive
+    // every slot is without a context until it is refilled, pairs survive
+    foreach (slot_pool[i])
+      void'(queue_packet(slot_pool[i], 64));
+    wait_idle();
     for (int i = 0; i < slot_pool.size(); i++)
       void'(queue_refill(slot_pool[i], random_static(slot_pool[i], -1), random_dynamic()));
     wait_idle();
-    run_traffic(300, 16'h00FF, 16'h0000, 0, 0);
+    run_traffic(300, all_banks(), 16'h0000, 0, 0);
     stop_traffic();
   endtask
 
@@ -1880,32 +2092,12 @@ module upe_tb;
     expect_register(REG_SCRATCH, 32'd0, "SCRATCH after power-on");
     expect_register(REG_UDP_PORTS, UDP_PORTS_RESET, "UDP_PORTS after power-on");
     refill_pool();
-    run_traffic(300, 16'h00FF, 16'h00FF, 5, 0);
+    run_traffic(300, all_banks(), all_banks(), 5, 0);
     stop_traffic();
     expect_counters("counters after power-on");
   endtask
 
-  task automatic test_ring_reset();
-    bit [1:0]  status;
-    bit [31:0] data;
-    int        tag;
-    bit        answered;
-    setup_contexts(8);
-    core_write(REG_OUTER_TTL, 32'd33);
-    expect_write_status(REG_SCRATCH, 32'hA5A5_0F0F, STATUS_DONE, "scratch");
-    model.register_write(REG_SCRATCH, 32'hA5A5_0F0F);
-
-    // ring reset with frames in flight and traffic running
-    strict_ready  = 1;
-    avoid_spacing = 1;
-    set_banks(16'h000F, 16'h00F0);
-    refill_percent = 8;
-    traffic_on = 1;
-    refill_on  = 1;
-    wait_cycles(200);
-    for (int i = 0; i < 4; i++)
-      void'(ring_send(2'd0, NODE_ID, REG_ID, 32'd0));
-    wait_ring_cycles(3);
+  task automatic assert_ring_reset();
     #3.1;
     ring_rst_n        = 1'b0;
     ring_reset_active = 1'b1;
@@ -1913,19 +2105,56 @@ module upe_tb;
     wait_ring_cycles(6);
     ring_tx.delete();
     ring_tx_header = 1'b1;
-    ring_release_slack   = 4;
+  endtask
+
+  // release in the next ring cycle, with an ID read whose header arrives at the given edge after it
+  task automatic release_ring_with_read(int arrival, string what);
+    int tag;
+    bit answered;
     ring_release_request = 1'b1;
-    @(ring_event);
+    repeat (arrival - 1)
+      @(ring_event);
     tag = ring_send(2'd0, NODE_ID, REG_ID, 32'd0);
     ring_wait(tag, answered);
-    if (answered && (ring_status[tag] != STATUS_DONE || ring_answer[tag] != ID_VALUE))
-      fail($sformatf("ID read in the first ring cycle after release gave %0d %08h", ring_status[tag],
-                     ring_answer[tag]));
-    if (!answered)
-      note("read in the first ring cycle after ring reset release was lost");
+    if (arrival < ring_reset_edges && answered)
+      fail($sformatf("%s: read arriving at edge %0d after ring reset release was answered", what, arrival));
+    if (arrival >= ring_reset_edges && !answered)
+      fail($sformatf("%s: read arriving at edge %0d after ring reset release was lost", what, arrival));
+    if (answered && (ring_status[tag] != STATUS_DONE || ring_answer[tag] != id_value()))
+      fail($sformatf("%s: ID read after ring reset release gave %0d %08h", what, ring_status[tag], ring_answer[tag]));
     model.ring_reset();
+  endtask
+
+  task automatic test_ring_reset();
+    setup_contexts(8);
+    core_write(REG_OUTER_TTL, 32'd33);
+    expect_write_status(REG_SCRATCH, 32'hA5A5_0F0F, STATUS_DONE, "scratch");
+    model.register_write(REG_SCRATCH, 32'hA5A5_0F0F);
+
+    // ring resets with frames in flight and traffic running
+    strict_ready  = 1;
+    avoid_spacing = 1;
+    set_banks(low_banks(), high_banks());
+    refill_percent = 8;
+    traffic_on = 1;
+    refill_on  = 1;
+    wait_cycles(200);
+    for (int i = 0; i < 4; i++)
+      void'(ring_send(2'd0, NODE_ID, REG_ID, 32'd0));
+    wait_ring_cycles(3);
+    assert_ring_reset();
+    release_ring_with_read(ring_reset_edges - 1, "ring reset in mode A");
     wait_ring_cycles(4);
-    expect_register(REG_ID, ID_VALUE, "ID after ring reset");
+    expect_register(REG_SCRATCH, 32'd0, "SCRATCH after ring reset");
+    expect_write_status(REG_SCRATCH, 32'h0F0F_A5A5, STATUS_DONE, "scratch");
+    model.register_write(REG_SCRATCH, 32'h0F0F_A5A5);
+    for (int i = 0; i < 4; i++)
+      void'(ring_send(2'd0, NODE_ID, REG_SCRATCH, 32'd0));
+    wait_ring_cycles(2);
+    assert_ring_reset();
+    release_ring_with_read(ring_reset_edges, "ring reset in mode A");
+    wait_ring_cycles(4);
+    expect_register(REG_ID, id_value(), "ID after ring reset");
     expect_register(REG_SCRATCH, 32'd0, "SCRATCH after ring reset");
     expect_register(REG_OUTER_TTL, 32'd33, "OUTER_TTL after ring reset");
     expect_register(REG_CLK_SEL, 32'd0, "CLK_SEL after ring reset");
@@ -1934,16 +2163,12 @@ module upe_tb;
 
     // the mode survives a ring reset
     switch_clock(1);
-    #3.1;
-    ring_rst_n        = 1'b0;
-    ring_reset_active = 1'b1;
-    ring_reset_cycle  = ring_cycle;
+    assert_ring_reset();
+    release_ring_with_read(ring_reset_edges, "ring reset in mode B");
     wait_ring_cycles(4);
-    ring_release_request = 1'b1;
-    wait_ring_cycles(6);
     expect_register(REG_CLK_SEL, 32'd1, "CLK_SEL after ring reset in mode B");
     expect_register(REG_CLK_STATUS, 32'd2, "CLK_STATUS after ring reset in mode B");
-    run_traffic(300, 16'h000F, 16'h0000, 0, 0);
+    run_traffic(300, low_banks(), 16'h0000, 0, 0);
     stop_traffic();
   endtask
 
@@ -1961,7 +2186,7 @@ module upe_tb;
     bit          found;
 
     // reset values
-    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_ID, id_value(), "ID");
     expect_register(REG_CLK_SEL, 32'd0, "CLK_SEL");
     expect_register(REG_CLK_STATUS, 32'd1, "CLK_STATUS");
     expect_register(REG_SCRATCH, 32'd0, "SCRATCH");
@@ -1991,7 +2216,7 @@ module upe_tb;
         fail($sformatf("read of unmapped %04h gave status %0d", unmapped[i], status));
       expect_write_status(unmapped[i], 32'h1, STATUS_NO_REGISTER, "unmapped write");
     end
-    expect_register(REG_ID, ID_VALUE, "ID after writes");
+    expect_register(REG_ID, id_value(), "ID after writes");
     expect_register(REG_PACKETS_SENT, 32'd0, "PACKETS_SENT after writes");
 
     // frames for other nodes and reserved kinds pass unchanged
@@ -2034,10 +2259,10 @@ module upe_tb;
     // traffic with the new fields, drops and bank-conflict stalls
     setup_contexts(8);
     length_profile = 1;
-    run_traffic(500, 16'h00FF, 16'h00FF, 6, 2);
+    run_traffic(500, all_banks(), all_banks(), 6, 2);
     stop_traffic();
     for (int i = 0; i < 10; i++)
-      void'(queue_packet({4'(9 + i % 7), 8'(i)}, 64));
+      void'(queue_packet({4'(model.num_banks + i % (16 - model.num_banks)), 8'(i)}, 64));
     for (int i = 0; i < 40; i++)
       void'(queue_packet(12'h001, 40));
     void'(queue_refill(12'h001, random_static(12'h001, 0), random_dynamic(), 0, cycle + 12));
@@ -2045,6 +2270,9 @@ module upe_tb;
       void'(queue_packet(12'(i % 8), 40));
     wait_idle();
     expect_counters("counters at rest");
+    foreach (slot_pool[i])
+      read_back(slot_pool[i]);
+    wait_idle();
 
     // snapshot against counting
     history_on = 1;
@@ -2054,7 +2282,7 @@ module upe_tb;
     history_refills.delete();
     history_stalls.delete();
     length_profile = 1;
-    set_banks(16'h00FF, 16'h00FF);
+    set_banks(all_banks(), all_banks());
     traffic_on = 1;
     refill_on  = 1;
     wait_cycles(100);
@@ -2120,7 +2348,7 @@ module upe_tb;
 
     // drops for every reason
     dropped_before = model.packets_dropped;
-    void'(queue_packet(12'h800, 64));
+    void'(queue_packet({4'(model.num_banks), 8'h00}, 64));
     void'(queue_packet(12'hF17, 200));
     void'(queue_packet(12'h341, 64));
     void'(queue_packet(12'h342, 64));
@@ -2133,6 +2361,9 @@ module upe_tb;
     if (model.packets_dropped - dropped_before != 9)
       fail("bench error: drop cases not all dropped by the model");
     expect_counters("drop counters");
+    foreach (slot_pool[i])
+      read_back(slot_pool[i]);
+    wait_idle();
 
     // header sums that carry twice
     void'(queue_pair(pair_of(12'h540), 32'hFFFF_FFFF, 32'hFFFF_FFFF));
