@@ -35,7 +35,7 @@ FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                 WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) \
-                OPENROAD_EXE=$(PNR_EXE) \
+                OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \
                 BLOCK_NETLIST=$(abspath $(BLOCK_NETLIST)) \
                 BLOCK_SDC=$(abspath $(BLOCK_SDC)) \
                 UPE_CONSTRAINTS=$(CURDIR)/constraints
@@ -76,6 +76,10 @@ FLOORPLAN_INPUTS := $(BLOCK_NETLIST) $(SDC_SOURCES) tools/tools.mk flow/config.m
                     flow/taps.tcl flow/clock_mux.tcl flow/pdn.tcl flow/bumps.tcl flow/save_stage.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/check_place.tcl
 PLACE_INPUTS := $(STAMPS)/global_place.sum
+CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/post_cts.tcl
+GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.sum
+ROUTE_INPUTS := $(STAMPS)/global_route.sum
+FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl
 
 $(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -86,6 +90,18 @@ $(STAMPS)/global_place.sum: $(GLOBAL_PLACE_INPUTS) FORCE
 $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
+$(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(STAMPS)/global_route.sum: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.sum: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
 .PHONY: FORCE
 FORCE:
 
@@ -93,7 +109,7 @@ FORCE:
 # Stages
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place
+.PHONY: synth floorplan global_place place cts global_route route final
 
 synth: $(BLOCK_NETLIST)
 
@@ -102,6 +118,16 @@ floorplan: $(RESULTS)/floorplan.odb
 global_place: $(RESULTS)/global_place.odb
 
 place: $(RESULTS)/place.odb $(REPORTS)/place_timing.rpt $(RESULTS)/place.png $(REPORTS)/check_place.log
+
+cts: $(RESULTS)/cts.odb $(REPORTS)/cts_timing.rpt $(REPORTS)/cts_hold.rpt $(REPORTS)/cts_clocks.rpt
+
+global_route: $(RESULTS)/global_route.odb $(REPORTS)/global_route_timing.rpt $(REPORTS)/global_route_hold.rpt \
+              $(REPORTS)/global_route_clocks.rpt
+
+route: $(RESULTS)/route.odb $(REPORTS)/route_timing.rpt $(REPORTS)/route_hold.rpt $(RESULTS)/route.png
+
+final: $(RESULTS)/final.odb $(REPORTS)/final_timing.rpt $(REPORTS)/final_hold.rpt $(REPORTS)/final_clocks.rpt \
+       $(RESULTS)/final.png
 
 $(RESULTS)/floorplan.odb: $(STAMPS)/floorplan.sum
 	rm -rf $(FLOW_WORK)
@@ -127,19 +153,75 @@ $(RESULTS)/place.odb: $(STAMPS)/place.sum $(RESULTS)/global_place.odb
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call save_stage,3_place,place)
 
+$(RESULTS)/cts.odb: $(STAMPS)/cts.sum $(RESULTS)/place.odb
+	$(call restore_stage,place,3_place)
+	$(FLOW) do-4_1_cts do-4_cts
+	@mkdir -p $(REPORTS)
+	cp $(FLOW_REPORTS)/4_cts_tree.rpt $(REPORTS)/cts_tree.rpt
+	$(call save_stage,4_cts,cts)
+
+# Global routing repairs timing on its own wires, and its overflow decides
+# whether detailed routing is started at all.
+$(RESULTS)/global_route.odb: $(STAMPS)/global_route.sum $(RESULTS)/cts.odb
+	$(call restore_stage,cts,4_cts)
+	$(FLOW) do-5_1_grt
+	@mkdir -p $(REPORTS)
+	grep -A14 "Final congestion report" $(FLOW_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log \
+	  > $(REPORTS)/global_route_congestion.rpt
+	$(call save_stage,5_1_grt,global_route)
+
+$(RESULTS)/route.odb: $(STAMPS)/route.sum $(RESULTS)/global_route.odb
+	$(call restore_stage,global_route,5_1_grt)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@mkdir -p $(REPORTS)
+	cp $(FLOW_REPORTS)/5_route_drc.rpt $(REPORTS)/route_drc.rpt
+	$(call save_stage,5_route,route)
+
+# The DEF is written ahead of extraction, which drops the router's patches.
+$(RESULTS)/final.odb: $(STAMPS)/final.sum $(RESULTS)/route.odb
+	$(call restore_stage,route,5_route)
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $(RESULTS)/final.gds
+	$(call save_stage,6_final,final)
+
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
 
-$(REPORTS)/place_timing.rpt: $(RESULTS)/place.odb flow/report_timing.tcl
-	@mkdir -p $(REPORTS)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_report \
-	  TIMING_DATABASE=$(CURDIR)/$(RESULTS)/place.odb TIMING_REPORT=$(CURDIR)/$@
+# Before the tree the clocks are ideal. Wires are estimated from placement
+# or global routes, and extracted once routed.
+PARASITICS_place        := placement
+PARASITICS_cts          := placement
+PARASITICS_global_route := global_routing
+PARASITICS_route        := extracted
+PARASITICS_final        := extracted
+CLOCK_TREE_place        := 0
 
-$(RESULTS)/place.png: $(RESULTS)/place.odb flow/picture.tcl
+REPORT = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=report_$(2)_$(1) \
+	  TIMING_DATABASE=$(CURDIR)/$(RESULTS)/$(2).odb TIMING_PARASITICS=$(PARASITICS_$(2)) \
+	  TIMING_CLOCK_TREE=$(if $(CLOCK_TREE_$(2)),$(CLOCK_TREE_$(2)),1)
+
+$(REPORTS)/%_timing.rpt: $(RESULTS)/%.odb flow/report_timing.tcl
+	@mkdir -p $(REPORTS)
+	$(call REPORT,report_timing,$*) TIMING_CORNER=slow TIMING_REPORT=$(CURDIR)/$@
+
+$(REPORTS)/%_hold.rpt: $(RESULTS)/%.odb flow/report_timing.tcl
+	@mkdir -p $(REPORTS)
+	$(call REPORT,report_timing,$*) TIMING_CORNER=fast TIMING_REPORT=$(CURDIR)/$@
+
+$(REPORTS)/%_clocks.rpt: $(RESULTS)/%.odb flow/report_clocks.tcl
+	@mkdir -p $(REPORTS)
+	rm -f $@
+	for mode in func_a func_b; do \
+	  $(call REPORT,report_clocks,$*) CLOCK_SDC=$(CURDIR)/constraints/upe_$$mode.sdc \
+	    CLOCK_REPORT=$(CURDIR)/$@ > /dev/null || exit 1; \
+	done
+	cat $@
+
+$(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
-	  RUN_LOG_NAME_STEM=3_picture OPENROAD_EXE=$(OPENROAD) \
-	  PICTURE_DEF=$(CURDIR)/$(RESULTS)/place.def PICTURE_FILE=$(CURDIR)/$@
+	  RUN_LOG_NAME_STEM=picture_$* OPENROAD_EXE=$(OPENROAD) \
+	  PICTURE_DEF=$(CURDIR)/$(RESULTS)/$*.def PICTURE_FILE=$(CURDIR)/$@
 
 #------------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -169,6 +251,79 @@ check-floorplan-test: $(RESULTS)/global_place.odb
 	grep "^FAIL  macro orientation" $(RESULTS)/tests/turned_macro.log
 
 #------------------------------------------------------------------------------
+# Own checks
+#------------------------------------------------------------------------------
+
+.PHONY: own-checks own-checks-test clock-tree clock-tree-test slvt slvt-test
+
+# The checks run on the last netlist and layout of the flow. Each writes its
+# figures to $(CHECKS)/NAME.txt, and fails unless it prints a PASS line.
+CHECKS        := $(RESULTS)/checks
+CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/place.v)
+CHECK_DEF     ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
+CLOCK_DESIGN  ?= $(CHECK_DEF)
+CELL_LIBERTY   = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_SS_*.lib* \
+                            $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SLVT_SS_*.lib*)
+CLOCK_MODES   := func_a func_b shift
+
+include tools/checks.mk
+
+define judge
+grep -E '^(Mode|FIGURE|PASS|FAIL)' $(1).log > $(1).txt; cat $(1).txt; grep -q '^PASS' $(1).txt
+endef
+
+own-checks: scan-shift reset-4state clock-switch clock-tree slvt
+
+# Each check must fail once on a bad input of its own.
+own-checks-test: scan-shift-test reset-4state-test clock-switch-test clock-tree-test slvt-test
+
+# Zero-delay models of the cells that the netlist uses
+$(CHECKS)/cells.v: $(CHECK_NETLIST) scripts/cell_models.tcl
+	@mkdir -p $(CHECKS)
+	tclsh scripts/cell_models.tcl $@ $(CHECK_NETLIST) -- $(CELL_LIBERTY)
+
+# Chain lengths in chain order, as the scan shift testbench reads them
+$(CHECKS)/scan_lengths.hex: $(RESULTS)/scan_chains.txt
+	@mkdir -p $(CHECKS)
+	awk '{ count[$$1]++ } END { for (chain = 0; chain < 32; chain++) printf "%x\n", count[chain] }' $< > $@
+
+CLOCK_TREE = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl
+
+clock-tree: $(CLOCK_DESIGN)
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in $(CLOCK_MODES); do \
+	  $(CLOCK_TREE) RUN_LOG_NAME_STEM=clock_tree_$$mode CLOCK_MODE=$$mode \
+	    CLOCK_SDC=$(CURDIR)/constraints/upe_$$mode.sdc CLOCK_DESIGN=$(abspath $(CLOCK_DESIGN)) \
+	    CLOCK_SPEF=$(CURDIR)/$(CHECKS)/clock_tree.spef > $(CHECKS)/clock_tree_$$mode.log 2>&1 || status=1; \
+	  $(call judge,$(CHECKS)/clock_tree_$$mode) || status=1; \
+	done; exit $$status
+
+# The check must fail on a layout whose clk_core root drives nothing.
+clock-tree-test: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)/tests
+	awk -f tests/cases/clock_unhooked.awk $(CHECK_DEF) > $(CHECKS)/tests/clock_unhooked.def
+	! $(CLOCK_TREE) RUN_LOG_NAME_STEM=clock_tree_test CLOCK_MODE=func_a \
+	  CLOCK_SDC=$(CURDIR)/constraints/upe_func_a.sdc CLOCK_DESIGN=$(CURDIR)/$(CHECKS)/tests/clock_unhooked.def \
+	  CLOCK_SPEF=$(CURDIR)/$(CHECKS)/tests/clock_unhooked.spef > $(CHECKS)/tests/clock_unhooked.log 2>&1
+	grep "^FAIL  clk_core reaches no register or SRAM clock pin" $(CHECKS)/tests/clock_unhooked.log
+
+CELL_SHARE = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_share.tcl
+
+slvt: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	$(CELL_SHARE) RUN_LOG_NAME_STEM=cell_share SHARE_DEF=$(abspath $(CHECK_DEF)) \
+	  > $(CHECKS)/slvt.log 2>&1; \
+	status=$$?; $(call judge,$(CHECKS)/slvt) && exit $$status; exit 1
+
+# The check must fail on a layout copy in which half the LVT cells are SLVT.
+slvt-test: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)/tests
+	awk -f tests/cases/slvt_swap.awk $(CHECK_DEF) > $(CHECKS)/tests/slvt_swap.def
+	! $(CELL_SHARE) RUN_LOG_NAME_STEM=cell_share_test SHARE_DEF=$(CURDIR)/$(CHECKS)/tests/slvt_swap.def \
+	  > $(CHECKS)/tests/slvt_swap.log 2>&1
+	grep "^FAIL  SLVT is" $(CHECKS)/tests/slvt_swap.log
+
+#------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 
@@ -181,7 +336,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci: ci-function ci-flow ci-equivalence ci-early
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 ci-flow:
 	$(MAKE) global_place check-floorplan check-floorplan-test
@@ -191,6 +346,19 @@ ci-equivalence: ci-flow
 
 ci-early: ci-flow
 	$(SIGNOFF) --early $(RESULTS)/global_place.def --out $(SIGNOFF_OUT)/early
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+
+# The whole sign-off of the final layout, then the project's own checks. Both
+# always run, and the target fails if either did.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/upe || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 #------------------------------------------------------------------------------
 # Housekeeping

@@ -75,9 +75,32 @@ export SCAN_CHAINS           = 32
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 #------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# The timing repair of the stage runs in the hook, after the constraints are
+# read again with the tree in place. Times are in ps.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS    = 1
+
+# Repair reads setup and hold at both corners. No hold margin is added,
+# because every scan hop is a short path and a margin of 15 ps took 12,600
+# hold buffers. The 8 ps of hold uncertainty stand in the constraints.
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 0
+
+#------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
 
 # Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+#------------------------------------------------------------------------------
+# Final
+#------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl

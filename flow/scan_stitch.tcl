@@ -110,6 +110,8 @@ proc port_net {block name} {
   return $net
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
 # The listing gives chain, position from scan_in and instance, one a line.
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -127,7 +129,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # The scan output was tied low in the netlist. Its tie cell is removed and
-  # the port joins the last flip-flop's output.
+  # the port joins the last flip-flop's output through a buffer, because the
+  # port buffers were put in while the port was still tied.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tied  [$bterm getNet]
   $bterm disconnect
@@ -142,7 +145,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $bterm connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $flops end] getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   set position 0
   foreach inst $flops {
@@ -152,3 +162,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts [format "Scan: chain %2d, %5d flip-flops" $chain [llength $flops]]
 }
 close $listing
+
+global_connect

@@ -40,6 +40,8 @@ gds   = "build/upe/final.gds"
 # overwriting model stands in for it
 [[macro]]
 name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["sim/fakeram_256x64.v"]
 
 # ------------------------------------------------------------------------------
@@ -110,6 +112,176 @@ reason = "in shift the reset synchronizers, which no scan chain passes, still ta
 # The corner and the SRAM power stand in the specification's limits. The drop
 # is fed at the bumps, 40 um apart on each rail with VDD and VSS offset by
 # 20 um. The floorplan stage writes their places to build/upe/power_sources.toml,
-# and they go here as sources.VDD and sources.VSS.
+# one point on each M9 strap of a bump's bundle, and they are copied here.
 [power]
-mode = "func_a"
+mode     = "func_a"
+workload = "test=workload"
+sources.VDD = [
+  ["M9", 25.537, 13.150],
+  ["M9", 31.537, 13.150],
+  ["M9", 37.537, 13.150],
+  ["M9", 25.537, 53.150],
+  ["M9", 31.537, 53.150],
+  ["M9", 37.537, 53.150],
+  ["M9", 25.537, 93.150],
+  ["M9", 31.537, 93.150],
+  ["M9", 37.537, 93.150],
+  ["M9", 25.537, 133.150],
+  ["M9", 31.537, 133.150],
+  ["M9", 37.537, 133.150],
+  ["M9", 25.537, 173.150],
+  ["M9", 31.537, 173.150],
+  ["M9", 37.537, 173.150],
+  ["M9", 65.537, 13.150],
+  ["M9", 71.537, 13.150],
+  ["M9", 77.537, 13.150],
+  ["M9", 65.537, 53.150],
+  ["M9", 71.537, 53.150],
+  ["M9", 77.537, 53.150],
+  ["M9", 65.537, 93.150],
+  ["M9", 71.537, 93.150],
+  ["M9", 77.537, 93.150],
+  ["M9", 65.537, 133.150],
+  ["M9", 71.537, 133.150],
+  ["M9", 77.537, 133.150],
+  ["M9", 65.537, 173.150],
+  ["M9", 71.537, 173.150],
+  ["M9", 77.537, 173.150],
+  ["M9", 105.537, 13.150],
+  ["M9", 111.537, 13.150],
+  ["M9", 117.537, 13.150],
+  ["M9", 105.537, 53.150],
+  ["M9", 111.537, 53.150],
+  ["M9", 117.537, 53.150],
+  ["M9", 105.537, 93.150],
+  ["M9", 111.537, 93.150],
+  ["M9", 117.537, 93.150],
+  ["M9", 105.537, 133.150],
+  ["M9", 111.537, 133.150],
+  ["M9", 117.537, 133.150],
+  ["M9", 105.537, 173.150],
+  ["M9", 111.537, 173.150],
+  ["M9", 117.537, 173.150],
+  ["M9", 145.537, 13.150],
+  ["M9", 151.537, 13.150],
+  ["M9", 157.537, 13.150],
+  ["M9", 145.537, 53.150],
+  ["M9", 151.537, 53.150],
+  ["M9", 157.537, 53.150],
+  ["M9", 145.537, 93.150],
+  ["M9", 151.537, 93.150],
+  ["M9", 157.537, 93.150],
+  ["M9", 145.537, 133.150],
+  ["M9", 151.537, 133.150],
+  ["M9", 157.537, 133.150],
+  ["M9", 145.537, 173.150],
+  ["M9", 151.537, 173.150],
+  ["M9", 157.537, 173.150],
+  ["M9", 185.537, 13.150],
+  ["M9", 191.537, 13.150],
+  ["M9", 197.537, 13.150],
+  ["M9", 185.537, 53.150],
+  ["M9", 191.537, 53.150],
+  ["M9", 197.537, 53.150],
+  ["M9", 185.537, 93.150],
+  ["M9", 191.537, 93.150],
+  ["M9", 197.537, 93.150],
+  ["M9", 185.537, 133.150],
+  ["M9", 191.537, 133.150],
+  ["M9", 197.537, 133.150],
+  ["M9", 185.537, 173.150],
+  ["M9", 191.537, 173.150],
+  ["M9", 197.537, 173.150],
+]
+sources.VSS = [
+  ["M9", 5.537, 13.150],
+  ["M9", 11.537, 13.150],
+  ["M9", 17.537, 13.150],
+  ["M9", 5.537, 53.150],
+  ["M9", 11.537, 53.150],
+  ["M9", 17.537, 53.150],
+  ["M9", 5.537, 93.150],
+  ["M9", 11.537, 93.150],
+  ["M9", 17.537, 93.150],
+  ["M9", 5.537, 133.150],
+  ["M9", 11.537, 133.150],
+  ["M9", 17.537, 133.150],
+  ["M9", 5.537, 173.150],
+  ["M9", 11.537, 173.150],
+  ["M9", 17.537, 173.150],
+  ["M9", 45.537, 13.150],
+  ["M9", 51.537, 13.150],
+  ["M9", 57.537, 13.150],
+  ["M9", 45.537, 53.150],
+  ["M9", 51.537, 53.150],
+  ["M9", 57.537, 53.150],
+  ["M9", 45.537, 93.150],
+  ["M9", 51.537, 93.150],
+  ["M9", 57.537, 93.150],
+  ["M9", 45.537, 133.150],
+  ["M9", 51.537, 133.150],
+  ["M9", 57.537, 133.150],
+  ["M9", 45.537, 173.150],
+  ["M9", 51.537, 173.150],
+  ["M9", 57.537, 173.150],
+  ["M9", 85.537, 13.150],
+  ["M9", 91.537, 13.150],
+  ["M9", 97.537, 13.150],
+  ["M9", 85.537, 53.150],
+  ["M9", 91.537, 53.150],
+  ["M9", 97.537, 53.150],
+  ["M9", 85.537, 93.150],
+  ["M9", 91.537, 93.150],
+  ["M9", 97.537, 93.150],
+  ["M9", 85.537, 133.150],
+  ["M9", 91.537, 133.150],
+  ["M9", 97.537, 133.150],
+  ["M9", 85.537, 173.150],
+  ["M9", 91.537, 173.150],
+  ["M9", 97.537, 173.150],
+  ["M9", 125.537, 13.150],
+  ["M9", 131.537, 13.150],
+  ["M9", 137.537, 13.150],
+  ["M9", 125.537, 53.150],
+  ["M9", 131.537, 53.150],
+  ["M9", 137.537, 53.150],
+  ["M9", 125.537, 93.150],
+  ["M9", 131.537, 93.150],
+  ["M9", 137.537, 93.150],
+  ["M9", 125.537, 133.150],
+  ["M9", 131.537, 133.150],
+  ["M9", 137.537, 133.150],
+  ["M9", 125.537, 173.150],
+  ["M9", 131.537, 173.150],
+  ["M9", 137.537, 173.150],
+  ["M9", 165.537, 13.150],
+  ["M9", 171.537, 13.150],
+  ["M9", 177.537, 13.150],
+  ["M9", 165.537, 53.150],
+  ["M9", 171.537, 53.150],
+  ["M9", 177.537, 53.150],
+  ["M9", 165.537, 93.150],
+  ["M9", 171.537, 93.150],
+  ["M9", 177.537, 93.150],
+  ["M9", 165.537, 133.150],
+  ["M9", 171.537, 133.150],
+  ["M9", 177.537, 133.150],
+  ["M9", 165.537, 173.150],
+  ["M9", 171.537, 173.150],
+  ["M9", 177.537, 173.150],
+  ["M9", 205.537, 13.150],
+  ["M9", 211.537, 13.150],
+  ["M9", 217.537, 13.150],
+  ["M9", 205.537, 53.150],
+  ["M9", 211.537, 53.150],
+  ["M9", 217.537, 53.150],
+  ["M9", 205.537, 93.150],
+  ["M9", 211.537, 93.150],
+  ["M9", 217.537, 93.150],
+  ["M9", 205.537, 133.150],
+  ["M9", 211.537, 133.150],
+  ["M9", 217.537, 133.150],
+  ["M9", 205.537, 173.150],
+  ["M9", 211.537, 173.150],
+  ["M9", 217.537, 173.150],
+]
