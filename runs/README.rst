@@ -9,17 +9,25 @@ Run records
 Every run that decided something has a record in this folder. The table
 gives the stage each run reached and its main figures. Timing is func_a at
 the slow corner (SS, 0.63 V, 100 C) with 5 % OCV and 30 ps of uncertainty,
-read by ``flow/report_timing.tcl``. Before the clock tree the clocks are
-ideal and the wires are estimated from placement. A dash means that the
-figure does not exist at that stage.
+read by ``flow/report_timing.tcl``, and hold is read at the fast corner
+(FF, 0.77 V, 25 C) in a session of its own. Before the clock tree the clocks
+are ideal and the wires are estimated from placement. Behind the tree the
+clocks are propagated, and routed wires are extracted. WNS is the worst
+slack, so a met run shows a positive figure. Overflow counts the global
+routing edges that are short of tracks. A dash means that the figure does
+not exist at that stage.
 
 ========= ======================= ======== ======== ====== ======== ===== ============================
 Run       Stage reached           WNS (ps) TNS (ps) Hold   Overflow  DRC   Area (cells + macros, um2)
 ========= ======================= ======== ======== ====== ======== ===== ============================
 place-01  detailed placement      -114.0   -803.2   \-     \-        \-    12,059 + 11,938
 place-02  detailed placement      +21.8    0.0      \-     \-        \-    11,038 + 10,534
+cts-01    clock tree              +2.3     0.0      +6.0   \-        \-    12,319 + 10,534
+cts-02    clock tree              +2.7     0.0      +5.4   \-        \-    12,046 + 10,534
+route-01  GDS                     +8.9     0.0      -1.0   0         0     11,972 + 10,534
+route-02  GDS                     +17.6    0.0      -7.8   0         0     12,012 + 10,534
 ========= ======================= ======== ======== ====== ======== ===== ============================
 
-The pictures are written by ``make place`` (``flow/picture.tcl``) into
-``build/upe/place.png`` and reduced for this folder with ImageMagick
-(``convert place.png -resize 1000x -strip -colors 64``).
+The pictures are written by ``make place``, ``make route`` and ``make final``
+(``flow/picture.tcl``) into ``build/upe/`` and reduced for this folder with
+ImageMagick (``convert final.png -resize 1000x -strip -colors 64``).
