@@ -32,8 +32,8 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 # checker refuses paths through links, so it runs in the real folder.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@folder=$$(realpath -m build/upe/eqcheck) && \
 	mkdir -p $$folder && \
 	gatesyn tools/eqcheck.tcl $(EQ_NETLIST) $$folder > $$folder/prepare.log 2>&1 && \
