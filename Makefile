@@ -342,7 +342,7 @@ ci-flow:
 	$(MAKE) global_place check-floorplan check-floorplan-test
 
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS)/global_place.v
+	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/global_place.v
 
 ci-early: ci-flow
 	$(SIGNOFF) --early $(RESULTS)/global_place.def --out $(SIGNOFF_OUT)/early
