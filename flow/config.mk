@@ -49,6 +49,13 @@ export FLOORPLAN_UTILIZATION = 52
 export CORE_ASPECT_RATIO     = 0.8333
 export CORE_MARGIN           = 1.08
 
+# The outline is frozen with the RTL, at the size that flow/floorplan.tcl
+# derived from the frozen netlist by the rule above (run signoff-01): core
+# 220.914 x 184.140 um, die 223.074 x 186.300 um (41,558.7 um2). The hook
+# keeps a given outline as it is.
+export DIE_AREA              = 0 0 223.074 186.300
+export CORE_AREA             = 1.080 1.080 221.994 185.220
+
 export MACRO_CHANNEL         = 8
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_ROWS_HALO_X     = 2
