@@ -16,27 +16,42 @@
 
 inside && $1 == "-" {
   root = ($2 == "u_clock_mux.clk_core")
+  properties = 0
   if (root) {
     found++
   }
 }
 
+# Pins come before the first property. Properties and routed wires of the
+# net are dropped, and only the closing semicolon is kept.
 inside && root {
   line = $0
-  kept = ""
-  while (match(line, /\( [^)]* \)/)) {
-    pin = substr(line, RSTART, RLENGTH)
-    if (pin ~ /^\( (u_clock_mux\.u_select Y|PIN [^ ]*) \)$/) {
-      kept = kept " " pin
-    } else {
-      removed++
+  closed = (line ~ /;[ \t]*$/)
+  plus = index(line, "+")
+  if (!properties) {
+    pins = plus ? substr(line, 1, plus - 1) : line
+    kept = ""
+    while (match(pins, /\( [^)]* \)/)) {
+      pin = substr(pins, RSTART, RLENGTH)
+      if (pin ~ /^\( (u_clock_mux\.u_select Y|PIN [^ ]*) \)$/) {
+        kept = kept " " pin
+      } else {
+        removed++
+      }
+      pins = substr(pins, RSTART + RLENGTH)
     }
-    line = substr(line, RSTART + RLENGTH)
+  } else {
+    kept = ""
+  }
+  if (plus) {
+    properties = 1
   }
   if ($1 == "-") {
-    $0 = "    - " $2 kept line
-  } else {
-    $0 = "     " kept line
+    kept = "    - " $2 kept
+  }
+  $0 = kept (closed ? " ;" : "")
+  if ($0 == "") {
+    next
   }
 }
 
