@@ -47,27 +47,50 @@ out of range.
 1.2 Size
 --------
 
-The cell counts of the first synthesis at 7 banks (run ``place-02``) are
-given by unit below. Flip-flops are counted before the scan swap.
+The cell counts of the synthesis of the frozen RTL at 7 banks (run
+``signoff-01``) are given by unit below. Flip-flops are counted before the
+scan swap.
 
 ================== ======== ==============================================
 Unit               Cells    Largest part
 ================== ======== ==============================================
-``u_ingress``      15,508   header-size table, 3,584 flip-flops
-``u_banks``        14,924   write buffers, 4,032 flip-flops
-``u_delay``        7,010    six stages of 1,153 bits
-``u_merge``        6,079    byte shift and output buffer
-``u_ring``         2,229    ring node, counters, crossings
-``u_header``       1,426    checksum and header registers
-``u_update``       1,235    increments and forwarding
-``u_refill``       988      request queue and response
-others             99       clock mux, reset synchronizers, top
-total              49,495
+``u_ingress``      15,937   header-size table, 3,584 flip-flops
+``u_banks``        15,398   write buffers, 4,032 flip-flops
+``u_delay``        7,007    six stages of 1,153 bits
+``u_merge``        6,070    byte shift and output buffer
+``u_ring``         2,161    ring node, counters, crossings
+``u_header``       1,440    checksum and header registers
+``u_update``       1,254    increments and forwarding
+``u_refill``       987      request queue and response
+others             93       clock mux, reset synchronizers, top
+total              50,347
 ================== ======== ==============================================
 
 Placement adds port buffers and repair, which gave 55,700 placed cells
-without taps. The corrected planned size is therefore about 56,000 placed
-cells, before the clock tree and hold repair.
+without taps in run ``place-02``. The clock tree and hold repair then add
+about 10,000 cells, most of them hold buffers on scan hops, and the routed
+block has 65,707 cells without taps or fill (run ``signoff-01``). The
+corrected planned size is therefore about 56,000 placed cells before the
+clock tree and 66,000 after hold repair.
+
+1.3 RTL freeze
+--------------
+
+The RTL is frozen as of run ``signoff-01``, in which the whole sign-off
+passed in all three modes at every corner on the routed layout. The
+frozen floorplan has the outline below, which the flow now takes as given.
+
+===================== =========================
+Quantity              Value
+===================== =========================
+die                   223.074 x 186.300 um
+die area              41,558.7 um2
+core                  220.914 x 184.140 um
+core area             40,679.1 um2
+===================== =========================
+
+After the freeze, every RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and its commit names that reason.
 
 2. Units
 ========
@@ -453,19 +476,21 @@ Instance                        Count         Contents
 9.1 Outline
 -----------
 
-The core is sized from the first synthesis for a starting utilization of
-52 % (cells and macros over the core) at 1.2 times as wide as tall. The
-flip-flops are counted at the size of their scan twins, because they are
-swapped before placement.
+The core is sized from the synthesized netlist for a starting utilization
+of 52 % (cells and macros over the core) at 1.2 times as wide as tall, and
+rounded up to whole sites and rows. The flip-flops are counted at the size
+of their scan twins, because they are swapped before placement. The figures
+below are those of the frozen netlist, whose outline the flow has kept
+since the freeze.
 
 ===================================== ==========================
 Quantity                              Value
 ===================================== ==========================
-cell area, flip-flops at scan size    10,545 um2
+cell area, flip-flops at scan size    10,609 um2
 macro area, 15 x 16.72 x 42.0 um      10,534 um2
-core area at 52 %                     40,536 um2
-core                                  220.59 x 183.87 um
-die, 1.08 um margin                   222.75 x 186.03 um
+core area at 52 %                     40,658 um2
+core, whole sites and rows            220.914 x 184.140 um
+die, 1.08 um margin                   223.074 x 186.300 um
 ===================================== ==========================
 
 9.2 Macros and cells
