@@ -1753,6 +1753,7 @@ module upe_tb;
   task automatic test_one_bank();
     upe_packet marks [6];
     int        offsets [6] = '{0, 3, 4, 5, 6, 7};
+    int        merge_offsets [6] = '{0, 1, 3, 4, 11, 18};
     setup_contexts(16);
 
     // stale write-back pattern
@@ -1794,6 +1795,24 @@ module upe_tb;
         for (int i = 0; i < count; i++)
           read_back({4'(b), 8'(i)});
         wait_idle();
+      end
+
+    // Each round leaves one new entry in the bank's buffer and merges the next
+    // write-back of its slot into it, so eight rounds merge at every position.
+    // The slot is then read after a direct write-back, which no entry may shadow.
+    for (int b = 0; b < model.num_banks; b++)
+      for (int round = 0; round < 8; round++) begin
+        marks[0] = queue_packet({4'(b), 8'h00}, 64, 6);
+        marks[1] = queue_packet({4'(b), 8'h00}, 64);
+        marks[2] = queue_packet({4'(b), 8'h01}, 64, 1);
+        marks[3] = queue_packet({4'(b), 8'h01}, 64);
+        marks[4] = queue_packet({4'(b), 8'h00}, 64, 6);
+        marks[5] = queue_packet({4'(b), 8'h00}, 64, 6);
+        wait_idle();
+        foreach (marks[i])
+          if (marks[i].accept_cycle - marks[0].accept_cycle != merge_offsets[i])
+            fail($sformatf("merge pattern in bank %0d start %0d at cycle %0d, expected %0d", b, i,
+                           marks[i].accept_cycle - marks[0].accept_cycle, merge_offsets[i]));
       end
 
     // every used dynamic word
