@@ -48,8 +48,11 @@ module upe_tb;
 
   localparam bit [1:0] NODE_ID = 2'd1;
 
-  logic          core_rst_n = 1'b0;
-  logic          ring_rst_n = 1'b0;
+  // Both resets start high and fall in power_on() 10 ps after time zero, ahead
+  // of every clock edge, so that the asynchronous resets see an edge whatever
+  // state the flip-flops start in, as the level of a real power-on reset acts.
+  logic          core_rst_n = 1'b1;
+  logic          ring_rst_n = 1'b1;
 
   logic          s_axis_tvalid = 1'b0;
   logic          s_axis_tready;
@@ -1425,6 +1428,8 @@ module upe_tb;
 
   // both resets low; the core outputs are judged only once clk_core runs again
   task automatic power_on();
+    if ($realtime == 0.0)
+      #0.01;
     core_rst_n        = 1'b0;
     ring_rst_n        = 1'b0;
     core_reset_active = 1'b1;
