@@ -111,3 +111,9 @@ max = 11
 figure = "latency_spread_cycles"   # first-beat latency equal in every run and mode
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline frozen with the RTL: die 223.074 x 186.300 um, 52 % starting utilization at 1.2:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 41560
