@@ -458,15 +458,110 @@ traffic                                            its checksum matches its TTL.
 9. Clock switch sequence
 ========================
 
-Firmware switches the rate plan as follows.
+Firmware changes the rate plan in three parts. It stops the traffic
+generator and the DRAM agent, runs the switch steps of this section over the
+ring, and, once they end in done, moves the partners to the new source and
+restarts traffic. During the switch clk_core stays low for at least two
+periods of the new source, and its phases are never shorter than those of
+the source in use (500 ps at clk_a).
 
-1. Stop the traffic generator and the DRAM agent.
-2. Wait until the egress is idle. 64 cycles of clk_core after the last
-   ingress or refill transfer is enough.
-3. Write ``CLK_SEL`` with the new source.
-4. Read ``CLK_STATUS`` until it shows only the new source active.
-5. Switch the partners to the new source and restart traffic.
+The steps are kept in one source, ``doc/clock_switch.json``.
+``scripts/clock_switch.py`` writes from it the firmware header
+``upe_clock_switch.h`` (``make firmware-sequence``, into ``build/handoff/``)
+and the step table that the netlist clock switch simulation executes, so the
+sequence handed over is the one that was simulated. The header gives every
+offset, value, mask and cycle count as a ``UPE_`` macro, and the steps of
+both switches as the array ``upe_clock_steps``.
 
-During the switch clk_core stays low for at least two periods of the new source.
-Its phases are never shorter than those of the source in use (500 ps at
-clk_a).
+9.1 Steps
+---------
+
+Both switches have the same steps and differ only in the values of the new
+and the old source, which are given in the following table. The first step
+is the index of the switch in ``upe_clock_steps``.
+
+========= ========= ================ ================ ====================== ======================
+Switch    First     ``CLK_SEL`` new  ``CLK_SEL`` old  ``CLK_STATUS`` new     ``CLK_STATUS`` old
+========= ========= ================ ================ ====================== ======================
+to clk_a  0         0x0              0x1              0x01                   0x02
+to clk_b  14        0x1              0x0              0x02                   0x01
+========= ========= ================ ================ ====================== ======================
+
+The steps are listed in the following table, numbered from the first step of
+the switch. A poll reads ``CLK_STATUS`` until the value read, under the
+mask, equals the value in the table, and then goes on with the next step.
+
+==== ================================ ============== ======== ====== =========== ==========
+Step Action                           Register       Value    Mask   Bound       Time-out
+==== ================================ ============== ======== ====== =========== ==========
+0    wait 64 cycles of clk_core
+1    write                            ``CLK_SEL``    new
+2    poll                             ``CLK_STATUS`` new      0x03   16          step 4
+3    done
+4    poll, one read                   ``CLK_STATUS`` old      0x03   0           step 10
+5    hold ``core_rst_n`` and
+     ``ring_rst_n`` low for 3 cycles
+     of clk_ring (power-on reset)
+6    wait 5 cycles of clk_ring
+7    write                            ``CLK_SEL``    new
+8    poll                             ``CLK_STATUS`` new      0x13   16          step 13
+9    fail with code 2
+10   write                            ``CLK_SEL``    old
+11   poll                             ``CLK_STATUS`` old      0x03   16          step 5
+12   fail with code 1
+13   fail with code 3
+==== ================================ ============== ======== ====== =========== ==========
+
+The wait of step 0 lets the egress run empty after the last ingress or
+refill transfer, and steps 5 and 6 follow the reset rules of section 7. In
+the header the time-out steps are indices into ``upe_clock_steps``.
+
+A poll times out on the first read that does not match and whose header was
+sent at least the bound, in cycles of clk_ring, after the header of the write
+before it, so a bound of 0 allows one read. Both counts start at a header
+that firmware sends, and the ring latency, which is the same for the write
+and the read, drops out. The bound is 16 cycles because the handshake takes
+at most four periods of each source (10.4 ns) and the status synchronizers
+three edges of clk_ring, so that a read sent 5 cycles after the write
+already shows the new source, and the rest is margin for a source that is
+slow to start. The simulation reads the new source with the first read,
+5 cycles after the write, in both directions.
+
+9.2 Failures
+------------
+
+A switch that does not end in done ends with one of the codes in the
+following table. Firmware reports the code, and the table gives the state
+that the block is left in.
+
+==== ====================== ============================================================
+Code Name                   State after the switch
+==== ====================== ============================================================
+1    NEW_SOURCE_SILENT      The new source did not start. clk_core runs on the old
+                            source again, and traffic can restart on it.
+2    OLD_SOURCE_STOPPED     The old source had stopped. After a power-on reset clk_core
+                            runs on the new source, and every register and context must
+                            be loaded again.
+3    NO_SOURCE              clk_core does not run after the power-on reset.
+==== ====================== ============================================================
+
+A source that does not toggle stops the handshake in its own domain. When
+the new source is silent, the old gate closes and clk_core stays low with
+``CLK_STATUS`` at 0x00. Writing the old source back reopens the old gate,
+because the old side never saw the new enable rise (steps 10 to 12).
+
+When the old source stops while its gate is open, its enable can never fall,
+the new side waits for it indefinitely, and ``CLK_STATUS`` keeps showing the
+old source. No write of ``CLK_SEL`` releases this. The power-on reset clears
+the handshake asynchronously, and the new source then starts alone (steps 4
+to 9). If the old source stopped high, its gate holds clk_core high until that
+source toggles again. The poll of step 8 therefore also waits for the core
+reset to end, which takes edges of clk_core, and times out with code 3 in
+this case.
+
+The netlist simulation reached every failure code. With clk_b held low the
+switch to clk_b ended with code 1. With clk_a stopped low it ended with
+code 2 and the following switch to clk_a with code 1, and with clk_a stopped
+high it ended with code 3. No run showed a phase of clk_core shorter than
+500 ps. The time-out of step 11, which needs both sources to stop, was not
+simulated.

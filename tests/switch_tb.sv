@@ -1,5 +1,5 @@
 // ============================================================================
-// switch_tb.sv : clk_core phases through a switch from A to B and back
+// switch_tb.sv : clk_core phases through the firmware clock switch
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -25,12 +25,30 @@ module switch_tb;
   logic clk_ring = 1'b0;
   logic clk_scan = 1'b0;
 
+  // +silent_clk_b keeps clk_b low from the start. +stop_clk_a=LEVEL stops
+  // clk_a at LEVEL just before the first switch to B. A source that stops
+  // first completes its phase, so a stop alone never makes a short phase.
+  bit run_a = 1'b1;
+  bit run_b = !$test$plusargs("silent_clk_b");
+  bit stop_a;
+  int stop_a_level;
+
+  initial stop_a = $value$plusargs("stop_clk_a=%d", stop_a_level);
+
   // The sources run out of phase with each other and with the ring
-  initial forever #(PERIOD_A_NS / 2.0) clk_a = ~clk_a;
+  initial forever begin
+    #(PERIOD_A_NS / 2.0);
+    if (run_a || clk_a !== stop_a_level[0])
+      clk_a = ~clk_a;
+  end
 
   initial begin
     #0.3;
-    forever #(PERIOD_B_NS / 2.0) clk_b = ~clk_b;
+    forever begin
+      #(PERIOD_B_NS / 2.0);
+      if (run_b || clk_b)
+        clk_b = ~clk_b;
+    end
   end
 
   initial begin
@@ -128,14 +146,16 @@ module switch_tb;
   // Ring access
   // ==========================================================================
 
-  localparam bit [1:0]  KIND_READ     = 2'd0;
-  localparam bit [1:0]  KIND_WRITE    = 2'd1;
-  localparam bit [1:0]  KIND_RESPONSE = 2'd2;
-  localparam bit [15:0] CLK_SEL       = 16'h004;
-  localparam bit [15:0] CLK_STATUS    = 16'h008;
+  localparam bit [1:0] KIND_READ     = 2'd0;
+  localparam bit [1:0] KIND_WRITE    = 2'd1;
+  localparam bit [1:0] KIND_RESPONSE = 2'd2;
 
   int errors;
   int tag;
+  int ring_cycles;
+
+  always @(posedge clk_ring)
+    ring_cycles++;
 
   // Responses are collected by tag. A valid flit after an idle cycle or
   // after a data flit is a header.
@@ -161,13 +181,16 @@ module switch_tb;
     end
   end
 
+  // sent is the clk_ring cycle of the header flit
   task automatic ring_access(input bit [1:0] kind, input bit [15:0] address,
-                             input bit [31:0] data_in, output bit [31:0] data_out);
+                             input bit [31:0] data_in, output bit [31:0] data_out,
+                             output int sent);
     bit [9:0] frame_tag;
 
     frame_tag = 10'(tag++);
     answered[frame_tag] = 1'b0;
     @(negedge clk_ring);
+    sent          = ring_cycles;
     ring_in_valid = 1'b1;
     ring_in_data  = {kind, NODE_ID, 2'b00, frame_tag, address};
     @(negedge clk_ring);
@@ -193,24 +216,115 @@ module switch_tb;
     end
   endtask
 
-  task automatic switch_to(input bit source, output realtime taken);
-    bit [31:0] status;
-    bit [1:0]  wanted;
-    realtime   start;
+  // ==========================================================================
+  // Switch steps
+  // ==========================================================================
 
-    wanted = source ? 2'b10 : 2'b01;
-    start  = $realtime;
-    ring_access(KIND_WRITE, CLK_SEL, 32'(source), status);
-    for (int poll = 0; poll < 100; poll++) begin
-      ring_access(KIND_READ, CLK_STATUS, '0, status);
-      if (status[1:0] === wanted)
-        break;
+  // Steps, offsets, values, masks and bounds come only from the generated
+  // table, which is the one handed to firmware.
+  `include "clock_switch.svh"
+
+  localparam int MAX_STEPS = 64;
+
+  // A drain wait counts clk_core edges, but gives up after as long as they
+  // take on the slower source, because a stopped source also stops clk_core.
+  task automatic wait_core(input int cycles);
+    fork
+      begin
+        fork
+          repeat (cycles) @(posedge `CORE_CLOCK );
+          #(cycles * PERIOD_B_NS);
+        join_any
+        disable fork;
+      end
+    join
+  endtask
+
+  task automatic run_switch(input string source, input int first, output bit done,
+                            output realtime taken, output int poll_cycles);
+    clock_step_t step;
+    int          index;
+    int          written;
+    int          sent;
+    bit [31:0]   data;
+    bit          timed_out;
+    realtime     start;
+
+    index     = first;
+    done      = 1'b0;
+    timed_out = 1'b0;
+    start     = -1.0;
+    for (int count = 0; count < MAX_STEPS; count++) begin
+      step = CLOCK_STEPS[index];
+      case (step.op)
+        CLOCK_OP_WAIT_CORE: begin
+          wait_core(int'(step.cycles));
+          index++;
+        end
+
+        CLOCK_OP_WAIT_RING: begin
+          repeat (step.cycles) @(negedge clk_ring);
+          index++;
+        end
+
+        CLOCK_OP_WRITE: begin
+          if (start < 0.0)
+            start = $realtime;
+          ring_access(KIND_WRITE, step.offset, step.value, data, written);
+          $display("      switch to %s: step %0d wrote 0x%0h to 0x%03h in clk_ring cycle %0d",
+                   source, index, step.value, step.offset, written);
+          index++;
+        end
+
+        // Reads until a match, or until a read sent at or past the bound
+        // still does not match
+        CLOCK_OP_POLL: begin
+          do
+            ring_access(KIND_READ, step.offset, '0, data, sent);
+          while ((data & step.mask) !== step.value && sent - written < int'(step.cycles));
+          if ((data & step.mask) === step.value) begin
+            poll_cycles = sent - written;
+            index++;
+          end else begin
+            if (!timed_out)
+              $display("FAIL  switch to %s: step %0d read 0x%02h under mask 0x%02h, not 0x%02h, %0d clk_ring cycles after the write, bound %0d",
+                       source, index, data & step.mask, step.mask, step.value, sent - written, step.cycles);
+            timed_out = 1'b1;
+            errors++;
+            index = step.timeout;
+          end
+        end
+
+        CLOCK_OP_RESET: begin
+          core_rst_n = 1'b0;
+          ring_rst_n = 1'b0;
+          repeat (step.cycles) @(negedge clk_ring);
+          core_rst_n = 1'b1;
+          ring_rst_n = 1'b1;
+          index++;
+        end
+
+        CLOCK_OP_DONE: begin
+          taken = $realtime - start;
+          done  = 1'b1;
+          return;
+        end
+
+        CLOCK_OP_FAIL: begin
+          $display("FAIL  switch to %s ended at step %0d with failure %0d", source, index, step.value);
+          errors++;
+          return;
+        end
+
+        default: begin
+          $display("FAIL  switch to %s: step %0d has the unknown op %0d", source, index, step.op);
+          errors++;
+          return;
+        end
+      endcase
     end
-    taken = $realtime - start;
-    if (status[1:0] !== wanted) begin
-      $display("FAIL  CLK_STATUS is %b after switching to clk_%s", status[1:0], source ? "b" : "a");
-      errors++;
-    end
+    $display("FAIL  switch to %s ran past %0d steps", source, MAX_STEPS);
+    errors++;
   endtask
 
   // ==========================================================================
@@ -219,10 +333,24 @@ module switch_tb;
 
   localparam real LIMIT_PS = 500.0;
 
+  // clk_a keeps one phase against the clk_ring edge that changes CLK_SEL,
+  // and clk_b takes four, 0.4 ns apart. Each round starts one clk_ring cycle
+  // later than the one before, so that the switches meet every phase.
+  localparam int ROUNDS = 4;
+
   initial begin
     realtime   to_b;
     realtime   to_a;
+    realtime   taken;
+    int        cycles_to_b;
+    int        cycles_to_a;
+    int        cycles;
+    int        rounds;
+    bit        done_b;
+    bit        done_a;
+    bit        done;
     bit [31:0] status;
+    int        sent;
 
     last_edge = -1.0;
     #1.0;
@@ -233,17 +361,38 @@ module switch_tb;
     ring_rst_n = 1'b1;
     #200.0;
 
-    ring_access(KIND_READ, CLK_STATUS, '0, status);
-    if (status[1:0] !== 2'b01) begin
-      $display("FAIL  CLK_STATUS is %b after power-on, not clk_a alone", status[1:0]);
+    ring_access(KIND_READ, CLK_STATUS_OFFSET, '0, status, sent);
+    if ((status & CLK_STATUS_ACTIVE_MASK) !== CLK_STATUS_ACTIVE_A) begin
+      $display("FAIL  CLK_STATUS is 0x%02h after power-on, not clk_a alone", status & CLK_STATUS_ACTIVE_MASK);
       errors++;
     end
 
+    // A run with a stopped source makes one round, whose failures are the
+    // result.
+    rounds = !run_b || stop_a ? 1 : ROUNDS;
+    done_b = 1'b1;
+    done_a = 1'b1;
+    to_b   = 0.0;
+    to_a   = 0.0;
+    cycles_to_b = 0;
+    cycles_to_a = 0;
+
     measuring = 1'b1;
-    #100.0;
-    switch_to(1'b1, to_b);
-    #100.0;
-    switch_to(1'b0, to_a);
+    for (int round = 0; round < rounds; round++) begin
+      repeat (10 + round) @(negedge clk_ring);
+      if (stop_a)
+        run_a = 1'b0;
+      run_switch("clk_b", CLOCK_SWITCH_TO_B, done, taken, cycles);
+      done_b      &= done;
+      to_b        = done && taken > to_b ? taken : to_b;
+      cycles_to_b = done && cycles > cycles_to_b ? cycles : cycles_to_b;
+
+      repeat (10) @(negedge clk_ring);
+      run_switch("clk_a", CLOCK_SWITCH_TO_A, done, taken, cycles);
+      done_a      &= done;
+      to_a        = done && taken > to_a ? taken : to_a;
+      cycles_to_a = done && cycles > cycles_to_a ? cycles : cycles_to_a;
+    end
     #100.0;
     measuring = 1'b0;
 
@@ -253,13 +402,19 @@ module switch_tb;
     $display("FIGURE switch_zero_width_pulses %0d", zero_pulses);
     $display("FIGURE switch_unknown_edges %0d", unknown_edges);
     $display("FIGURE switch_phases %0d", phases);
-    $display("FIGURE switch_a_to_b_ns %.1f", to_b);
-    $display("FIGURE switch_b_to_a_ns %.1f", to_a);
+    if (done_b) begin
+      $display("FIGURE switch_a_to_b_ns %.1f", to_b);
+      $display("FIGURE switch_a_to_b_poll_cycles %0d", cycles_to_b);
+    end
+    if (done_a) begin
+      $display("FIGURE switch_b_to_a_ns %.1f", to_a);
+      $display("FIGURE switch_b_to_a_poll_cycles %0d", cycles_to_a);
+    end
     if (shortest_high * 1000.0 < LIMIT_PS)
       $display("FAIL  high phase of %.0f ps ending at %.3f ns", shortest_high * 1000.0, shortest_high_at);
     if (shortest_low * 1000.0 < LIMIT_PS)
       $display("FAIL  low phase of %.0f ps ending at %.3f ns", shortest_low * 1000.0, shortest_low_at);
-    if (phases < 100 || zero_pulses != 0 || unknown_edges != 0 || errors != 0 ||
+    if (!done_a || !done_b || phases < 100 || zero_pulses != 0 || unknown_edges != 0 || errors != 0 ||
         shortest_high * 1000.0 < LIMIT_PS || shortest_low * 1000.0 < LIMIT_PS)
       $fatal(1, "clock switch failed");
     $display("PASS  clk_core phases of at least %.0f ps through A to B to A", LIMIT_PS);
