@@ -58,14 +58,45 @@ reset-4state-test:
 # Clock switch
 #------------------------------------------------------------------------------
 
-clock-switch: $(CHECKS)/cells.v $(CHECK_NETLIST)
-	$(SIM_NETLIST) --top switch_tb $(NET_MODELS) $(CHECK_NETLIST) tests/switch_tb.sv \
+# The testbench drives exactly the steps of the firmware header, written from
+# the same source.
+SWITCH_SOURCE    := doc/clock_switch.json
+SWITCH_GENERATOR := scripts/clock_switch.py
+SWITCH_RUN        = $(SIM_NETLIST) --top switch_tb $(NET_MODELS)
+
+$(CHECKS)/clock_switch.svh: $(SWITCH_SOURCE) $(SWITCH_GENERATOR)
+	@mkdir -p $(@D)
+	python3 $(SWITCH_GENERATOR) $(SWITCH_SOURCE) --include $@
+
+clock-switch: $(CHECKS)/cells.v $(CHECKS)/clock_switch.svh $(CHECK_NETLIST)
+	$(SWITCH_RUN) -I $(CHECKS) $(CHECK_NETLIST) tests/switch_tb.sv \
 	  > $(CHECKS)/clock_switch.log 2>&1; \
 	status=$$?; $(call judge,$(CHECKS)/clock_switch) && exit $$status; exit 1
 
-clock-switch-test: $(CHECKS)/cells.v $(CHECK_NETLIST)
-	@mkdir -p $(CHECKS)/tests
+# Bad inputs: gates that skip the handshake, a poll that never matches, and
+# sources that stop. A stopped source must end in the failure code that the
+# sequence gives for it.
+clock-switch-test: $(CHECKS)/cells.v $(CHECKS)/clock_switch.svh $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/tests/poll_never_matches
 	awk -f tests/cases/no_handshake.awk $(CHECK_NETLIST) $(CHECK_NETLIST) > $(CHECKS)/tests/no_handshake.v
-	! $(SIM_NETLIST) --top switch_tb $(NET_MODELS) $(CHECKS)/tests/no_handshake.v tests/switch_tb.sv \
+	! $(SWITCH_RUN) -I $(CHECKS) $(CHECKS)/tests/no_handshake.v tests/switch_tb.sv \
 	  > $(CHECKS)/tests/no_handshake.log 2>&1
 	grep -E "^FAIL  (high|low) phase of" $(CHECKS)/tests/no_handshake.log
+	patch -s -o $(CHECKS)/tests/poll_never_matches/clock_switch.json $(SWITCH_SOURCE) \
+	  tests/cases/poll_never_matches.patch
+	python3 $(SWITCH_GENERATOR) $(CHECKS)/tests/poll_never_matches/clock_switch.json \
+	  --include $(CHECKS)/tests/poll_never_matches/clock_switch.svh
+	! $(SWITCH_RUN) -I $(CHECKS)/tests/poll_never_matches $(CHECK_NETLIST) tests/switch_tb.sv \
+	  > $(CHECKS)/tests/poll_never_matches.log 2>&1
+	grep -E "^FAIL  switch to clk_b: step [0-9]+ read .*, bound [0-9]+$$" $(CHECKS)/tests/poll_never_matches.log
+	! $(SWITCH_RUN) -I $(CHECKS) $(CHECK_NETLIST) tests/switch_tb.sv +silent_clk_b \
+	  > $(CHECKS)/tests/silent_clk_b.log 2>&1
+	grep -E "^FAIL  switch to clk_b ended at step [0-9]+ with failure 1$$" $(CHECKS)/tests/silent_clk_b.log
+	grep "^FIGURE switch_b_to_a_ns" $(CHECKS)/tests/silent_clk_b.log
+	! $(SWITCH_RUN) -I $(CHECKS) $(CHECK_NETLIST) tests/switch_tb.sv +stop_clk_a=0 \
+	  > $(CHECKS)/tests/stop_clk_a_low.log 2>&1
+	grep -E "^FAIL  switch to clk_b ended at step [0-9]+ with failure 2$$" $(CHECKS)/tests/stop_clk_a_low.log
+	grep -E "^FAIL  switch to clk_a ended at step [0-9]+ with failure 1$$" $(CHECKS)/tests/stop_clk_a_low.log
+	! $(SWITCH_RUN) -I $(CHECKS) $(CHECK_NETLIST) tests/switch_tb.sv +stop_clk_a=1 \
+	  > $(CHECKS)/tests/stop_clk_a_high.log 2>&1
+	grep -E "^FAIL  switch to clk_b ended at step [0-9]+ with failure 3$$" $(CHECKS)/tests/stop_clk_a_high.log
