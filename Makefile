@@ -76,8 +76,8 @@ FLOORPLAN_INPUTS := $(BLOCK_NETLIST) $(SDC_SOURCES) tools/tools.mk flow/config.m
                     flow/taps.tcl flow/clock_mux.tcl flow/pdn.tcl flow/bumps.tcl flow/save_stage.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/check_place.tcl
 PLACE_INPUTS := $(STAMPS)/global_place.sum
-CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/post_cts.tcl
-GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.sum
+CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/hold_cells.tcl
+GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.sum flow/global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/global_route.sum
 FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl
 
@@ -158,6 +158,9 @@ $(RESULTS)/cts.odb: $(STAMPS)/cts.sum $(RESULTS)/place.odb
 	$(FLOW) do-4_1_cts do-4_cts
 	@mkdir -p $(REPORTS)
 	cp $(FLOW_REPORTS)/4_cts_tree.rpt $(REPORTS)/cts_tree.rpt
+	cp $(FLOW_RESULTS)/4_1_cts_tree.odb $(RESULTS)/cts_tree.odb
+	cp $(FLOW_RESULTS)/4_1_cts_ordered.odb $(RESULTS)/cts_ordered.odb
+	cp $(FLOW_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt
 	$(call save_stage,4_cts,cts)
 
 # Global routing repairs timing on its own wires, and its overflow decides
@@ -183,6 +186,92 @@ $(RESULTS)/final.odb: $(STAMPS)/final.sum $(RESULTS)/route.odb
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(RESULTS)/final.gds
 	$(call save_stage,6_final,final)
+
+#------------------------------------------------------------------------------
+# ECO
+#------------------------------------------------------------------------------
+
+# The routed layout is extracted and timed as at sign-off, in each mode and
+# corner with the open timer. Ends that fail are repaired on the routed
+# database, which is routed again where it changed. With nothing to repair
+# the layout is kept as it is. ECO_INPUT may name a copy of a frozen
+# database to which a patch from eco/ has been applied.
+ECO_DIR     := $(RESULTS)/eco
+ECO_INPUT   ?= $(RESULTS)/final
+ECO_HOLD_MARGIN ?= 2.0
+ECO_MODES   := func_a func_b shift
+ECO_CORNERS := slow typ fast
+ECO_FLOW     = $(FLOW) run OPENROAD_EXE=$(OPENROAD) ECO_LIBERTY=$(CURDIR)/$(ECO_DIR)/liberty
+
+# $(1): DEF to time, $(2): name of the reading, $(3): hold margin in ps
+define eco_time
+	$(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(2) \
+	  ECO_DEF=$(abspath $(1)) ECO_SPEF=$(CURDIR)/$(ECO_DIR)/$(2).spef \
+	  ECO_TIMING_DB=$(CURDIR)/$(ECO_DIR)/$(2)_timing.odb > $(ECO_DIR)/$(2)_extract.log 2>&1
+	for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	  { $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$(2)_$${mode}_$$corner \
+	      ECO_TIMING_DB=$(CURDIR)/$(ECO_DIR)/$(2)_timing.odb ECO_SPEF=$(CURDIR)/$(ECO_DIR)/$(2).spef \
+	      ECO_SDC=$(CURDIR)/constraints/upe_$$mode.sdc ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_HOLD_MARGIN=$(3) ECO_REPORT=$(CURDIR)/$(ECO_DIR)/$(2)_$${mode}_$$corner.tsv \
+	      > $(ECO_DIR)/$(2)_$${mode}_$$corner.log 2>&1; \
+	    echo $$? > $(ECO_DIR)/$(2)_$${mode}_$$corner.status; } & \
+	done; done; wait
+	for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	  grep -qx 0 $(ECO_DIR)/$(2)_$${mode}_$$corner.status && test -s $(ECO_DIR)/$(2)_$${mode}_$$corner.tsv \
+	    || { echo "no timing of $$mode at $$corner" >&2; tail -5 $(ECO_DIR)/$(2)_$${mode}_$$corner.log >&2; exit 1; }; \
+	  cat $(ECO_DIR)/$(2)_$${mode}_$$corner.tsv; \
+	done; done > $(ECO_DIR)/$(2).tsv
+endef
+
+.PHONY: eco
+eco: $(RESULTS)/eco.odb $(REPORTS)/eco_timing.rpt
+
+$(RESULTS)/eco.odb: $(ECO_INPUT).def $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl flow/eco.tcl \
+                    $(SDC_SOURCES)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(REPORTS)
+	$(call eco_time,$(ECO_INPUT).def,input,$(ECO_HOLD_MARGIN))
+	if ! grep -q -P '^end\t|^limits\t.*\t[1-9][0-9]*$$' $(ECO_DIR)/input.tsv; then \
+	  echo "ECO: nothing to repair, the routed layout is kept as it is"; \
+	  for kind in odb def gds v sdc; do cp $(ECO_INPUT).$$kind $(RESULTS)/eco.$$kind.new; done; \
+	else \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_INPUT_ODB=$(abspath $(ECO_INPUT).odb) ECO_ENDS=$(CURDIR)/$(ECO_DIR)/input.tsv \
+	    ECO_SPEF=$(CURDIR)/$(ECO_DIR)/input.spef ECO_OUTPUT_ODB=$(CURDIR)/$(ECO_DIR)/repaired.odb \
+	    > $(ECO_DIR)/repair.log 2>&1 || { tail -20 $(ECO_DIR)/repair.log; exit 1; }; \
+	  grep "^ECO:" $(ECO_DIR)/repair.log; \
+	  mkdir -p $(FLOW_WORK)/results/asap7/$(DESIGN)/eco; \
+	  cp $(ECO_DIR)/repaired.odb $(FLOW_WORK)/results/asap7/$(DESIGN)/eco/6_1_fill.odb; \
+	  for name in 5_route 6_1_fill; do cp $(ECO_INPUT).sdc $(FLOW_WORK)/results/asap7/$(DESIGN)/eco/$$name.sdc; done; \
+	  $(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds > $(ECO_DIR)/final.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/final.log; exit 1; }; \
+	  for kind in odb gds sdc; do \
+	    cp $(FLOW_WORK)/results/asap7/$(DESIGN)/eco/6_final.$$kind $(RESULTS)/eco.$$kind.new; \
+	  done; \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/save_stage.tcl RUN_LOG_NAME_STEM=save_eco \
+	    STAGE_ODB=$(CURDIR)/$(RESULTS)/eco.odb.new STAGE_DEF=$(CURDIR)/$(RESULTS)/eco.def.new \
+	    STAGE_NETLIST=$(CURDIR)/$(RESULTS)/eco.v.new > /dev/null; \
+	fi
+	for kind in gds v sdc def odb; do mv $(RESULTS)/eco.$$kind.new $(RESULTS)/eco.$$kind; done
+
+# The table compares the layout before and after the ECO in each mode and
+# corner, and the ECO fails if the repaired layout still misses.
+$(REPORTS)/eco_timing.rpt: $(RESULTS)/eco.odb
+	$(call eco_time,$(RESULTS)/eco.def,output,0.0)
+	{ printf '%-8s %-6s %12s %12s %12s %12s\n' mode corner "setup in" "hold in" "setup out" "hold out"; \
+	  for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	    printf '%-8s %-6s' $$mode $$corner; \
+	    for side in input output; do for kind in setup hold; do \
+	      awk -F'\t' -v kind=$$kind '$$1 == "worst" && $$4 == kind { printf " %+12.2f", $$5 }' \
+	        $(ECO_DIR)/$${side}_$${mode}_$$corner.tsv; \
+	    done; done; echo; \
+	  done; done; \
+	  awk -F'\t' '$$1 == "end" { ends++ } $$1 == "limits" { limits += $$5 } \
+	    END { printf "after the ECO: %d failing ends, %d slew or capacitance violations\n", ends, limits }' \
+	    $(ECO_DIR)/output.tsv; } > $@.new
+	cat $@.new
+	grep -q "after the ECO: 0 failing ends, 0 slew or capacitance violations" $@.new
+	mv $@.new $@
 
 #------------------------------------------------------------------------------
 # Reports
@@ -259,8 +348,8 @@ check-floorplan-test: $(RESULTS)/global_place.odb
 # The checks run on the last netlist and layout of the flow. Each writes its
 # figures to $(CHECKS)/NAME.txt, and fails unless it prints a PASS line.
 CHECKS        := $(RESULTS)/checks
-CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/place.v)
-CHECK_DEF     ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
+CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/eco.v $(RESULTS)/final.v) $(RESULTS)/place.v)
+CHECK_DEF     ?= $(firstword $(wildcard $(RESULTS)/eco.def $(RESULTS)/final.def) $(RESULTS)/place.def)
 CLOCK_DESIGN  ?= $(CHECK_DEF)
 CELL_LIBERTY   = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_SS_*.lib* \
                             $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SLVT_SS_*.lib*)
@@ -354,7 +443,7 @@ ci-early: ci-flow
 # The whole sign-off of the final layout, then the project's own checks. Both
 # always run, and the target fails if either did.
 .PHONY: signoff
-signoff: final
+signoff: eco
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/upe || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -36,7 +36,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # The platform sets this list after the design, so it is overridden here.
-# DFFHQx4 has Q rather than QN and no scan twin.
+# DFFHQx4 has Q rather than QN and no scan twin. The delay cells HB1xp67 to
+# HB4xp67 are freed for hold repair alone (flow/hold_cells.tcl).
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 #------------------------------------------------------------------------------
@@ -101,6 +102,8 @@ export HOLD_SLACK_MARGIN      = 0
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 
 # Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER     = M2

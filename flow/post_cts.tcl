@@ -136,10 +136,18 @@ foreach entry $::sram_clock_pins {
 # Timing repair
 #------------------------------------------------------------------------------
 
+# The tree is kept before and after the chains are ordered along it, for
+# the hold diagnosis.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+source [file join [file dirname [info script]] scan_order.tcl]
+write_db $::env(RESULTS_DIR)/4_1_cts_ordered.odb
+
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
-repair_timing_helper
+source [file join [file dirname [info script]] hold_cells.tcl]
+repair_timing_helper -setup
+repair_hold_with_delay_cells
 detailed_placement
 check_placement -verbose
 
