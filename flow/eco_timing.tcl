@@ -49,7 +49,7 @@ puts $out [format "worst\t%s\t%s\thold\t%.2f" $::env(ECO_MODE) $::env(ECO_CORNER
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 foreach side {max min} kind {setup hold} bound [list 0.0 $margin] {
   set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-              -slack_max [expr {$bound * 1e-12}]]
+              -slack_max $bound]
   foreach path_end $ends {
     puts $out [format "end\t%s\t%s\t%s\t%.2f\t%s" $::env(ECO_MODE) $::env(ECO_CORNER) $kind \
                  [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
