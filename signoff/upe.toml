@@ -25,12 +25,12 @@ sdc  = ["constraints/upe_shift.sdc"]
 # Built files
 # ------------------------------------------------------------------------------
 
-# The synthesized netlist, and the DEF and GDS that the last stage of the flow
-# writes from its final database
+# The synthesized netlist, and the DEF and GDS of the routed database after
+# the ECO stage, which keeps the final layout where nothing needs repair
 [files]
 synth = "build/upe/synth/upe.v"
-def   = "build/upe/final.def"
-gds   = "build/upe/final.gds"
+def   = "build/upe/eco.def"
+gds   = "build/upe/eco.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -104,6 +104,54 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "in shift the reset synchronizers, which no scan chain passes, still take the pins alone"
+
+# ------------------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------------------
+
+# Each build damages the netlist or layout that the check's make target reads,
+# or patches the RTL, inside the copy. Built files over 1 MB are copied only
+# when sign-off reads them, so the checks' inputs are named under needs.
+
+[[fault]]
+name    = "broken_chain"
+build   = "sh tests/faults/plant.sh broken_chain"
+command = "make scan-shift"
+says    = "FAIL  chain  5"
+needs   = ["build/upe/eco.v", "build/upe/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "reset_removed"
+build   = "sh tests/faults/plant.sh reset_removed"
+command = "make reset-4state"
+says    = "FAIL  m_axis_tvalid unknown"
+needs   = ["build/upe/eco.v"]
+release = true
+
+[[fault]]
+name    = "no_handshake"
+build   = "sh tests/faults/plant.sh no_handshake"
+command = "make clock-switch"
+says    = "FAIL  low phase of"
+needs   = ["build/upe/eco.v"]
+release = true
+
+[[fault]]
+name    = "clock_unhooked"
+build   = "sh tests/faults/plant.sh clock_unhooked"
+command = "make clock-tree"
+says    = "FAIL  clk_core reaches no register or SRAM clock pin"
+needs   = ["build/upe/eco.def"]
+release = true
+
+[[fault]]
+name    = "slvt_swap"
+build   = "sh tests/faults/plant.sh slvt_swap"
+command = "make slvt"
+says    = "FAIL  SLVT is"
+needs   = ["build/upe/eco.def"]
+release = true
 
 # ------------------------------------------------------------------------------
 # Power
