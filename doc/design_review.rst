@@ -13,7 +13,9 @@ The plan was read against the requirements by reviewers who had no part in
 it, working concrete cases through it. A second reading added cases D1 to
 D5. Each row below gives the failing case, its severity, the fix that is now
 in the specification, and the test or run that covers it. Run names are
-those of the testbench (``+test=NAME``) or of the flow.
+those of the testbench (``+test=NAME``) or of the flow. A reading of the
+first signed-off layout (its run records, constraints, flow scripts and
+picture) added the implementation findings I1 to I5.
 
 2. Findings
 ===========
@@ -160,3 +162,48 @@ The findings are listed in the order in which they were raised.
        repeated with the address of the consuming stage.
      - ``backpressure`` (refill right behind a packet of the slot during a
        hold)
+   * - I1
+     - Hold repair added 8,794 buffers (13 % of the placed cells), almost
+       all on scan hops, with the cause not found. The chains were stitched
+       by location before the tree existed, so 989 of the 2,291 hold misses
+       after the tree were scan hops between clock branches.
+     - high
+     - The chains are ordered along the built tree, so that 20,460 of the
+       21,185 hops stay within one leaf net. Hold repair uses the delay
+       cells HB1xp67 to HB4xp67 and pads no end that meets.
+     - ``cts-03`` (hold endpoint classes before and after), ``route-03``
+       (2,144 hold cells), ``make scan-shift`` on the new order
+   * - I2
+     - No post-route ECO stage, although the deliverables name ECO scripts.
+     - medium
+     - ``make eco`` times the routed layout as sign-off does, puts a delay
+       cell before each end under 2 ps of hold, repairs setup and limits on
+       routed wires, and routes incrementally. ``make signoff`` runs it.
+     - ``eco-01`` (17 hold ends repaired, timing table before and after)
+   * - I3
+     - The router's final hold report read -7.8 ps at seven ingress input
+       ports where sign-off read +1.8 ps, so the handed-over timing would
+       depend on which timer wrote it.
+     - medium
+     - The router's timer gives a port path no credit for the clock path
+       that the reference register shares with the capture register. The
+       ECO stage and the model check time in the open timer with
+       sign-off's extraction and settings, and equal sign-off's slack.
+     - ``eco-01`` (worst setup and hold of each mode and corner against
+       sign-off), ``make check-models``
+   * - I4
+     - ``constraints/upe_ports.sdc`` sources a helper file of the sign-off
+       command's installation, so the constraints could not be handed over
+       as they stand.
+     - medium
+     - The hand-off writes each mode's constraints from the routed layout
+       with the port budgets and reference pins as values, and reads them
+       back in the open timer without the helper.
+     - ``make handoff`` (constraints read back with equal slack)
+   * - I5
+     - The README gave one clk_core skew and insertion figure, while the
+       target holds in each mode.
+     - low
+     - The README gives skew and insertion for func_a, func_b and shift,
+       each with its run and commit.
+     - ``release-1.0`` (clock tree check in each mode)
