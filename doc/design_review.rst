@@ -179,7 +179,7 @@ The findings are listed in the order in which they were raised.
      - ``make eco`` times the routed layout as sign-off does, puts a delay
        cell before each end under 2 ps of hold, repairs setup and limits on
        routed wires, and routes incrementally. ``make signoff`` runs it.
-     - ``eco-01`` (17 hold ends repaired, timing table before and after)
+     - ``eco-01`` (179 hold ends repaired, timing table before and after)
    * - I3
      - The router's final hold report read -7.8 ps at seven ingress input
        ports where sign-off read +1.8 ps, so the handed-over timing would
