@@ -1,0 +1,176 @@
+#==============================================================================
+# handoff.mk  Views of the routed block for chip integration
+#==============================================================================
+
+HANDOFF_DIR   ?= $(BUILD)/handoff
+HANDOFF_WORK  ?= $(BUILD)/handoff_work
+HANDOFF_STAGE ?= final
+HANDOFF_DB    ?= $(RESULTS)/$(HANDOFF_STAGE).odb
+HANDOFF_DEF   ?= $(RESULTS)/$(HANDOFF_STAGE).def
+HANDOFF_GDS   ?= $(RESULTS)/$(HANDOFF_STAGE).gds
+HANDOFF_BUMPS ?= signoff/upe.toml
+STA           ?= sta
+
+HANDOFF_MODES         := func_a func_b shift
+HANDOFF_MODEL_MODES   := func_a func_b
+HANDOFF_MODEL_CORNERS := ss tt ff
+
+HANDOFF_LAYOUT  := $(addprefix $(HANDOFF_DIR)/upe.,lef v spef gds)
+HANDOFF_MODELS  := $(foreach mode,$(HANDOFF_MODEL_MODES), \
+                     $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_DIR)/upe_$(mode)_$(corner).lib))
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/upe_$(mode).sdc)
+HANDOFF_CHECKS  := $(HANDOFF_WORK)/check_lef.log \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/readback_$(mode).log)
+HANDOFF_EXPECTED := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/readback_$(mode).expected)
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
+
+# Sessions of the hand-off keep their logs in their own work folder, apart
+# from those of the flow.
+HANDOFF_FLOW = $(FLOW) WORK_HOME=$(abspath $(HANDOFF_WORK)) \
+               HANDOFF_DB=$(abspath $(HANDOFF_DB)) \
+               HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/upe.v) \
+               HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/upe.spef)
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs/asap7/$(DESIGN)/base
+
+# A stem such as func_a_ss names the mode and the corner.
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode   = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
+
+.PHONY: handoff handoff-test
+.SECONDARY: $(HANDOFF_EXPECTED)
+
+# Rules that add a file to the folder also make it a prerequisite of the
+# manifest, which is written last and lists the whole folder.
+handoff: $(HANDOFF_MANIFEST)
+
+#------------------------------------------------------------------------------
+# Layout views
+#------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/upe.lef $(HANDOFF_DIR)/upe.v &: $(HANDOFF_DB) flow/handoff_layout.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=layout \
+	  HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/upe.lef) > /dev/null
+	@grep "^Supply pin" $(HANDOFF_LOGS)/layout.log
+
+# The parasitics are extracted from the DEF as the ECO stage and sign-off
+# extract them, because the router's own extraction moved the worst setup
+# slack of function A by 4 ps. The kit has one set of extraction rules, so
+# one SPEF serves the SS, TT and FF corners.
+$(HANDOFF_DIR)/upe.spef: $(HANDOFF_DB) flow/eco_extract.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_FLOW) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=extract ECO_DEF=$(abspath $(HANDOFF_DEF)) ECO_SPEF=$(abspath $@) \
+	  ECO_TIMING_DB=$(abspath $(HANDOFF_WORK))/extract.odb > /dev/null
+
+# The GDS is merged by the last stage together with its database.
+$(HANDOFF_DIR)/upe.gds: $(HANDOFF_DB)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_GDS) $@
+
+#------------------------------------------------------------------------------
+# Timing views
+#------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/upe_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/upe.spef flow/handoff_timing.tcl $(SDC_SOURCES)
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=model_$* \
+	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_MODEL=$(abspath $@) > /dev/null
+	@grep "^Mode" $(HANDOFF_LOGS)/model_$*.log
+
+# The constraints of each mode are written in OpenSTA at the slow corner,
+# whose registers set the reference points of the port budgets.
+HANDOFF_STA = $(HANDOFF_FLOW) run OPENROAD_EXE=$(STA) HANDOFF_LIBERTY=$(abspath $(HANDOFF_WORK))/liberty
+
+HANDOFF_SDC_INPUTS := $(HANDOFF_DIR)/upe.v $(HANDOFF_DIR)/upe.spef flow/handoff_constraints.tcl \
+                     flow/handoff_liberty.tcl $(SDC_SOURCES)
+
+$(HANDOFF_DIR)/upe_%.sdc $(HANDOFF_WORK)/readback_%.expected: $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_STA) RUN_SCRIPT=$(CURDIR)/flow/handoff_constraints.tcl RUN_LOG_NAME_STEM=constraints_$* \
+	  HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_DIR))/upe_$*.sdc \
+	  READBACK_EXPECTED=$(abspath $(HANDOFF_WORK))/readback_$*.expected > /dev/null
+	@grep "^Slack" $(HANDOFF_LOGS)/constraints_$*.log
+
+#------------------------------------------------------------------------------
+# Checks
+#------------------------------------------------------------------------------
+
+# Any warning or error while the LEF is read fails the check, as does a
+# FAIL line.
+HANDOFF_CHECK_LEF = $(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_lef.tcl \
+                    CHECK_BUMPS=$(abspath $(HANDOFF_BUMPS))
+
+define handoff_judge
+grep -E '^(PASS|FAIL|      |Error)|^\[(WARNING|ERROR)' $(1) ; \
+! grep -qE '^(FAIL|Error)|^\[(WARNING|ERROR)' $(1)
+endef
+
+$(HANDOFF_WORK)/check_lef.log: $(HANDOFF_DIR)/upe.lef scripts/check_lef.tcl $(HANDOFF_BUMPS)
+	@mkdir -p $(@D)
+	$(HANDOFF_CHECK_LEF) RUN_LOG_NAME_STEM=check_lef CHECK_LEF=$(abspath $<) > $@.new 2>&1 \
+	  || { $(call handoff_judge,$@.new); exit 1; }
+	$(call handoff_judge,$@.new)
+	mv $@.new $@
+
+# The written constraints are read back in OpenSTA and must give the worst
+# slacks of the project's own. They may source nothing, and OpenSTA may not
+# warn while it reads them.
+HANDOFF_READBACK = $(HANDOFF_STA) RUN_SCRIPT=$(CURDIR)/flow/handoff_readback.tcl
+
+$(HANDOFF_WORK)/readback_%.log: $(HANDOFF_DIR)/upe_%.sdc $(HANDOFF_WORK)/readback_%.expected \
+                                flow/handoff_readback.tcl flow/handoff_liberty.tcl
+	! grep -nE '^ *source|/opt/signoff' $<
+	$(HANDOFF_READBACK) RUN_LOG_NAME_STEM=readback_$* READBACK_SDC=$(abspath $<) \
+	  READBACK_EXPECTED=$(abspath $(HANDOFF_WORK))/readback_$*.expected > /dev/null \
+	  || { grep -h '^FAIL' $(HANDOFF_LOGS)/readback_$*.log; exit 1; }
+	! grep -E '^(Warning|Error)' $(HANDOFF_LOGS)/readback_$*.log
+	grep -hE '^(Slack|PASS)' $(HANDOFF_LOGS)/readback_$*.log
+	cp $(HANDOFF_LOGS)/readback_$*.log $@
+
+#------------------------------------------------------------------------------
+# Manifest
+#------------------------------------------------------------------------------
+
+# A file in the folder that is no prerequisite here is left from an earlier
+# run and fails the rule. The commit is marked dirty when the work tree
+# differs from it.
+$(HANDOFF_MANIFEST): $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_CHECKS) FORCE
+	printf '%s\n' $(patsubst $(HANDOFF_DIR)/%,%,$(filter $(HANDOFF_DIR)/%,$^)) | LC_ALL=C sort \
+	  > $(HANDOFF_WORK)/manifest.expected
+	cd $(HANDOFF_DIR) && find . -type f ! -name $(@F) | sed 's|^\./||' | LC_ALL=C sort \
+	  > $(abspath $(HANDOFF_WORK))/manifest.found
+	LC_ALL=C comm -13 $(HANDOFF_WORK)/manifest.expected $(HANDOFF_WORK)/manifest.found \
+	  > $(HANDOFF_WORK)/manifest.stale
+	if [ -s $(HANDOFF_WORK)/manifest.stale ]; then \
+	  echo "No rule writes these files of $(HANDOFF_DIR):"; cat $(HANDOFF_WORK)/manifest.stale; exit 1; \
+	fi
+	commit=$$(git rev-parse HEAD) || exit 1; \
+	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
+	{ echo "# upe hand-off views, built from commit $$commit"; \
+	  echo "# database $(HANDOFF_DB)"; \
+	  cd $(HANDOFF_DIR) && xargs sha256sum < $(abspath $(HANDOFF_WORK))/manifest.found; } > $@.new
+	mv $@.new $@
+	cat $@
+
+#------------------------------------------------------------------------------
+# Checks on bad inputs
+#------------------------------------------------------------------------------
+
+# The LEF check must fail on an abstract without the VSS pin, and the
+# read-back on constraints that lost their derates.
+HANDOFF_TESTS := $(abspath $(HANDOFF_WORK))/tests
+
+handoff-test: $(HANDOFF_DIR)/upe.lef $(HANDOFF_WORK)/readback_func_a.log \
+              $(HANDOFF_WORK)/readback_func_a.expected
+	@mkdir -p $(HANDOFF_TESTS)
+	awk '/^  PIN VSS$$/ { skip = 1 } !skip { print } /^  END VSS$$/ { skip = 0 }' \
+	  $(HANDOFF_DIR)/upe.lef > $(HANDOFF_TESTS)/no_vss.lef
+	! $(HANDOFF_CHECK_LEF) RUN_LOG_NAME_STEM=check_lef_test CHECK_LEF=$(HANDOFF_TESTS)/no_vss.lef \
+	  > $(HANDOFF_TESTS)/no_vss.log 2>&1
+	grep "^FAIL  supply pins" $(HANDOFF_TESTS)/no_vss.log
+	grep -v '^set_timing_derate' $(HANDOFF_DIR)/upe_func_a.sdc > $(HANDOFF_TESTS)/no_derates.sdc
+	! $(HANDOFF_READBACK) RUN_LOG_NAME_STEM=readback_test READBACK_SDC=$(HANDOFF_TESTS)/no_derates.sdc \
+	  READBACK_EXPECTED=$(abspath $(HANDOFF_WORK))/readback_func_a.expected \
+	  > $(HANDOFF_TESTS)/no_derates.log 2>&1
+	grep "^FAIL  no_derates.sdc" $(HANDOFF_TESTS)/no_derates.log
