@@ -450,6 +450,37 @@ signoff: eco
 	exit $$status
 
 #------------------------------------------------------------------------------
+# Hand-off
+#------------------------------------------------------------------------------
+
+# The views are written from the layout after the ECO stage, and the
+# firmware header joins them in the folder.
+HANDOFF_STAGE := eco
+
+include flow/handoff.mk
+include flow/firmware.mk
+include flow/check_models.mk
+
+$(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
+
+#------------------------------------------------------------------------------
+# Release
+#------------------------------------------------------------------------------
+
+# The whole chain from a clean checkout: layout, ECO, the hand-off views with
+# their checks, the whole sign-off under the release bars with the figures
+# recorded, the own checks, and the timing models against that sign-off run.
+# The last three always run.
+.PHONY: release
+release: eco
+	$(MAKE) handoff-views
+	status=0; \
+	$(SIGNOFF) --release --record --out $(SIGNOFF_OUT)/release || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) check-models SIGNOFF_REPORT=$(SIGNOFF_OUT)/release || status=1; \
+	exit $$status
+
+#------------------------------------------------------------------------------
 # Housekeeping
 #------------------------------------------------------------------------------
 

@@ -67,11 +67,13 @@ total              50,347
 ================== ======== ==============================================
 
 Placement adds port buffers and repair, which gave 55,700 placed cells
-without taps in run ``place-02``. The clock tree and hold repair then add
-about 10,000 cells, most of them hold buffers on scan hops, and the routed
-block has 65,707 cells without taps or fill (run ``signoff-01``). The
-corrected planned size is therefore about 56,000 placed cells before the
-clock tree and 66,000 after hold repair.
+without taps in run ``place-02``. The clock tree then adds its buffers,
+and hold repair 2,144 cells once the scan chains follow the built tree
+(run ``route-03``, 1,259 of them delay cells). The ECO stage adds 179
+delay cells (run ``eco-01``), and the routed block has 59,327 cells without
+taps or fill. The planned size is therefore about 56,000 placed cells
+before the clock tree and 59,500 after hold repair. Chains stitched by
+location alone needed 8,794 hold buffers (run ``route-02``).
 
 1.3 RTL freeze
 --------------

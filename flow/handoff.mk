@@ -36,12 +36,16 @@ HANDOFF_LOGS = $(HANDOFF_WORK)/logs/asap7/$(DESIGN)/base
 handoff_corner = $(lastword $(subst _, ,$(1)))
 handoff_mode   = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-views handoff-test
 .SECONDARY: $(HANDOFF_EXPECTED)
 
 # Rules that add a file to the folder also make it a prerequisite of the
 # manifest, which is written last and lists the whole folder.
-handoff: $(HANDOFF_MANIFEST)
+handoff-views: $(HANDOFF_MANIFEST)
+
+# The timing models are then checked against a sign-off run of the layout.
+handoff: handoff-views
+	$(MAKE) check-models
 
 #------------------------------------------------------------------------------
 # Layout views

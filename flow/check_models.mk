@@ -1,0 +1,54 @@
+#==============================================================================
+# check_models.mk  Check of the hand-off timing models
+#==============================================================================
+
+HANDOFF_DIR    ?= $(BUILD)/handoff
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(DESIGN)
+
+# {mode} and {corner} stand for the names below. A corner is ss, tt or ff,
+# or slow, typ or fast.
+MODEL_LIBERTY ?= $(HANDOFF_DIR)/$(DESIGN)_{mode}_{corner}.lib
+MODEL_LEF     ?= $(HANDOFF_DIR)/$(DESIGN).lef
+MODEL_MODES   ?= func_a func_b
+MODEL_CORNERS ?= ss ff
+MODEL_CHECKS  ?= $(RESULTS)/checks/models
+MODEL_THREADS ?= 4
+STA           ?= sta
+
+KIT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+#------------------------------------------------------------------------------
+# Models against sign-off
+#------------------------------------------------------------------------------
+
+MODEL_CHECK = DESIGN=$(DESIGN) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	MODEL_LEF=$(MODEL_LEF) MODEL_MODES='$(MODEL_MODES)' MODEL_CORNERS='$(MODEL_CORNERS)' \
+	MODEL_TOP_NETLIST=tests/cases/upe_model_top.v MODEL_TOP_SDC=tests/cases/upe_model_top.sdc \
+	KIT_LIBERTY='$(KIT_NLDM)/asap7sc7p5t_*VT_{CORNER}_nldm_2*.lib*' \
+	MACRO_LIBERTY=$(KIT_NLDM)/fakeram_256x64.lib THREADS=$(MODEL_THREADS) \
+	$(STA) -no_splash -exit -no_init scripts/check_models.tcl
+
+.PHONY: check-models check-models-test
+
+# Each mode and corner times the block flat for about three minutes.
+check-models:
+	@mkdir -p $(MODEL_CHECKS)
+	MODEL_LIBERTY='$(MODEL_LIBERTY)' CHECK_DIR=$(MODEL_CHECKS) $(MODEL_CHECK) \
+	  > $(MODEL_CHECKS)/check_models.log 2>&1; \
+	status=$$?; cat $(MODEL_CHECKS)/check_models.log; \
+	grep -q '^PASS  timing models' $(MODEL_CHECKS)/check_models.log && exit $$status; exit 1
+
+# The check must fail on a model whose ingress inputs lost their hold arcs.
+# It runs on function A at the first corner only.
+TEST_CORNER   := $(firstword $(MODEL_CORNERS))
+DAMAGED_MODEL  = $(MODEL_CHECKS)/tests/$(DESIGN)_func_a_$(TEST_CORNER).lib
+
+check-models-test: MODEL_MODES := func_a
+check-models-test: MODEL_CORNERS := $(TEST_CORNER)
+check-models-test:
+	@mkdir -p $(MODEL_CHECKS)/tests
+	cp $(subst {mode},func_a,$(subst {corner},$(TEST_CORNER),$(MODEL_LIBERTY))) $(DAMAGED_MODEL)
+	tclsh tests/faults/drop_ingress_hold.tcl $(DAMAGED_MODEL)
+	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/$(DESIGN)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests \
+	  $(MODEL_CHECK) > $(MODEL_CHECKS)/tests/drop_ingress_hold.log 2>&1
+	grep "^FAIL  func_a $(TEST_CORNER) ingress: no hold arc at" $(MODEL_CHECKS)/tests/drop_ingress_hold.log
