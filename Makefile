@@ -226,7 +226,7 @@ endef
 .PHONY: eco
 eco: $(RESULTS)/eco.odb $(REPORTS)/eco_timing.rpt
 
-$(RESULTS)/eco.odb: $(ECO_INPUT).def $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl flow/eco.tcl \
+$(RESULTS)/eco.odb: $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl flow/eco.tcl \
                     $(SDC_SOURCES)
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR) $(REPORTS)

@@ -28,11 +28,16 @@ route-01   GDS                +8.9     0.0      -1.0      0        0   11,972 + 
 route-02   GDS                +17.6    0.0      -7.8      0        0   12,012 + 10,534
 signoff-01 whole sign-off     +17.6    0.0      -7.8      0        0   12,012 + 10,534
 signoff-02 whole sign-off     +17.6    0.0      -7.8      0        0   12,012 + 10,534
+cts-03     clock tree         \-       \-       \-        \-       \-  hold endpoint classes
+route-03   GDS                +10.8    0.0      -6.7      0        0   11,466 + 10,534
+eco-01     ECO on route-03    +32.9    0.0      +2.0      \-       0   11,485 + 10,534
 ========== ================== ======== ======== ========= ======== === ==========================
 
 In signoff-01 and signoff-02 the sign-off command read +39.0 ps of setup slack and +1.8 ps
 of hold slack on the same layout. The route-02 record explains the
-difference.
+difference. The eco-01 figures are those of the ECO stage's own timing,
+which reads the layout as sign-off does, so its setup and hold equal
+sign-off's.
 
 The pictures are written by ``make place``, ``make route`` and ``make final``
 (``flow/picture.tcl``) into ``build/upe/`` and reduced for this folder with
