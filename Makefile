@@ -468,14 +468,22 @@ $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
 #------------------------------------------------------------------------------
 
 # The whole chain from a clean checkout: layout, ECO, the hand-off views with
-# their checks, the whole sign-off under the release bars with the figures
-# recorded, the own checks, and the timing models against that sign-off run.
-# The last three always run.
-.PHONY: release
+# their checks, the whole sign-off under the release bars, the own checks,
+# and the timing models against that sign-off run. The last three always
+# run. The release compares the figures with runs/signoff.csv, which a run
+# of its own writes first (make record) and which is committed. The record
+# leaves out the constraint checks, whose audit of the port paths takes over
+# an hour, so their figures (timed endpoints, exceptions) stay as recorded.
+RECORD_CHECKS := design,bench,size,placement,routing,power,slack,electrical,corners,goals
+
+.PHONY: release record
+record: eco
+	$(SIGNOFF) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/record
+
 release: eco
 	$(MAKE) handoff-views
 	status=0; \
-	$(SIGNOFF) --release --record --out $(SIGNOFF_OUT)/release || status=1; \
+	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) check-models SIGNOFF_REPORT=$(SIGNOFF_OUT)/release || status=1; \
 	exit $$status
