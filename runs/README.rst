@@ -17,27 +17,28 @@ slack, so a met run shows a positive figure. Overflow counts the global
 routing edges that are short of tracks. A dash means that the figure does
 not exist at that stage.
 
-========== ================== ======== ======== ========= ======== === ==========================
-Run        Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (cells + macros, um2)
-========== ================== ======== ======== ========= ======== === ==========================
-place-01   detailed placement -114.0   -803.2   \-        \-       \-  12,059 + 11,938
-place-02   detailed placement +21.8    0.0      \-        \-       \-  11,038 + 10,534
-cts-01     clock tree         +2.3     0.0      +6.0      \-       \-  12,319 + 10,534
-cts-02     clock tree         +2.7     0.0      +5.4      \-       \-  12,046 + 10,534
-route-01   GDS                +8.9     0.0      -1.0      0        0   11,972 + 10,534
-route-02   GDS                +17.6    0.0      -7.8      0        0   12,012 + 10,534
-signoff-01 whole sign-off     +17.6    0.0      -7.8      0        0   12,012 + 10,534
-signoff-02 whole sign-off     +17.6    0.0      -7.8      0        0   12,012 + 10,534
-cts-03     clock tree         \-       \-       \-        \-       \-  hold endpoint classes
-route-03   GDS                +10.8    0.0      -6.7      0        0   11,466 + 10,534
-eco-01     ECO on route-03    +32.9    0.0      +2.0      \-       0   11,485 + 10,534
-========== ================== ======== ======== ========= ======== === ==========================
+=========== ================== ======== ======== ========= ======== === ==========================
+Run         Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (cells + macros, um2)
+=========== ================== ======== ======== ========= ======== === ==========================
+place-01    detailed placement -114.0   -803.2   \-        \-       \-  12,059 + 11,938
+place-02    detailed placement +21.8    0.0      \-        \-       \-  11,038 + 10,534
+cts-01      clock tree         +2.3     0.0      +6.0      \-       \-  12,319 + 10,534
+cts-02      clock tree         +2.7     0.0      +5.4      \-       \-  12,046 + 10,534
+route-01    GDS                +8.9     0.0      -1.0      0        0   11,972 + 10,534
+route-02    GDS                +17.6    0.0      -7.8      0        0   12,012 + 10,534
+signoff-01  whole sign-off     +17.6    0.0      -7.8      0        0   12,012 + 10,534
+signoff-02  whole sign-off     +17.6    0.0      -7.8      0        0   12,012 + 10,534
+cts-03      clock tree         \-       \-       \-        \-       \-  hold endpoint classes
+route-03    GDS                +10.8    0.0      -6.7      0        0   11,466 + 10,534
+eco-01      ECO on route-03    +32.9    0.0      +2.0      \-       0   11,476 + 10,534
+release-1.0 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
+=========== ================== ======== ======== ========= ======== === ==========================
 
 In signoff-01 and signoff-02 the sign-off command read +39.0 ps of setup slack and +1.8 ps
 of hold slack on the same layout. The route-02 record explains the
 difference. The eco-01 figures are those of the ECO stage's own timing,
 which reads the layout as sign-off does, so its setup and hold equal
-sign-off's.
+sign-off's. From release-1.0 on, the figures are sign-off's.
 
 The pictures are written by ``make place``, ``make route`` and ``make final``
 (``flow/picture.tcl``) into ``build/upe/`` and reduced for this folder with

@@ -1,0 +1,511 @@
+.. ===========================================================================
+.. integration.rst : integration notes of the upe block
+.. ===========================================================================
+
+============================
+Radome-UPE integration notes
+============================
+
+1. Block
+========
+
+The UPE (``upe``) is the GTP-U user-plane encapsulator of the core-network
+load tester, one block on each 800GbE port. It is delivered as one flat hard
+block in ASAP7 with 15 SRAM macros and 1,792 bearer slots. It runs at
+1.0 GHz in mode A and at 625 MHz in mode B on the same layout. The ports and
+registers are defined in the interface document, and the structure behind
+them in the specification.
+
+The physical data of the block are given below.
+
+================ ===========================================================
+Item             Value
+================ ===========================================================
+die              223.074 x 186.300 um (41,558.7 um2), origin at 0, 0
+core             220.914 x 184.140 um, 1.08 um inside the die
+macros           15 ``fakeram_256x64`` (16.72 x 42.0 um) in two rows along
+                 the north and south core edges
+placed cells     59,327 without taps or fill (run ``release-1.0``)
+signal layers    M1 to M7, routed on M2 to M7
+supply layers    M8 and M9, pins on both
+supplies         VDD and VSS, one domain
+corners          SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+================ ===========================================================
+
+2. Views
+========
+
+2.1 Contents
+------------
+
+``make handoff`` writes every view into ``build/handoff/`` from the routed
+database after the ECO stage, which is the one that sign-off reads. The files are listed
+below, where *mode* is ``func_a`` or ``func_b`` and *corner* is ``ss``,
+``tt`` or ``ff``.
+
+============================= ==============================================
+File                          Content
+============================= ==============================================
+``upe.gds``                   layout with filler cells, merged with the
+                              kit's cell layouts
+``upe.lef``                   abstract with the outline, the signal pins on
+                              their edges and layers, obstructions on M1 to
+                              M7, and the VDD and VSS pins
+``upe_<mode>_<corner>.lib``   timing model of one functional mode at one
+                              corner
+``upe.v``                     final netlist with scan chains and clock tree,
+                              without tap and filler cells
+``upe.spef``                  parasitics extracted from the routed layout,
+                              one extraction for SS, TT and FF as at
+                              sign-off
+``upe_func_a.sdc``            stand-alone constraints of mode A
+``upe_func_b.sdc``            stand-alone constraints of mode B
+``upe_shift.sdc``             stand-alone constraints of scan shift
+``upe_clock_switch.h``        clock switch sequence for firmware
+``MANIFEST.txt``              every file of the folder with its SHA-256
+                              checksum, and the commit it was built from
+============================= ==============================================
+
+The commit in the manifest carries ``-dirty`` when the work tree differed
+from it. The order of the scan chains is written by the flow to
+``build/upe/scan_chains.txt`` (section 7).
+
+2.2 Making and checking
+-----------------------
+
+Each timing model is written in a session that loads one corner alone. With several corners loaded, the fast model would take the
+slow corner's clock-to-output and hide hold misses at the top. The models are
+timed on the extracted wires of the routed layout and written from the
+mode's constraints without the driving cell on the input ports, which would
+otherwise be counted into every arc. The chip's drivers and loads then
+apply. The clock arcs carry the insertion from the clk_a or clk_b pin
+(section 4.3), and the input pins carry setup and hold arcs.
+
+``make check-models`` reads each model with the LEF, times a trial top that
+holds one ``upe`` with the port budgets of section 3.2 in the model's mode,
+and compares the worst setup and hold slack of each port group (ingress,
+egress, refill, ring) with the sign-off figure of the same mode and corner.
+It fails where the two differ by more than 5 ps, and where a model, an arc or
+a figure is missing. The models that the router writes leave out the 5 %
+OCV derates of the constraints, so 16 of the 32 figures of run
+``release-1.0`` lie 5.1 to 15.8 ps from sign-off: setup reads up to 15.8 ps
+better at the egress ports and 8 ps better at the ingress ports, and hold
+reads up to 15.2 ps worse at the egress ports and 5.9 ps worse at the
+ingress ports. The chip should therefore time the block with its own OCV on
+the model's arcs and keep these differences as margin. The table of the
+check stands in the release record.
+
+The LEF is loaded by a trial top together with the kit's technology and cell
+LEFs, and the load must end without an error. The stand-alone constraints
+are written by the timer after the mode's constraints were read on the
+routed database. Their port budgets therefore stand as values against
+resolved reference pins, and they source no other file. Each is read back
+with the netlist, the Liberty of the cells and the SPEF, and must give the
+worst slack of the project's constraints.
+
+The netlist comes from the same database as the one that sign-off proves
+equal to the synthesized netlist, matches against the RTL and simulates with
+the testbench. The GDS is the one that sign-off's DRC and LVS read
+(section 9). The firmware header is generated from the single source of the
+switch sequence that also drives the netlist clock switch simulation
+(section 5.2).
+
+3. Pins and budgets
+===================
+
+3.1 Pins
+--------
+
+Each edge carries its ports in bit order from the lower coordinate up, on
+two layers in turn. The west and east edges share one order, so a data bit
+leaves at the height at which it arrives. The west and east pins stand
+between the macro rows, and the north and south pins at the middle of their
+edges. The pins of each edge are given below.
+
+======= ============================== ===== ====== ================== ===============
+Edge    Ports                          Pins  Layers Span (um)          Pitch (um)
+======= ============================== ===== ====== ================== ===============
+west    ``s_axis_*``                   1,183 M4, M6 y 45.13 to 141.18  0.081, 0.163 on
+                                                                       one layer
+east    ``m_axis_*``                   1,183 M4, M6 y 45.13 to 141.18  0.081, 0.163 on
+                                                                       one layer
+south   ``refill_*``                   220   M5, M7 x 90.49 to 132.56  0.192, 0.384 on
+                                                                       one layer
+north   ``ring_*``, ``clk_*``,         140   M5, M7 x 98.17 to 124.88  0.192, 0.384 on
+        resets, ``test_mode``,                                         one layer
+        ``scan_*``
+======= ============================== ===== ====== ================== ===============
+
+The west and east pitches are means, because each pin is moved to the
+nearest track of its layer, which leaves 0.128 to 0.192 um between pins of
+one layer. The four clock pins stand together in the middle of the north edge
+(x = 111.23 to 111.82 um). The supply pins are described in section 8.
+
+3.2 Budgets
+-----------
+
+Each budget is the largest external delay of a port, as a share of the
+period of the clock that times the port. It counts from the mean arrival of
+that clock at the block's registers (section 3.3). Minimum delays are 0 on
+all ports, and an input keeps the rest of the period from its pin to its
+first register. The budgets are given below in ps for each mode, with
+clk_core at 1,000 ps in func_a, 1,600 ps in func_b and 10,000 ps in shift.
+
+========= ====================================== ====== ======== ====== ====== ====== ======
+Interface Ports                                  Dir    Clock    Budget func_a func_b shift
+========= ====================================== ====== ======== ====== ====== ====== ======
+ingress   ``s_axis_*`` except ``s_axis_tready``  in     clk_core 45 %   450    720    4,500
+ingress   ``s_axis_tready``                      out    clk_core 50 %   500    800    5,000
+egress    ``m_axis_*`` except ``m_axis_tready``  out    clk_core 50 %   500    800    5,000
+egress    ``m_axis_tready``                      in     clk_core 45 %   450    720    4,500
+refill    ``refill_*``                           in/out clk_core 40 %   400    640    4,000
+ring      ``ring_*``                             in/out clk_ring 4 ns   4,000  4,000  4,000
+test      ``scan_in[30:0]``, ``scan_out[30:0]``  in/out clk_core 40 %   400    640    4,000
+test      ``scan_in[31]``, ``scan_out[31]``      in/out clk_ring 4 ns   4,000  4,000  4,000
+========= ====================================== ====== ======== ====== ====== ====== ======
+
+The block's sign-off drives each input through a ``BUFx4_ASAP7_75t_L`` and
+loads each output with 5 fF. ``test_mode`` and ``scan_en`` are constant
+in each mode (section 5.1). ``core_rst_n`` and ``ring_rst_n`` are
+asynchronous and need only the width given in section 6.
+
+3.3 Reference and hold
+----------------------
+
+In each mode the partners of the ingress, egress and refill ports run on the
+same source as clk_core. Seen from the block's clock pin, the reference of
+the budgets lies later than the pin's edge by the insertion of section 4.3,
+which differs between SS and FF. An input must settle within its budget
+after that arrival and must not change before it.
+
+The 8 ps of hold uncertainty are included in the block's figures. The worst
+hold slack at the input ports is
++3.5 ps at the ingress ports in func_a at FF (run ``release-1.0``), and this
+is all the margin that these ports have. The timing models carry the
+requirement as setup and hold arcs against the clock pin, so a chip timed
+with them sees it directly.
+
+4. Clocks
+=========
+
+4.1 Sources
+-----------
+
+The block has four clock pins and one internal clock. The four pins are
+asynchronous to one another, as given below.
+
+============ ============ =============================== ==========================================
+Clock        Frequency    Source                          Drives
+============ ============ =============================== ==========================================
+clk_a        1.0 GHz      port PLL, 800GbE plan           gate A of the clock mux and its handshake
+clk_b        625 MHz      second PLL, 400GbE plan         gate B of the clock mux and its handshake
+clk_ring     100 MHz      register ring                   ring node on a tree of its own, scan
+                                                          chain 31
+clk_scan     100 MHz      tester, shift only              test input of the clock mux
+clk_core     of the mode  clock mux output                every other register and the 15 SRAMs
+============ ============ =============================== ==========================================
+
+Setup uncertainty is 3 % of each period, and hold uncertainty 8 ps.
+
+4.2 Clock mux and tree
+----------------------
+
+The clock mux (``u_clock_mux``) has one gate on each source, an OR of the
+two gated clocks and a test mux that passes clk_scan in shift. Its five
+cells are fixed in one row at the die centre (y = 93.15 um, x = 110.00 to
+113.08 um). From the north edge, clk_a and clk_b therefore run about 93 um
+to the centre before the tree starts.
+
+The clk_core tree is rooted on the mux output (``u_clock_mux.u_select/Y``).
+It reaches all clk_core registers and the clock pins of the SRAMs, which
+hang on the register tree rather than on a separate tree.
+
+4.3 Insertion and skew
+----------------------
+
+The insertion from each clock pin to the block's registers is given below
+at SS and FF, as the shortest and longest clock tree path of the timing
+models of run ``release-1.0`` at the smallest input slew. It is the
+latency against which the chip's tree balances the block. In func_b the
+shortest clk_a path and in func_a the clk_b paths reach only the
+handshake registers of the clock mux. clk_scan times only shift, which has
+no timing model.
+
+============ ====== ====================== ======================
+Clock pin    Mode   SS (ps)                FF (ps)
+============ ====== ====================== ======================
+clk_a        func_a 268.0 to 327.7         162.7 to 202.7
+clk_b        func_b 328.3 (longest)        202.1 (longest)
+clk_ring     all    60.6 to 68.4           39.2 to 45.2
+============ ====== ====================== ======================
+
+The clk_core tree, measured from the mux output at SS by the project's
+clock tree check in run ``release-1.0``, is given below against the
+specification's limits of 80 ps of skew and 350 ps of insertion in each
+mode. The insertion is the latest arrival at a register or SRAM clock pin.
+
+====== ========== ===============
+Mode   Skew (ps)  Insertion (ps)
+====== ========== ===============
+func_a 42.9       245.6
+func_b 42.9       245.6
+shift  42.9       245.7
+====== ========== ===============
+
+5. Modes
+========
+
+5.1 Mode pins
+-------------
+
+The three modes differ only in the mode pins and in the source of clk_core,
+as given below.
+
+====== ============= =========== ============ ============== ========
+Mode   ``test_mode`` ``scan_en`` ``CLK_SEL``  clk_core from  Period
+====== ============= =========== ============ ============== ========
+func_a 0             0           0            clk_a          1.0 ns
+func_b 0             0           1            clk_b          1.6 ns
+shift  1             1           either       clk_scan       10 ns
+====== ============= =========== ============ ============== ========
+
+The block comes out of power-on in func_a. func_b is entered and left by the
+clock switch sequence of section 5.2. ``test_mode`` and ``scan_en`` are
+constants of each mode, and their changes are not timed.
+
+``test_mode`` switches clk_core through a plain AND-OR gate without glitch
+protection. Shift is therefore entered with both resets asserted, which
+closes both source gates, and with clk_scan low. ``test_mode`` and
+``scan_en`` are then set to 1 and clk_scan is started. The scan shift
+simulation runs in this state. Shift is left in the same way, and the
+release of the resets then starts clk_core on clk_a.
+
+5.2 Clock switch sequence
+-------------------------
+
+Firmware switches the rate plan over the register ring with the steps below,
+which are those of the interface document, section 9. The header
+``upe_clock_switch.h`` holds them in the form that firmware uses, with the
+register offsets, values, masks and bounds.
+
+==== ================================================= =============================================
+Step Action                                            Bound
+==== ================================================= =============================================
+1    stop the traffic generator and the DRAM agent     \-
+2    wait until the egress is idle                     64 clk_core cycles after the last ingress or
+                                                       refill transfer
+3    write ``CLK_SEL`` (0x004) with 0 for clk_a or 1   \-
+     for clk_b
+4    read ``CLK_STATUS`` (0x008) until bits 1:0 are    16 clk_ring cycles
+     01 for clk_a or 10 for clk_b
+5    switch the partners to the new source and         \-
+     restart traffic
+==== ================================================= =============================================
+
+Both sources must run from the write until the poll ends, because each side
+of the handshake runs on its own clock. During the switch clk_core stays low
+for at least two periods of the new source, and none of its phases is
+shorter than those of the source in use (500 ps at clk_a). The netlist clock
+switch simulation drives the same steps from A to B and back to A with both
+clocks running. Its shortest clk_core phase was
+500 ps high and low, with no zero-width pulse (run ``release-1.0``).
+
+6. Resets
+=========
+
+6.1 Domains
+-----------
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer in its domain. Two more flip-flops stand behind the
+synchronizers of the core and the ring reset, so each domain reset also
+asserts at a clock edge of its domain. Both pins asserted together form
+the power-on reset. Both must stay asserted for at least 3 cycles of
+clk_ring. What each reset does is given below, and the full outcome at the
+ports is in the interface document, section 7.
+
+========= ================= ============================================ ===============================
+Reset     Pins              Clears                                       Keeps
+========= ================= ============================================ ===============================
+core      ``core_rst_n`` 0  packets and refills in flight, queues,       SRAM contents, ``CLK_SEL``,
+                            write buffers, the valid context of all      clk_core, in-packet flags
+                            slots, counters, core registers
+ring      ``ring_rst_n`` 0  ring flits in flight, ring registers other   traffic, ``CLK_SEL``, clk_core
+                            than ``CLK_SEL``
+power-on  both 0            both of the above, and the clock mux         \-
+                            handshake, ``CLK_SEL`` and the in-packet
+                            flags, so clk_core stops
+========= ================= ============================================ ===============================
+
+6.2 Latencies
+-------------
+
+The latencies are counted in rising edges of the named clock from the first
+edge after the pin changes, as given below. They hold where the change meets
+the recovery time of the first synchronizer stage, and an asynchronous
+change can add one edge.
+
+========================= ===================== ===============================================
+Event                     Edge                  Effect
+========================= ===================== ===============================================
+``core_rst_n`` falls      clk_core 2            core domain reset asserted, ``s_axis_tready``,
+                                                ``refill_ready``, ``refill_rsp_valid`` and
+                                                ``m_axis_tvalid`` low
+``core_rst_n`` falls      clk_ring 2 or 3 after ring node sees the core in reset, core
+                          clk_core 2            registers answer with status 1
+``core_rst_n`` rises      clk_core 4            core domain reset ends
+``core_rst_n`` rises      clk_core 5            ``s_axis_tready`` and ``refill_ready`` high,
+                                                closing beat of a cut egress packet offered
+``core_rst_n`` rises      clk_core 6            first ingress and refill transfer, earliest
+                                                transfer of the closing beat
+``core_rst_n`` rises      clk_ring 2 or 3 after ``CLK_STATUS`` bit 4 falls, core registers
+                          clk_core 4            answer normally
+``ring_rst_n`` falls      clk_ring 2            ring domain reset asserted,
+                                                ``ring_out_valid`` low from edge 3
+``ring_rst_n`` rises      clk_ring 4            ring domain reset ends
+``ring_rst_n`` rises      clk_ring 5            first flit taken, earlier flits lost
+first of both rises       clk_a 4               first rising edge of clk_core, on clk_a
+========================= ===================== ===============================================
+
+After power-on, the counts of the core reset start at the first edge of
+clk_core. With both pins released together, the first ingress and refill
+transfers therefore take place at the 9th rising edge of clk_a. clk_core
+starts only if clk_a runs. Without clk_a it stays stopped until ``CLK_SEL``
+is written with 1 while clk_b runs.
+
+7. Scan
+=======
+
+The block has 32 scan chains of scan flip-flops, stitched by location after
+the first global placement and ordered again once the clock tree is built,
+so that consecutive flip-flops share a leaf net of the tree. Chains 0 to 30 shift on clk_core, which is
+clk_scan in shift, and chain 31 on clk_ring, so no chain mixes clocks.
+Chains 0 to 29 have one length and chain 30 takes the rest. The
+synchronizers, the reset synchronizers and the clock mux flip-flops are left
+out. Both clocks shift at 100 MHz. The chains are given below.
+
+======== ========== ======================================== ==============================================
+Chains   Clock      Ports                                    Length
+======== ========== ======================================== ==============================================
+0 to 29  clk_core   ``scan_in[29:0]``, ``scan_out[29:0]``    674 each
+30       clk_core   ``scan_in[30]``, ``scan_out[30]``        661
+31       clk_ring   ``scan_in[31]``, ``scan_out[31]``        336
+======== ========== ======================================== ==============================================
+
+The kit's scan flip-flops (``SDFHx1`` to ``SDFHx4``) have only an inverted
+output, and each stage drives the next scan input from it, so data is
+inverted at each stage. The buffer between the last stage and ``scan_out``
+does not invert. A bit entered at ``scan_in`` of a chain of length *L*
+appears at ``scan_out`` *L* shifts later, inverted *L* times, so a chain of
+odd length returns the complement. The state held at position *p* (counted
+from ``scan_in``, starting at 0) leaves ``scan_out`` inverted *L - p* times.
+``scan_chains.txt`` lists each chain position by position in this order.
+
+The scan shift simulation of the routed netlist drives clk_scan and clk_ring
+on common edges at 100 MHz, with ``test_mode`` and ``scan_en`` at 1, both
+resets asserted, and clk_a and clk_b low. It changes ``scan_in`` at the
+falling edge and compares ``scan_out`` before the rising edge over twice the
+longest chain, with the inversion above. It passed on
+all 32 chains in run ``release-1.0``.
+
+In func_a and func_b, ``scan_en`` must be 0 and the scan inputs are ignored.
+``scan_out`` then follows the last stage of each chain, and is unknown after
+reset until the chains have been shifted.
+
+8. Power
+========
+
+8.1 Grid
+--------
+
+The block has one supply domain with the rails VDD and VSS, at 0.63 V at
+SS. The grid runs from the cell rails up to a mesh on M8 and M9, as given
+below. M5, M7 and M9 run north to south, and M6 and M8 east to west.
+
+======= ========================================= =========== ==============
+Layer   Use                                       Width (um)  Pitch (um)
+======= ========================================= =========== ==============
+M1, M2  cell rails                                0.018       row
+M5      straps                                    0.120       5.4
+M6      straps                                    0.288       5.4
+M7      sparse straps joining M6 to M8            0.544       21.6
+M8      mesh                                      2.0         10.0
+M9      bump straps, bundles of three 6 um apart  2.0         40 on each rail
+M5      straps over each SRAM's M4 supply pins    0.120       1.92
+======= ========================================= =========== ==============
+
+8.2 Bumps
+---------
+
+The chip feeds each rail through bumps on a 40 um pitch in both directions.
+VDD and VSS columns alternate every 20 um, with a VDD column at the die
+centre, and each column stands over one bundle of M9 straps. The bump places
+are given below.
+
+====== ======= ========================================= ===============================
+Rail   Bumps   Columns, x (um)                           Rows, y (um)
+====== ======= ========================================= ===============================
+VDD    25      31.537, 71.537, 111.537, 151.537, 191.537 13.15, 53.15, 93.15, 133.15,
+                                                         173.15
+VSS    30      11.537, 51.537, 91.537, 131.537, 171.537, 13.15, 53.15, 93.15, 133.15,
+               211.537                                   173.15
+====== ======= ========================================= ===============================
+
+The drop analysis takes one source point on each M9 strap under each bump.
+A chip whose bumps stand elsewhere must analyse the drop again.
+
+8.3 Power and drop
+------------------
+
+The power and the static drop at SS are given below. The power is that of
+the testbench's sustained workload in func_a. The drop is that of the block
+alone, from the bump points to the cells, at that power. The chip's drop
+ahead of the bumps adds to it, so the chip must share the limit of 3 %
+between the two.
+
+======================== ======================================================== =============
+Figure                   Value                                                    Limit
+======================== ======================================================== =============
+power, workload at SS    130.0 mW (run ``release-1.0``)                           \-
+SRAM power               102.0 mW, with 4 mW added to each                        \-
+leakage at SS            3.1 mW                                                   \-
+static drop, VDD         2.27 % (14.3 mV), run ``release-1.0``                    3 % (18.9 mV)
+static drop, VSS         2.19 % (13.8 mV), run ``release-1.0``                    3 % (18.9 mV)
+worst place, VDD         SRAM of bank 4 (static), at x 9.4, y 164.4 um            \-
+worst place, VSS         header address table SRAM, at x 111.5, y 21.9 um         \-
+======================== ======================================================== =============
+
+9. Basis and limits of the figures
+==================================
+
+The figures of this document rest on the models and methods below. Where an
+item is said not to be checked, no run judged it.
+
+========================== ==============================================================
+Item                       Basis or status
+========================== ==============================================================
+SRAM timing                The kit's SRAM has a typical timing view only. It is derated
+                           by 10 % both ways at every corner, and any figure of a path
+                           through an SRAM is an estimate.
+SRAM power                 4 mW added to the Liberty power of each SRAM, in the power
+                           and in the drop, as the specification requires.
+parasitics                 The kit has one set of extraction rules, so the corners
+                           differ in their cell libraries, not in their wires.
+variation                  5 % on cell and net delays, early and late.
+activity                   From the workload run of the testbench without cell delays,
+                           so glitch power is not counted.
+DRC                        Run on the sample of windows that sign-off draws
+                           (88 of the die's 437 windows in run ``release-1.0``). Markers
+                           of rules that stock blocks also break are not judged.
+LVS                        The kit has no deck with device extraction. LVS traces metal
+                           and vias to the cells' pins and extracts no device.
+SRAM layout                Black boxes in DRC and LVS, taken as their LEF pins.
+antennas                   Not checked, because the kit has no antenna rules.
+metal fill                 None in the GDS.
+scan capture               Capture with clk_scan (``test_mode`` 1, ``scan_en`` 0) is
+                           not a mode of the constraints and is not timed. No test
+                           patterns were generated, so fault coverage is not known.
+slots                      1,792 in 7 banks, within the 7 to 10 banks accepted after
+                           trial synthesis, against the 2,048 in 8 banks first asked
+                           for. Packets of a slot in bank 7 or above are dropped.
+========================== ==============================================================
