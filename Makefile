@@ -422,7 +422,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Each sign-off run gets its own folder, because a run empties the one it
 # writes to.
 .PHONY: ci ci-function ci-flow ci-equivalence ci-early
-ci: ci-function ci-flow ci-equivalence ci-early
+ci: ci-function ci-flow ci-equivalence ci-early switch-tables
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -460,6 +460,7 @@ HANDOFF_STAGE := eco
 include flow/handoff.mk
 include flow/firmware.mk
 include flow/check_models.mk
+include flow/docs.mk
 
 $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
 
