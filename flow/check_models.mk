@@ -9,10 +9,12 @@ SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(DESIGN)
 # or slow, typ or fast.
 MODEL_LIBERTY ?= $(HANDOFF_DIR)/$(DESIGN)_{mode}_{corner}.lib
 MODEL_LEF     ?= $(HANDOFF_DIR)/$(DESIGN).lef
+MODEL_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
+MODEL_SPEF    ?= $(HANDOFF_DIR)/$(DESIGN).spef
 MODEL_MODES   ?= func_a func_b
-MODEL_CORNERS ?= ss ff
+MODEL_CORNERS ?= ss tt ff
 MODEL_CHECKS  ?= $(RESULTS)/checks/models
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 STA           ?= sta
 
 KIT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -21,16 +23,20 @@ KIT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Models against sign-off
 #------------------------------------------------------------------------------
 
-MODEL_CHECK = DESIGN=$(DESIGN) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
-	MODEL_LEF=$(MODEL_LEF) MODEL_MODES='$(MODEL_MODES)' MODEL_CORNERS='$(MODEL_CORNERS)' \
+# SIGNOFF_REPORT=none leaves out the comparison with sign-off's own tables,
+# for a run inside sign-off, which has written none yet.
+MODEL_SETTINGS = DESIGN=$(DESIGN) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	MODEL_LEF=$(MODEL_LEF) MODEL_NETLIST=$(MODEL_NETLIST) MODEL_SPEF=$(MODEL_SPEF) \
+	MODEL_MODES='$(MODEL_MODES)' MODEL_CORNERS='$(MODEL_CORNERS)' \
 	MODEL_TOP_NETLIST=tests/cases/upe_model_top.v MODEL_TOP_SDC=tests/cases/upe_model_top.sdc \
 	KIT_LIBERTY='$(KIT_NLDM)/asap7sc7p5t_*VT_{CORNER}_nldm_2*.lib*' \
-	MACRO_LIBERTY=$(KIT_NLDM)/fakeram_256x64.lib THREADS=$(MODEL_THREADS) \
-	$(STA) -no_splash -exit -no_init scripts/check_models.tcl
+	MACRO_LIBERTY=$(KIT_NLDM)/fakeram_256x64.lib THREADS=$(MODEL_THREADS)
+MODEL_CHECK = $(MODEL_SETTINGS) $(STA) -no_splash -exit -no_init scripts/check_models.tcl
 
 .PHONY: check-models check-models-test
 
-# Each mode and corner times the block flat for about three minutes.
+# Each mode and corner times the block flat for about three minutes, four
+# at a time with eight threads.
 check-models:
 	@mkdir -p $(MODEL_CHECKS)
 	MODEL_LIBERTY='$(MODEL_LIBERTY)' CHECK_DIR=$(MODEL_CHECKS) $(MODEL_CHECK) \
@@ -45,6 +51,7 @@ DAMAGED_MODEL  = $(MODEL_CHECKS)/tests/$(DESIGN)_func_a_$(TEST_CORNER).lib
 
 check-models-test: MODEL_MODES := func_a
 check-models-test: MODEL_CORNERS := $(TEST_CORNER)
+check-models-test: SIGNOFF_REPORT := none
 check-models-test:
 	@mkdir -p $(MODEL_CHECKS)/tests
 	cp $(subst {mode},func_a,$(subst {corner},$(TEST_CORNER),$(MODEL_LIBERTY))) $(DAMAGED_MODEL)
@@ -52,3 +59,19 @@ check-models-test:
 	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/$(DESIGN)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests \
 	  $(MODEL_CHECK) > $(MODEL_CHECKS)/tests/drop_ingress_hold.log 2>&1
 	grep "^FAIL  func_a $(TEST_CORNER) ingress: no hold arc at" $(MODEL_CHECKS)/tests/drop_ingress_hold.log
+
+#------------------------------------------------------------------------------
+# Diagnosis
+#------------------------------------------------------------------------------
+
+# Port paths of function A through the block, with and without its derates,
+# beside the router's model as written, at the slow and fast corners
+MODEL_DIAGNOSIS ?= $(HANDOFF_WORK)/diagnosis
+
+.PHONY: diagnose-paths
+diagnose-paths:
+	@mkdir -p $(MODEL_DIAGNOSIS)/paths
+	$(MODEL_SETTINGS) MODEL_CORNERS='ss ff' CHECK_DIR=$(MODEL_DIAGNOSIS)/paths \
+	  RAW_MODEL='$(HANDOFF_WORK)/models/$(DESIGN)_{mode}_{corner}.lib' \
+	  $(STA) -no_splash -exit -no_init scripts/diagnose_models.tcl > $(MODEL_DIAGNOSIS)/paths.txt 2>&1; \
+	status=$$?; cat $(MODEL_DIAGNOSIS)/paths.txt; exit $$status

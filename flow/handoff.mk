@@ -16,8 +16,8 @@ HANDOFF_MODEL_MODES   := func_a func_b
 HANDOFF_MODEL_CORNERS := ss tt ff
 
 HANDOFF_LAYOUT  := $(addprefix $(HANDOFF_DIR)/upe.,lef v spef gds)
-HANDOFF_MODELS  := $(foreach mode,$(HANDOFF_MODEL_MODES), \
-                     $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_DIR)/upe_$(mode)_$(corner).lib))
+HANDOFF_MODEL_STEMS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(addprefix $(mode)_,$(HANDOFF_MODEL_CORNERS)))
+HANDOFF_MODELS  := $(foreach stem,$(HANDOFF_MODEL_STEMS),$(HANDOFF_DIR)/upe_$(stem).lib)
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/upe_$(mode).sdc)
 HANDOFF_CHECKS  := $(HANDOFF_WORK)/check_lef.log \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/readback_$(mode).log)
@@ -37,7 +37,8 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 handoff_mode   = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
 .PHONY: handoff handoff-views handoff-test
-.SECONDARY: $(HANDOFF_EXPECTED)
+.SECONDARY: $(HANDOFF_EXPECTED) \
+            $(foreach stem,$(HANDOFF_MODEL_STEMS),$(addprefix $(HANDOFF_WORK)/models/,upe_$(stem).lib block_$(stem).tsv model_$(stem).tsv))
 
 # Rules that add a file to the folder also make it a prerequisite of the
 # manifest, which is written last and lists the whole folder.
@@ -76,11 +77,44 @@ $(HANDOFF_DIR)/upe.gds: $(HANDOFF_DB)
 # Timing views
 #------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/upe_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/upe.spef flow/handoff_timing.tcl $(SDC_SOURCES)
+# The router writes a model without the variation of its clock-to-output
+# arcs (section 4 of the release 1.1 record), so its arcs are corrected port
+# by port onto the block's own slack, timed in OpenSTA with sign-off's
+# derates. Both sides are timed with zero budgets, the model in the trial top
+# that the model check uses.
+HANDOFF_MODEL_WORK := $(HANDOFF_WORK)/models
+
+$(HANDOFF_MODEL_WORK)/upe_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/upe.spef flow/handoff_timing.tcl $(SDC_SOURCES)
+	@mkdir -p $(@D)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=model_$* \
 	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_MODEL=$(abspath $@) > /dev/null
 	@grep "^Mode" $(HANDOFF_LOGS)/model_$*.log
+
+HANDOFF_PORTS = $(HANDOFF_STA) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl \
+                MODEL_TOP_NETLIST=$(CURDIR)/tests/cases/upe_model_top.v \
+                MODEL_TOP_SDC=$(CURDIR)/tests/cases/upe_model_top.sdc
+
+$(HANDOFF_MODEL_WORK)/block_%.tsv: $(HANDOFF_DIR)/upe.v $(HANDOFF_DIR)/upe.spef flow/handoff_ports.tcl \
+                                   flow/handoff_liberty.tcl $(SDC_SOURCES)
+	@mkdir -p $(@D)
+	$(HANDOFF_PORTS) RUN_LOG_NAME_STEM=ports_block_$* HANDOFF_SIDE=block \
+	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_PORT_SLACK=$(abspath $@) > /dev/null
+	@grep "^Port slack" $(HANDOFF_LOGS)/ports_block_$*.log
+
+$(HANDOFF_MODEL_WORK)/model_%.tsv: $(HANDOFF_MODEL_WORK)/upe_%.lib flow/handoff_ports.tcl flow/handoff_liberty.tcl \
+                                   tests/cases/upe_model_top.v tests/cases/upe_model_top.sdc
+	$(HANDOFF_PORTS) RUN_LOG_NAME_STEM=ports_model_$* HANDOFF_SIDE=model \
+	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_RAW_MODEL=$(abspath $<) HANDOFF_PORT_SLACK=$(abspath $@) > /dev/null
+	@grep "^Port slack" $(HANDOFF_LOGS)/ports_model_$*.log
+
+handoff_master = $(if $(filter func_b,$(call handoff_mode,$(1))),clk_b,clk_a)
+
+$(HANDOFF_DIR)/upe_%.lib: $(HANDOFF_MODEL_WORK)/upe_%.lib $(HANDOFF_MODEL_WORK)/block_%.tsv \
+                          $(HANDOFF_MODEL_WORK)/model_%.tsv flow/handoff_shift.py
+	python3 flow/handoff_shift.py $(wordlist 1,3,$^) --clocks "$(call handoff_master,$*) clk_ring" --output $@
 
 # The constraints of each mode are written in OpenSTA at the slow corner,
 # whose registers set the reference points of the port budgets.
@@ -178,3 +212,46 @@ handoff-test: $(HANDOFF_DIR)/upe.lef $(HANDOFF_WORK)/readback_func_a.log \
 	  READBACK_EXPECTED=$(abspath $(HANDOFF_WORK))/readback_func_a.expected \
 	  > $(HANDOFF_TESTS)/no_derates.log 2>&1
 	grep "^FAIL  no_derates.sdc" $(HANDOFF_TESTS)/no_derates.log
+
+#------------------------------------------------------------------------------
+# Diagnosis of the models
+#------------------------------------------------------------------------------
+
+# The router's model of function A written again without derates, and the
+# block timed without them, beside the model and block of the hand-off
+HANDOFF_DIAGNOSIS := $(HANDOFF_WORK)/diagnosis
+DIAGNOSIS_STEMS   := func_a_ss func_a_ff
+
+$(HANDOFF_DIAGNOSIS)/upe_%_bare.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/upe.spef flow/handoff_timing.tcl \
+                                     flow/no_derates.tcl $(SDC_SOURCES)
+	@mkdir -p $(@D)
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=model_bare_$* \
+	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_DERATES=off \
+	  HANDOFF_MODEL=$(abspath $@) > /dev/null
+	@grep "^Mode" $(HANDOFF_LOGS)/model_bare_$*.log
+
+$(HANDOFF_DIAGNOSIS)/bare_%.tsv: $(HANDOFF_DIR)/upe.v $(HANDOFF_DIR)/upe.spef flow/handoff_ports.tcl \
+                                 flow/handoff_liberty.tcl flow/no_derates.tcl $(SDC_SOURCES)
+	@mkdir -p $(@D)
+	$(HANDOFF_PORTS) RUN_LOG_NAME_STEM=ports_bare_$* HANDOFF_SIDE=block HANDOFF_DERATES=off \
+	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_PORT_SLACK=$(abspath $@) > /dev/null
+	@grep "^Port slack" $(HANDOFF_LOGS)/ports_bare_$*.log
+
+DIAGNOSIS_INPUTS := $(foreach stem,$(DIAGNOSIS_STEMS), \
+                      $(HANDOFF_DIAGNOSIS)/upe_$(stem)_bare.lib $(HANDOFF_DIAGNOSIS)/bare_$(stem).tsv \
+                      $(addprefix $(HANDOFF_MODEL_WORK)/,upe_$(stem).lib block_$(stem).tsv model_$(stem).tsv))
+
+.PHONY: diagnose-models
+diagnose-models: $(DIAGNOSIS_INPUTS) flow/model_compare.py
+	for stem in $(DIAGNOSIS_STEMS); do \
+	  echo "Tables of the $$stem model that change when it is written without derates"; \
+	  python3 flow/model_compare.py arcs $(HANDOFF_MODEL_WORK)/upe_$$stem.lib \
+	    $(HANDOFF_DIAGNOSIS)/upe_$${stem}_bare.lib || exit 1; \
+	  echo; echo "Port slack of the $$stem model in the trial top, zero budgets, in ps"; \
+	  python3 flow/model_compare.py ports $(HANDOFF_MODEL_WORK)/block_$$stem.tsv \
+	    $(HANDOFF_DIAGNOSIS)/bare_$$stem.tsv $(HANDOFF_MODEL_WORK)/model_$$stem.tsv || exit 1; \
+	  echo; \
+	done > $(HANDOFF_DIAGNOSIS)/tables.txt
+	cat $(HANDOFF_DIAGNOSIS)/tables.txt
+	$(MAKE) diagnose-paths

@@ -1,5 +1,5 @@
 #==============================================================================
-# handoff_liberty.tcl  Slow-corner Liberty as sign-off reads it
+# handoff_liberty.tcl  Liberty of one corner as sign-off reads it
 #==============================================================================
 
 # The kit's clock gates carry a when condition on their clock arc, and under
@@ -10,17 +10,27 @@
 set condition {when : "(ENA) + (!ENA * SE)";}
 set stripped  0
 
+set corner ss
+if {[info exists ::env(HANDOFF_CORNER)] && $::env(HANDOFF_CORNER) ne ""} {
+  set corner $::env(HANDOFF_CORNER)
+}
+set libraries [dict create \
+  ss $::env(SLOW_LIB_FILES) \
+  tt [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  ff $::env(FAST_LIB_FILES)]
+
 # Known timing groups on output pins, silenced as in the platform
 suppress_msg 1212
-file mkdir $::env(HANDOFF_LIBERTY)
-foreach lib $::env(SLOW_LIB_FILES) {
+set copies [file join $::env(HANDOFF_LIBERTY) $corner]
+file mkdir $copies
+foreach lib [dict get $libraries $corner] {
   if {[string match *_SEQ_* [file tail $lib]]} {
     set file [open $lib]
     set text [read $file]
     close $file
     set bare [string map [list $condition {}] $text]
     incr stripped [expr {([string length $text] - [string length $bare]) / [string length $condition]}]
-    set copy [file join $::env(HANDOFF_LIBERTY) [file tail $lib]]
+    set copy [file join $copies [file tail $lib]]
     set file [open $copy.[pid] w]
     puts -nonewline $file $bare
     close $file
@@ -31,5 +41,5 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 
 if {$stripped == 0} {
-  error "No clock gate of the slow corner carries the condition $condition"
+  error "No clock gate of the $corner corner carries the condition $condition"
 }

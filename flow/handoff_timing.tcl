@@ -24,6 +24,9 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 set ::without_port_drivers 1
 read_sdc [file join $::env(UPE_CONSTRAINTS) upe_$mode.sdc]
+if {[info exists ::env(HANDOFF_DERATES)] && $::env(HANDOFF_DERATES) eq "off"} {
+  source [file join [file dirname [info script]] no_derates.tcl]
+}
 
 puts [format "Mode %s, %s corner, without port drivers: setup %.1f ps, hold %.1f ps" $mode $corner \
         [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]

@@ -9,6 +9,14 @@
 set script    [file normalize [info script]]
 set tolerance 5.0
 
+# Operating points: the drivers and loads of the constraints, and a weaker
+# driver with a heavier load, which reads the tables away from the first
+# point
+set points {
+  specification {{}                {}}
+  BUFx2_10fF    {BUFx2_ASAP7_75t_L 10.0}
+}
+
 # ring_rst_n is bounded by a maximum delay rather than a budget, so the ring
 # group leaves it out
 set groups {
@@ -50,19 +58,45 @@ proc in_group {name patterns} {
   return 0
 }
 
-# Sign-off times with its own copies of some kit libraries (clock gates
-# without their when conditions), so those are read in their place.
+# Sign-off times the clock gates without the when condition of their clock
+# arc, under which OpenSTA passes no edge through a gate whose enable is
+# held, so the kit's sequential libraries are read from such copies.
 proc read_kit_libraries {corner} {
   set files [glob -nocomplain [string map [list "{CORNER}" $corner] [setting KIT_LIBERTY]]]
   if {![llength $files]} {
     error "no kit library matches [setting KIT_LIBERTY] at $corner"
   }
-  foreach file [concat $files [setting MACRO_LIBERTY]] {
-    set copy [file join [setting SIGNOFF_REPORT] liberty [string trimleft [file normalize $file] /]]
-    if {[file exists $copy]} {
-      set file $copy
+  set condition {when : "(ENA) + (!ENA * SE)";}
+  set copies [file join [setting CHECK_DIR .] liberty $corner]
+  file mkdir $copies
+  set stripped 0
+  suppress_msg 1212
+  foreach file [concat [lsort $files] [setting MACRO_LIBERTY]] {
+    if {[string match *_SEQ_* [file tail $file]]} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      set bare [string map [list $condition {}] $text]
+      incr stripped [expr {[string length $text] - [string length $bare]}]
+      set file [file join $copies [file tail $file]]
+      set channel [open $file.[pid] w]
+      puts -nonewline $channel $bare
+      close $channel
+      file rename -force $file.[pid] $file
     }
     read_liberty $file
+  }
+  if {!$stripped} {
+    error "no clock gate of the $corner libraries carries the condition $condition"
+  }
+}
+
+# Drivers and loads of an operating point, over those of the constraints
+proc apply_point {name} {
+  lassign [dict get $::points $name] driver load
+  if {$driver ne ""} {
+    set_driving_cell -lib_cell $driver -pin Y [all_inputs]
+    set_load $load [all_outputs]
   }
 }
 
@@ -100,53 +134,75 @@ proc group_slack {patterns} {
 }
 
 #------------------------------------------------------------------------------
-# Sign-off side
+# Block side
 #------------------------------------------------------------------------------
 
-# Sign-off records the worst path of each endpoint only, which hides the port
-# paths into a register that an inner path sets. The block is therefore timed
-# flat here, from sign-off's netlist and parasitics with the constraints that
-# sign-off reads.
-proc signoff_side {mode corner} {
-  set run [setting SIGNOFF_REPORT]
-  set letters [kit_corner $corner]
-  read_kit_libraries $letters
-  read_verilog [file join $run layout final.v]
+# The block is timed flat from the hand-off netlist and parasitics, which
+# are sign-off's, with the constraints that sign-off reads. Sign-off records
+# the worst path of each endpoint only, which hides the port paths into a
+# register that an inner path sets.
+proc block_side {mode corner} {
+  read_kit_libraries [kit_corner $corner]
+  read_verilog [setting MODEL_NETLIST]
   link_design [setting DESIGN upe]
-  read_spef [file join $run parasitics $letters.spef]
+  read_spef [setting MODEL_SPEF]
+
+  # The drivers of another point are set ahead of the constraints, which
+  # then leave theirs out. Set later, they would not reach clk_core, whose
+  # latency from its source OpenSTA keeps from the first timing, which the
+  # constraints already run.
+  set point [setting CHECK_POINT]
+  lassign [dict get $::points $point] driver load
+  if {$driver ne ""} {
+    set ::without_port_drivers 1
+    set_driving_cell -lib_cell $driver -pin Y [all_inputs]
+  }
   set ::clock_tree_built 1
   read_sdc [file join [setting CONSTRAINTS constraints] upe_$mode.sdc]
+  if {$load ne ""} {
+    set_load $load [all_outputs]
+  }
+
+  # The constraints ask for arrivals, after which the timer keeps each net's
+  # reduced parasitics, which a later load does not reach. Sign-off reads the
+  # parasitics again at this point, and so does this check.
+  read_spef [setting MODEL_SPEF]
 
   foreach {group spec} $::groups {
     lassign $spec role patterns
-    puts "SLACK $group [group_slack $patterns]"
+    puts "SLACK $point $group [group_slack $patterns]"
   }
 
-  # The model top counts each budget from the clock at the block's pin, so the
-  # reference register's arrival is taken less that at the clock port's loads.
-  # Sign-off launches inputs from that register late in setup and early in
-  # hold, with a reconvergence credit for clk_core back to the mux output that
-  # generates it, and captures outputs there late in setup and early in hold.
-  set master [dict get {func_a clk_a func_b clk_b} $mode]
-  foreach {role clock port origin} [list \
-      core clk_core $master   [get_property [get_clocks clk_core] sources] \
-      ring clk_ring clk_ring  {}] {
+  # Sign-off launches inputs from the reference register late in setup and
+  # early in hold, with a reconvergence credit for clk_core back to the mux
+  # output that generates it, and captures outputs there late in setup and
+  # early in hold. The trial top takes these arrivals, counted from the
+  # clock edge at the port as here.
+  foreach {role clock origin} [list \
+      core clk_core [get_property [get_clocks clk_core] sources] \
+      ring clk_ring {}] {
     set reference [lindex [at_mean_arrival $clock] end]
     lassign [clock_arrival $reference $clock] reference_early reference_late
-    set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
-    lassign [clock_arrival [lindex $loads 0] $port] port_early port_late
     set credit 0.0
     if {$origin ne ""} {
       lassign [clock_arrival $origin $clock] origin_early origin_late
       set credit [expr {$origin_late - $origin_early}]
     }
-    puts [format "INSERTION %s %.3f %.3f %.3f %.3f" $role \
-      [expr {$reference_late - $port_early - $credit}] \
-      [expr {$reference_early - $port_late + $credit}] \
-      [expr {$reference_late - $port_late}] \
-      [expr {$reference_early - $port_early}]]
-    puts [format "REFERENCE %s %.3f %s" $clock [expr {($reference_early + $reference_late) / 2}] \
+    puts [format "INSERTION %s %s %.3f %.3f %.3f %.3f" $point $role \
+      [expr {$reference_late - $credit}] [expr {$reference_early + $credit}] \
+      $reference_late $reference_early]
+    puts [format "REFERENCE %s %s %.3f %s" $point $clock [expr {($reference_early + $reference_late) / 2}] \
       [get_full_name $reference]]
+
+    # Two registers can lie within a hundredth of a ps of the mean, and the
+    # timer may then take another one than sign-off did. The difference of
+    # their arrivals is what the flat figures may differ by.
+    set signoff_pin [setting SIGNOFF_PIN_[string toupper $clock] none]
+    if {$signoff_pin ne "none"} {
+      lassign [clock_arrival [get_pins $signoff_pin] $clock] early late
+      puts [format "OFFSET %s %s %.3f" $point $clock \
+        [expr {max(abs($early - $reference_early), abs($late - $reference_late))}]]
+    }
   }
 }
 
@@ -164,6 +220,9 @@ proc model_side {mode corner} {
     puts "PROBLEM no cell $design in $model"
     return
   }
+
+  # Ports and arcs are judged once, with the first point
+  set first [expr {[setting CHECK_POINT] eq [lindex [dict keys $::points] 0]}]
 
   # Ports against the LEF
   set model_pins {}
@@ -216,6 +275,9 @@ proc model_side {mode corner} {
       lappend differences "pin $name of the model is missing in the LEF"
     }
   }
+  if {!$first} {
+    set differences {}
+  }
   foreach difference [lrange $differences 0 4] {
     puts "PROBLEM $difference"
   }
@@ -249,13 +311,14 @@ proc model_side {mode corner} {
       }
     }
     foreach kind {setup hold output} {
-      if {[llength $missing($kind)]} {
+      if {$first && [llength $missing($kind)]} {
         puts "ARCS $group $kind [llength $missing($kind)] [lindex [lsort -dictionary $missing($kind)] 0]"
       }
     }
   }
 
-  # Trial top with the budgets
+  # Trial top with the budgets, timed as the integration notes say
+  set point [setting CHECK_POINT]
   read_verilog [setting MODEL_TOP_NETLIST]
   link_design [setting MODEL_TOP upe_model_top]
   set ::upe_mode $mode
@@ -265,9 +328,10 @@ proc model_side {mode corner} {
       ::insertion($role,output,max) ::insertion($role,output,min)
   }
   read_sdc [setting MODEL_TOP_SDC]
+  apply_point $point
   foreach {group spec} $::groups {
     lassign $spec role patterns
-    puts "SLACK $group [group_slack $patterns]"
+    puts "SLACK $point $group [group_slack $patterns]"
   }
 }
 
@@ -275,24 +339,22 @@ proc model_side {mode corner} {
 # One side in its own session
 #------------------------------------------------------------------------------
 
-if {[info exists env(CHECK_SIDE)]} {
-  if {[catch {$env(CHECK_SIDE)_side $env(CHECK_MODE) $env(CHECK_CORNER)} message]} {
-    puts "PROBLEM $message"
-  }
-  exit 0
-}
-
-proc run_side {side mode corner {extra {}}} {
-  set ::env(CHECK_SIDE)   $side
-  set ::env(CHECK_MODE)   $mode
-  set ::env(CHECK_CORNER) $corner
-  foreach {name value} $extra {
+# Sessions start in batches of THREADS / 2 and run two threads each. A
+# session's figures are read from its log.
+proc start_side {side mode corner log {extra {}}} {
+  set environment [list CHECK_SIDE $side CHECK_MODE $mode CHECK_CORNER $corner {*}$extra]
+  foreach {name value} $environment {
     set ::env($name) $value
   }
-  set log [file join [setting CHECK_DIR .] ${side}_${mode}_$corner.log]
-  set status [catch {exec [info nameofexecutable] -no_splash -exit -no_init -threads [setting THREADS 4] \
-    $::script >& $log}]
-  unset ::env(CHECK_SIDE)
+  set channel [open "|[list [info nameofexecutable] -no_splash -exit -no_init -threads 2 $::script] >& [list $log]" w]
+  foreach {name value} $environment {
+    unset ::env($name)
+  }
+  return $channel
+}
+
+proc finish_side {channel side log} {
+  set status [catch {close $channel}]
   set file [open $log]
   set lines [split [read $file] \n]
   close $file
@@ -302,6 +364,22 @@ proc run_side {side mode corner {extra {}}} {
     lappend lines "PROBLEM the $side session stopped, see $log"
   }
   return $lines
+}
+
+proc run_batches {jobs} {
+  set width [expr {max(1, [setting THREADS 4] / 2)}]
+  set results {}
+  for {set start 0} {$start < [llength $jobs]} {incr start $width} {
+    set running {}
+    foreach job [lrange $jobs $start [expr {$start + $width - 1}]] {
+      lassign $job key side mode corner log extra
+      lappend running $key $side $log [start_side $side $mode $corner $log $extra]
+    }
+    foreach {key side log channel} $running {
+      dict set results $key [finish_side $channel $side $log]
+    }
+  }
+  return $results
 }
 
 # Worst recorded slack of each group and the reference registers' mean
@@ -342,6 +420,7 @@ proc signoff_records {mode corner} {
           error "unread line '$line' in $table"
         }
         dict set records reference,[lindex $fields 1] [expr {1000.0 * [lindex $fields 3]}]
+        dict set records pin,[lindex $fields 1] [lindex $fields 2]
       }
     }
   }
@@ -349,24 +428,47 @@ proc signoff_records {mode corner} {
   return $records
 }
 
+# The diagnosis of the models reads the procedures above and goes its own way
+if {[info exists models_procs_only]} {
+  return
+}
+
+if {[info exists env(CHECK_SIDE)]} {
+  if {[catch {$env(CHECK_SIDE)_side $env(CHECK_MODE) $env(CHECK_CORNER)} message]} {
+    puts "PROBLEM $message"
+  }
+  exit 0
+}
+
 #------------------------------------------------------------------------------
 # Modes and corners
 #------------------------------------------------------------------------------
 
+# Sign-off's tables are compared only where a report is named. The model
+# check inside a sign-off run has none yet, and says so.
+set report [setting SIGNOFF_REPORT]
+set compare [expr {$report ne "none"}]
+if {!$compare} {
+  puts "NOTE  no sign-off report named: flat timing is not compared with sign-off's tables"
+}
+
 set failures {}
-set rows {}
-set models 0
+set combinations {}
 foreach mode [setting MODEL_MODES "func_a func_b"] {
-  foreach corner [setting MODEL_CORNERS "ss ff"] {
+  foreach corner [setting MODEL_CORNERS "ss tt ff"] {
     set label "$mode $corner"
     set model [model_file [setting MODEL_LIBERTY] $mode $corner]
     if {[catch {kit_corner $corner} message]} {
       lappend failures "$label: $message"
       continue
     }
-    set table [file join [setting SIGNOFF_REPORT] timing $mode [kit_corner $corner] sta.tsv]
+    set needed [list model $model LEF [setting MODEL_LEF] netlist [setting MODEL_NETLIST] \
+                  parasitics [setting MODEL_SPEF]]
+    if {$compare} {
+      lappend needed "sign-off table" [file join $report timing $mode [kit_corner $corner] sta.tsv]
+    }
     set missing ""
-    foreach {what file} [list model $model LEF [setting MODEL_LEF] "sign-off table" $table] {
+    foreach {what file} $needed {
       if {![file exists $file] && $missing eq ""} {
         set missing "$label: no $what at $file"
       }
@@ -375,95 +477,161 @@ foreach mode [setting MODEL_MODES "func_a func_b"] {
       lappend failures $missing
       continue
     }
-    incr models
+    lappend combinations $mode $corner
+  }
+}
 
-    # Sign-off's figures
-    if {[catch {signoff_records $mode $corner} records]} {
-      lappend failures "$label: $records"
-      continue
+# Sign-off's own tables
+array unset records
+foreach {mode corner} $combinations {
+  if {$compare} {
+    if {[catch {signoff_records $mode $corner} found]} {
+      lappend failures "$mode $corner: $found"
+      set found {}
     }
-    array unset reference
-    array unset insertion
-    foreach line [run_side signoff $mode $corner] {
-      if {[regexp {^SLACK (\S+) (\S*) (\S*)$} $line -> group setup hold]} {
-        set reference($group,setup) $setup
-        set reference($group,hold)  $hold
-      } elseif {[regexp {^INSERTION (core|ring)( \S+){4}$} $line -> role]} {
-        set insertion($role) [lrange $line 2 end]
-      } elseif {[regexp {^REFERENCE (\S+) (\S+) (\S+)$} $line -> clock mean pin]} {
-        if {![dict exists $records reference,$clock]} {
+    set records($mode,$corner) $found
+  }
+}
+
+# The block, every mode, corner and point
+set jobs {}
+foreach {mode corner} $combinations {
+  foreach point [dict keys $points] {
+    set extra [list CHECK_POINT $point]
+    if {$compare && $point eq [lindex [dict keys $points] 0]} {
+      foreach clock {clk_core clk_ring} {
+        if {[dict exists $records($mode,$corner) pin,$clock]} {
+          lappend extra SIGNOFF_PIN_[string toupper $clock] [dict get $records($mode,$corner) pin,$clock]
+        }
+      }
+    }
+    lappend jobs [list $mode,$corner,$point block $mode $corner \
+      [file join [setting CHECK_DIR .] block_${mode}_${corner}_$point.log] $extra]
+  }
+}
+set block_logs [run_batches $jobs]
+
+array unset reference
+array unset insertion
+set jobs {}
+foreach {mode corner} $combinations {
+  set label "$mode $corner"
+  set lines {}
+  foreach point [dict keys $points] {
+    lappend lines {*}[dict get $block_logs $mode,$corner,$point]
+  }
+  foreach line $lines {
+    if {[regexp {^SLACK (\S+) (\S+) (\S*) (\S*)$} $line -> point group setup hold]} {
+      set reference($mode,$corner,$point,$group,setup) $setup
+      set reference($mode,$corner,$point,$group,hold)  $hold
+    } elseif {[regexp {^INSERTION (\S+) (core|ring)((?: \S+){4})$} $line -> point role values]} {
+      set insertion($mode,$corner,$point,$role) [string trim $values]
+    } elseif {[regexp {^REFERENCE (\S+) (\S+) (\S+) (\S+)$} $line -> point clock mean pin]} {
+      set mean_arrival($mode,$corner,$point,$clock) $mean
+    } elseif {[regexp {^OFFSET (\S+) (\S+) (\S+)$} $line -> point clock offset]} {
+      set reference_offset($mode,$corner,$clock) $offset
+    } elseif {[regexp {^PROBLEM (.*)$} $line -> message]} {
+      lappend failures "$label block: $message"
+    } elseif {[regexp {^(SLACK|INSERTION|REFERENCE|OFFSET) } $line]} {
+      lappend failures "$label block: unread line '$line'"
+    }
+  }
+
+  # Sign-off's own tables: the same reference registers, and no port path
+  # that reads better flat than sign-off recorded it
+  if {$compare} {
+    set point [lindex [dict keys $points] 0]
+    set recorded $records($mode,$corner)
+    if {[dict size $recorded]} {
+      set allowed 0.5
+      foreach clock {clk_core clk_ring} {
+        if {![info exists reference_offset($mode,$corner,$clock)]} {
+          lappend failures "$label: no arrival of sign-off's reference register of $clock from the block side"
+        } else {
+          set allowed [expr {max($allowed, 0.5 + $reference_offset($mode,$corner,$clock))}]
+        }
+      }
+      foreach clock {clk_core clk_ring} {
+        if {![info exists mean_arrival($mode,$corner,$point,$clock)]} {
+          lappend failures "$label: no reference arrival of $clock from the block side"
+        } elseif {![dict exists $recorded reference,$clock]} {
           lappend failures "$label: sign-off records no reference register of $clock"
-        } elseif {abs($mean - [dict get $records reference,$clock]) > 0.5} {
+        } elseif {abs($mean_arrival($mode,$corner,$point,$clock) - [dict get $recorded reference,$clock]) > 0.5} {
           lappend failures [format "%s: %s reaches the reference register at %.1f ps, %.1f ps in sign-off's record" \
-            $label $clock $mean [dict get $records reference,$clock]]
-        }
-      } elseif {[regexp {^PROBLEM (.*)$} $line -> message]} {
-        lappend failures "$label sign-off side: $message"
-      } elseif {[regexp {^(SLACK|INSERTION|REFERENCE) } $line]} {
-        lappend failures "$label sign-off side: unread line '$line'"
-      }
-    }
-    if {![info exists insertion(core)] || ![info exists insertion(ring)]} {
-      lappend failures "$label: no reference insertion from the sign-off side"
-      continue
-    }
-
-    # The flat timing sees every port path, so it never reads better than a
-    # path that sign-off recorded
-    foreach {group spec} $groups {
-      foreach check {setup hold} {
-        if {[info exists reference($group,$check)] && $reference($group,$check) ne ""
-            && [dict exists $records $group,$check]
-            && $reference($group,$check) > [dict get $records $group,$check] + 0.5} {
-          lappend failures [format "%s %s %s: flat timing %.1f ps, above sign-off's record of %.1f ps" \
-            $label $group $check $reference($group,$check) [dict get $records $group,$check]]
+            $label $clock $mean_arrival($mode,$corner,$point,$clock) [dict get $recorded reference,$clock]]
         }
       }
-    }
-
-    # The model at the top
-    array unset measured
-    foreach line [run_side model $mode $corner \
-        [list INSERTION_CORE $insertion(core) INSERTION_RING $insertion(ring)]] {
-      if {[regexp {^SLACK (\S+) (\S*) (\S*)$} $line -> group setup hold]} {
-        set measured($group,setup) $setup
-        set measured($group,hold)  $hold
-      } elseif {[regexp {^ARCS (\S+) (setup|hold|output) (\d+) (\S+)$} $line -> group kind count first]} {
-        set arc [dict get {setup "setup arc" hold "hold arc" output "clock-to-output arc"} $kind]
-        set ports [expr {$kind eq "output" ? "outputs" : "inputs"}]
-        lappend failures "$label $group: no $arc at $count $ports, first $first"
-      } elseif {[regexp {^PROBLEM (.*)$} $line -> message]} {
-        lappend failures "$label model: $message"
-      } elseif {[regexp {^(SLACK|ARCS) } $line]} {
-        lappend failures "$label model: unread line '$line'"
-      }
-    }
-
-    # Comparison
-    foreach {group spec} $groups {
-      set row [list $mode $corner $group]
-      foreach check {setup hold} {
-        foreach side {measured reference} name {model sign-off} {
-          if {![info exists ${side}($group,$check)] || [set ${side}($group,$check)] eq ""} {
-            set ${side}($group,$check) ""
-            lappend failures "$label $group $check: no figure from the $name side"
+      foreach {group spec} $groups {
+        foreach check {setup hold} {
+          set key $mode,$corner,$point,$group,$check
+          if {[info exists reference($key)] && $reference($key) ne ""
+              && [dict exists $recorded $group,$check]
+              && $reference($key) > [dict get $recorded $group,$check] + $allowed} {
+            lappend failures [format "%s %s %s: flat timing %.1f ps, above sign-off's record of %.1f ps by more than %.1f ps" \
+              $label $group $check $reference($key) [dict get $recorded $group,$check] $allowed]
           }
         }
-        set model_slack $measured($group,$check)
-        set signoff_slack $reference($group,$check)
-        if {$model_slack eq "" || $signoff_slack eq ""} {
-          lappend row - - -
-          continue
-        }
-        set gap [expr {$model_slack - $signoff_slack}]
-        if {abs($gap) > $tolerance} {
-          lappend failures [format "%s %s %s: model %.1f ps, sign-off %.1f ps, %.1f ps apart" \
-            $label $group $check $model_slack $signoff_slack [expr {abs($gap)}]]
-        }
-        lappend row [format %.1f $model_slack] [format %.1f $signoff_slack] [format %+.1f $gap]
       }
-      lappend rows $row
     }
+  }
+
+  foreach point [dict keys $points] {
+    if {![info exists insertion($mode,$corner,$point,core)] || ![info exists insertion($mode,$corner,$point,ring)]} {
+      lappend failures "$label $point: no reference arrival from the block side"
+      continue
+    }
+    lappend jobs [list $mode,$corner,$point model $mode $corner \
+      [file join [setting CHECK_DIR .] model_${mode}_${corner}_$point.log] \
+      [list CHECK_POINT $point INSERTION_CORE $insertion($mode,$corner,$point,core) \
+            INSERTION_RING $insertion($mode,$corner,$point,ring)]]
+  }
+}
+
+# The model in the trial top, every mode, corner and point
+set model_logs [run_batches $jobs]
+set rows {}
+foreach job $jobs {
+  lassign [split [lindex $job 0] ,] mode corner point
+  set label "$mode $corner"
+  array unset measured
+  foreach line [dict get $model_logs $mode,$corner,$point] {
+    if {[regexp {^SLACK (\S+) (\S+) (\S*) (\S*)$} $line -> - group setup hold]} {
+      set measured($group,setup) $setup
+      set measured($group,hold)  $hold
+    } elseif {[regexp {^ARCS (\S+) (setup|hold|output) (\d+) (\S+)$} $line -> group kind count first]} {
+      set arc [dict get {setup "setup arc" hold "hold arc" output "clock-to-output arc"} $kind]
+      set ports [expr {$kind eq "output" ? "outputs" : "inputs"}]
+      lappend failures "$label $group: no $arc at $count $ports, first $first"
+    } elseif {[regexp {^PROBLEM (.*)$} $line -> message]} {
+      lappend failures "$label $point model: $message"
+    } elseif {[regexp {^(SLACK|ARCS) } $line]} {
+      lappend failures "$label $point model: unread line '$line'"
+    }
+  }
+
+  foreach {group spec} $groups {
+    set row [list $mode $corner $point $group]
+    foreach check {setup hold} {
+      set key $mode,$corner,$point,$group,$check
+      set model_slack [expr {[info exists measured($group,$check)] ? $measured($group,$check) : ""}]
+      set block_slack [expr {[info exists reference($key)] ? $reference($key) : ""}]
+      foreach figure [list $model_slack $block_slack] name {model block} {
+        if {$figure eq ""} {
+          lappend failures "$label $point $group $check: no figure from the $name side"
+        }
+      }
+      if {$model_slack eq "" || $block_slack eq ""} {
+        lappend row - - -
+        continue
+      }
+      set gap [expr {$model_slack - $block_slack}]
+      if {abs($gap) > $tolerance} {
+        lappend failures [format "%s %s %s %s: model %.1f ps, block %.1f ps, %.1f ps apart" \
+          $label $point $group $check $model_slack $block_slack [expr {abs($gap)}]]
+      }
+      lappend row [format %.1f $model_slack] [format %.1f $block_slack] [format %+.1f $gap]
+    }
+    lappend rows $row
   }
 }
 
@@ -471,8 +639,8 @@ foreach mode [setting MODEL_MODES "func_a func_b"] {
 # Report
 #------------------------------------------------------------------------------
 
-set format "%-7s %-6s %-8s %11s %9s %6s %11s %9s %6s"
-puts [format $format Mode Corner Group "Setup model" sign-off Gap "Hold model" sign-off Gap]
+set format "%-7s %-6s %-13s %-8s %11s %9s %6s %11s %9s %6s"
+puts [format $format Mode Corner Point Group "Setup model" block Gap "Hold model" block Gap]
 foreach row $rows {
   puts [format $format {*}$row]
 }
@@ -480,8 +648,8 @@ puts ""
 foreach failure $failures {
   puts "FAIL  $failure"
 }
-if {[llength $failures] || !$models} {
+if {[llength $failures] || ![llength $rows]} {
   exit 1
 }
-puts [format "PASS  timing models: %d models, setup and hold of %d port groups within %.1f ps of sign-off" \
-  $models [expr {[llength $groups] / 2}] $tolerance]
+puts [format "PASS  timing models: %d models at %d operating points, setup and hold of %d port groups within %.1f ps of the block" \
+  [expr {[llength $combinations] / 2}] [dict size $points] [expr {[llength $groups] / 2}] $tolerance]

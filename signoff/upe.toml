@@ -153,6 +153,14 @@ says    = "FAIL  SLVT is"
 needs   = ["build/upe/eco.def"]
 release = true
 
+[[fault]]
+name    = "no_ingress_hold"
+build   = "tclsh tests/faults/drop_ingress_hold.tcl build/handoff/upe_func_a_ss.lib"
+command = "make check-models MODEL_MODES=func_a MODEL_CORNERS=ss SIGNOFF_REPORT=none"
+says    = "FAIL  func_a ss ingress: no hold arc at"
+needs   = ["build/handoff/upe_func_a_ss.lib", "build/handoff/upe.lef", "build/handoff/upe.v", "build/handoff/upe.spef"]
+release = true
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

@@ -2,14 +2,16 @@
 # upe_model_top.sdc: trial top of the upe timing model, by mode
 # ==============================================================================
 
-# The model check sets upe_mode and the insertion of sign-off's reference
-# register behind the block's clock pin, for clk_core and clk_ring, as it
-# applies to inputs and outputs in setup and hold (insertion(core,input,max)
-# and so on). Times are in ps.
+# The caller sets upe_mode, and either port_frame to 1, which puts every port
+# budget at zero, or the arrival of sign-off's reference register behind each
+# clock port, for clk_core and clk_ring, as it applies to inputs and outputs
+# in setup and hold (insertion(core,input,max) and so on). The arrivals count
+# from the clock edge at the top's port, as sign-off counts them from the
+# edge at the block's port, and include sign-off's reconvergence credit.
+# Times are in ps.
 #
-# No derates are set here. The model writers drop the block's derates, and
-# a factor on the model's check arcs would move a negative setup value the
-# wrong way, so such a model reads optimistic against sign-off.
+# The top derates its own cells and nets as sign-off derates the block. The
+# model carries the block's variation already, so it is kept out of them.
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -38,6 +40,17 @@ set_clock_uncertainty -setup [expr {0.03 * $period_scan}] [get_clocks clk_scan]
 set_clock_uncertainty -hold  8.0                          [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+set_timing_derate -early 1.00 -cell_delay [get_lib_cells */upe]
+set_timing_derate -late  1.00 -cell_delay [get_lib_cells */upe]
+
+# ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
@@ -49,30 +62,39 @@ set_load 5.0 [all_outputs]
 # Reference clock arrival
 # ------------------------------------------------------------------------------
 
-# A budget counts from the clock at the block's pin plus the insertion of the
-# reference register behind it, which the model's arcs include
-set core_reference [list -clock $core_master -reference_pin [get_pins u_upe/$core_master]]
-set ring_reference [list -clock clk_ring -reference_pin [get_pins u_upe/clk_ring]]
+# Budgets count from the clock edge at the top's ports, and a share of the
+# period stands on top of the reference register's arrival
+set share 1.0
+if {[info exists port_frame] && $port_frame} {
+    set share 0.0
+    foreach role {core ring} {
+        foreach key {input,max input,min output,max output,min} {
+            set insertion($role,$key) 0.0
+        }
+    }
+}
+set core_reference [list -clock $core_master]
+set ring_reference [list -clock clk_ring]
 
 # ------------------------------------------------------------------------------
 # Ingress
 # ------------------------------------------------------------------------------
 
 set ingress_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*]}]
-set_input_delay  {*}$core_reference -max [expr {0.45 * $core_period + $insertion(core,input,max)}]  $ingress_inputs
-set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]                        $ingress_inputs
-set_output_delay {*}$core_reference -max [expr {0.50 * $core_period - $insertion(core,output,max)}] [get_ports s_axis_tready]
-set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]                      [get_ports s_axis_tready]
+set_input_delay  {*}$core_reference -max [expr {$share * 0.45 * $core_period + $insertion(core,input,max)}]  $ingress_inputs
+set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]                                 $ingress_inputs
+set_output_delay {*}$core_reference -max [expr {$share * 0.50 * $core_period - $insertion(core,output,max)}] [get_ports s_axis_tready]
+set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]                               [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress
 # ------------------------------------------------------------------------------
 
 set egress_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]}]
-set_output_delay {*}$core_reference -max [expr {0.50 * $core_period - $insertion(core,output,max)}] $egress_outputs
-set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]                      $egress_outputs
-set_input_delay  {*}$core_reference -max [expr {0.45 * $core_period + $insertion(core,input,max)}]  [get_ports m_axis_tready]
-set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]                        [get_ports m_axis_tready]
+set_output_delay {*}$core_reference -max [expr {$share * 0.50 * $core_period - $insertion(core,output,max)}] $egress_outputs
+set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]                               $egress_outputs
+set_input_delay  {*}$core_reference -max [expr {$share * 0.45 * $core_period + $insertion(core,input,max)}]  [get_ports m_axis_tready]
+set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]                                 [get_ports m_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Refill
@@ -80,10 +102,10 @@ set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]    
 
 set refill_inputs  [get_ports {refill_valid refill_op refill_slot[*] refill_data[*]}]
 set refill_outputs [get_ports {refill_ready refill_rsp_valid refill_rsp_slot[*] refill_rsp_data[*]}]
-set_input_delay  {*}$core_reference -max [expr {0.40 * $core_period + $insertion(core,input,max)}]  $refill_inputs
-set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]                        $refill_inputs
-set_output_delay {*}$core_reference -max [expr {0.40 * $core_period - $insertion(core,output,max)}] $refill_outputs
-set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]                      $refill_outputs
+set_input_delay  {*}$core_reference -max [expr {$share * 0.40 * $core_period + $insertion(core,input,max)}]  $refill_inputs
+set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]                                 $refill_inputs
+set_output_delay {*}$core_reference -max [expr {$share * 0.40 * $core_period - $insertion(core,output,max)}] $refill_outputs
+set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]                               $refill_outputs
 
 # ------------------------------------------------------------------------------
 # Register ring
@@ -91,7 +113,7 @@ set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]  
 
 set ring_inputs  [get_ports {ring_in_valid ring_in_data[*] ring_node_id[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay  {*}$ring_reference -max [expr {4000.0 + $insertion(ring,input,max)}]  $ring_inputs
-set_input_delay  {*}$ring_reference -min [expr {$insertion(ring,input,min)}]           $ring_inputs
-set_output_delay {*}$ring_reference -max [expr {4000.0 - $insertion(ring,output,max)}] $ring_outputs
-set_output_delay {*}$ring_reference -min [expr {-$insertion(ring,output,min)}]         $ring_outputs
+set_input_delay  {*}$ring_reference -max [expr {$share * 4000.0 + $insertion(ring,input,max)}]  $ring_inputs
+set_input_delay  {*}$ring_reference -min [expr {$insertion(ring,input,min)}]                    $ring_inputs
+set_output_delay {*}$ring_reference -max [expr {$share * 4000.0 - $insertion(ring,output,max)}] $ring_outputs
+set_output_delay {*}$ring_reference -min [expr {-$insertion(ring,output,min)}]                  $ring_outputs
