@@ -15,7 +15,8 @@ D5. Each row below gives the failing case, its severity, the fix that is now
 in the specification, and the test or run that covers it. Run names are
 those of the testbench (``+test=NAME``) or of the flow. A reading of the
 first signed-off layout (its run records, constraints, flow scripts and
-picture) added the implementation findings I1 to I5.
+picture) added the implementation findings I1 to I5, and a reading of
+release 1.0 added I6 to I9.
 
 2. Findings
 ===========
@@ -207,3 +208,42 @@ The findings are listed in the order in which they were raised.
      - The README gives skew and insertion for func_a, func_b and shift,
        each with its run and commit.
      - ``release-1.0`` (clock tree check in each mode)
+   * - I6
+     - The timing models of release 1.0 left out the block's OCV: 16 of 32
+       port-group figures lay 5.1 to 15.8 ps from sign-off, setup reading
+       better and hold worse, so a chip timed with them would miss setup
+       loss at the outputs and chase hold misses at the inputs.
+     - high
+     - The router writes its input checks with the derates but its
+       clock-to-output arcs without them. Each model's arcs are moved port
+       by port onto the block's own slack with sign-off's derates
+       (``flow/handoff_shift.py``), and the chip reads the model with its
+       own derates kept off it (``doc/integration.rst`` section 2.2).
+     - ``release-1.1`` (diagnosis of the paths, ``make check-models`` at
+       every mode, corner and group at two operating points, release fault
+       ``no_ingress_hold``)
+   * - I7
+     - The clock switch tables of ``doc/interface.rst`` were typed by hand
+       from the same facts as ``doc/clock_switch.json``, and nothing
+       checked that they matched.
+     - medium
+     - ``scripts/clock_switch.py`` writes the tables into the document
+       between marked lines, and ``make switch-tables`` in CI fails when
+       the document differs from what it writes.
+     - ``make switch-tables``, ``make switch-tables-test`` (a changed poll
+       mask is caught)
+   * - I8
+     - func_a setup fell from +39.0 ps (signoff-02) to +32.9 ps
+       (release-1.0) with the cause not found.
+     - low
+     - The worst path moved. The setup repair after the tree fed one
+       fan-out branch of ``s_axis_tuser[18]`` through two cells where
+       signoff-02 had one (+27.4 ps) and left ``u_ingress._17229_`` at LVT
+       (+9.4 ps), because the repair stops at its own 5 ps margin in a
+       timer that reads these ports 22 ps low. Not a fault, nothing changed.
+     - ``release-1.1`` (both paths stage by stage, ``scripts/compare_paths.tcl``)
+   * - I9
+     - TT timing models were shipped but not checked.
+     - medium
+     - The model check times TT as well as SS and FF, in both modes.
+     - ``release-1.1`` (``make check-models``)

@@ -73,27 +73,51 @@ from it. The order of the scan chains is written by the flow to
 2.2 Making and checking
 -----------------------
 
-Each timing model is written in a session that loads one corner alone. With several corners loaded, the fast model would take the
-slow corner's clock-to-output and hide hold misses at the top. The models are
-timed on the extracted wires of the routed layout and written from the
-mode's constraints without the driving cell on the input ports, which would
-otherwise be counted into every arc. The chip's drivers and loads then
-apply. The clock arcs carry the insertion from the clk_a or clk_b pin
-(section 4.3), and the input pins carry setup and hold arcs.
+Each timing model is written in a session that loads one corner alone. With
+several corners loaded, the fast model would take the slow corner's
+clock-to-output and hide hold misses at the top. The models are timed on the
+extracted wires of the routed layout and written from the mode's constraints
+without the driving cell on the input ports, which would otherwise be
+counted into every arc. The chip's drivers and loads then apply. The clock
+arcs carry the insertion from the clk_a or clk_b pin (section 4.3), the
+input pins carry setup and hold arcs, and each output carries a late and an
+early clock-to-output arc in one file.
+
+The router writes the input checks with the 5 % OCV derates of the
+constraints, but its clock-to-output arcs without them, so the outputs of
+its models read 5 to 30 ps optimistic in setup and hold. Each model is
+therefore corrected port by port. The block and the model in the trial top
+are timed in the open timer with every port budget at zero and sign-off's
+drivers, loads and derates, and each check and output arc of a port is
+moved by the difference of the two slacks at that port and edge. The
+tables keep the slew and load dependence that the router wrote. The
+correction and its diagnosis are given in run ``release-1.1``.
+
+The chip reads one model for each mode and corner, for both setup and hold
+analysis, because the late and early arcs stand in the same file. The
+model carries the block's own variation, so the chip's derates must not
+reach its arcs. The chip therefore sets, beside its own derates:
+
+::
+
+    read_liberty upe_func_a_ss.lib
+    set_timing_derate -early 1.00 -late 1.00 -cell_delay [get_lib_cells upe_func_a_ss/upe]
+
+Budgets of the ports count from the clock edge at the chip's own clock
+source, as sign-off counts them from the edge at the block's clock pin
+with a ``BUFx4_ASAP7_75t_L`` driving it (section 3.2).
 
 ``make check-models`` reads each model with the LEF, times a trial top that
-holds one ``upe`` with the port budgets of section 3.2 in the model's mode,
-and compares the worst setup and hold slack of each port group (ingress,
-egress, refill, ring) with the sign-off figure of the same mode and corner.
-It fails where the two differ by more than 5 ps, and where a model, an arc or
-a figure is missing. The models that the router writes leave out the 5 %
-OCV derates of the constraints, so 16 of the 32 figures of run
-``release-1.0`` lie 5.1 to 15.8 ps from sign-off: setup reads up to 15.8 ps
-better at the egress ports and 8 ps better at the ingress ports, and hold
-reads up to 15.2 ps worse at the egress ports and 5.9 ps worse at the
-ingress ports. The chip should therefore time the block with its own OCV on
-the model's arcs and keep these differences as margin. The table of the
-check stands in the release record.
+holds one ``upe`` in exactly that way, with the port budgets of section 3.2
+in the model's mode, and compares the worst setup and hold slack of each
+port group (ingress, egress, refill, ring) with flat timing of the block from
+the same netlist and parasitics with sign-off's constraints. It does so at
+SS, TT and FF in both functional modes and at two operating points, the
+sign-off drivers and loads and a ``BUFx2_ASAP7_75t_L`` driver with a 10 fF
+load on every port. It fails where the two differ by more than 5 ps, where a
+model, an arc or a figure is missing, and where flat timing reads better
+than sign-off's own record. In run ``release-1.1`` the largest difference
+was 1.8 ps (table below).
 
 The LEF is loaded by a trial top together with the kit's technology and cell
 LEFs, and the load must end without an error. The stand-alone constraints
@@ -182,8 +206,8 @@ The 8 ps of hold uncertainty are included in the block's figures. The worst
 hold slack at the input ports is
 +3.5 ps at the ingress ports in func_a at FF (run ``release-1.0``), and this
 is all the margin that these ports have. The timing models carry the
-requirement as setup and hold arcs against the clock pin, so a chip timed
-with them sees it directly.
+requirement, with the block's variation, as setup and hold arcs against the
+clock pin, so a chip timed with them sees it directly.
 
 4. Clocks
 =========
