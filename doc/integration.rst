@@ -103,9 +103,11 @@ reach its arcs. The chip therefore sets, beside its own derates:
     read_liberty upe_func_a_ss.lib
     set_timing_derate -early 1.00 -late 1.00 -cell_delay [get_lib_cells upe_func_a_ss/upe]
 
-Budgets of the ports count from the clock edge at the chip's own clock
-source, as sign-off counts them from the edge at the block's clock pin
-with a ``BUFx4_ASAP7_75t_L`` driving it (section 3.2).
+The chip's own timing then sets the arrival of each input and the
+required time of each output. To reproduce sign-off, the trial top of the
+check places each budget of section 3.2 after the arrival of the block's
+reference register (section 3.3), counted from the clock edge at the top's
+clock port, as sign-off counts it from the edge at the block's clock pin.
 
 ``make check-models`` reads each model with the LEF, times a trial top that
 holds one ``upe`` in exactly that way, with the port budgets of section 3.2
@@ -116,8 +118,38 @@ SS, TT and FF in both functional modes and at two operating points, the
 sign-off drivers and loads and a ``BUFx2_ASAP7_75t_L`` driver with a 10 fF
 load on every port. It fails where the two differ by more than 5 ps, where a
 model, an arc or a figure is missing, and where flat timing reads better
-than sign-off's own record. In run ``release-1.1`` the largest difference
-was 1.8 ps (table below).
+than sign-off's own record. The worst slack of each group at the sign-off
+drivers and loads is given below in ps, from run ``release-1.1``. At the
+second operating point the largest difference was 1.8 ps.
+
+======= ====== ======== ============ ============ ============ ============
+Mode    Corner Group    Setup model  Setup block  Hold model   Hold block
+======= ====== ======== ============ ============ ============ ============
+func_a  SS     ingress          32.8         32.8         10.1         10.1
+func_a  SS     egress          153.1        153.1         53.2         53.2
+func_a  SS     refill           64.0         64.0         34.2         34.2
+func_a  SS     ring           5190.1       5190.1         20.2         20.2
+func_a  TT     ingress         159.9        159.9          8.2          8.2
+func_a  TT     egress          253.2        253.2         35.8         35.8
+func_a  TT     refill          216.2        216.2         19.5         19.5
+func_a  TT     ring           5341.6       5341.6          8.2          8.2
+func_a  FF     ingress         231.0        231.0          3.5          3.5
+func_a  FF     egress          305.3        305.3         26.3         26.3
+func_a  FF     refill          297.6        297.5          8.6          8.6
+func_a  FF     ring           5423.4       5423.4          2.7          2.7
+func_b  SS     ingress         344.8        344.8         10.1         10.1
+func_b  SS     egress          450.6        450.6         53.2         53.2
+func_b  SS     refill          406.0        406.0         34.2         34.2
+func_b  SS     ring           5190.1       5190.1         20.2         20.2
+func_b  TT     ingress         471.9        471.9          8.2          8.2
+func_b  TT     egress          542.4        542.4         35.8         35.8
+func_b  TT     refill          558.2        558.2         19.5         19.5
+func_b  TT     ring           5341.6       5341.6          8.2          8.2
+func_b  FF     ingress         543.0        543.0          3.5          3.5
+func_b  FF     egress          587.3        587.3         26.3         26.3
+func_b  FF     refill          639.6        639.5          8.6          8.6
+func_b  FF     ring           5423.4       5423.4          2.7          2.7
+======= ====== ======== ============ ============ ============ ============
 
 The LEF is loaded by a trial top together with the kit's technology and cell
 LEFs, and the load must end without an error. The stand-alone constraints

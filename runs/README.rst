@@ -32,13 +32,16 @@ cts-03      clock tree         \-       \-       \-        \-       \-  hold end
 route-03    GDS                +10.8    0.0      -6.7      0        0   11,466 + 10,534
 eco-01      ECO on route-03    +32.9    0.0      +2.0      \-       0   11,476 + 10,534
 release-1.0 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
+release-1.1 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
 =========== ================== ======== ======== ========= ======== === ==========================
 
 In signoff-01 and signoff-02 the sign-off command read +39.0 ps of setup slack and +1.8 ps
 of hold slack on the same layout. The route-02 record explains the
 difference. The eco-01 figures are those of the ECO stage's own timing,
 which reads the layout as sign-off does, so its setup and hold equal
-sign-off's. From release-1.0 on, the figures are sign-off's.
+sign-off's. From release-1.0 on, the figures are sign-off's. release-1.1
+rebuilt the layout of release-1.0 equal byte for byte and changed the
+timing models only.
 
 The pictures are written by ``make place``, ``make route`` and ``make final``
 (``flow/picture.tcl``) into ``build/upe/`` and reduced for this folder with
