@@ -11,8 +11,8 @@ set argv {}
 
 source tools/synth_inputs.tcl
 
-set top       upe
-set synth_dir build/upe/synth
+set top       $::env(LEVEL)
+set synth_dir $::env(LEVEL_BUILD)/synth
 set input_dir $job_dir/in
 
 file delete -force $input_dir

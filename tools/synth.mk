@@ -1,14 +1,18 @@
 #==============================================================================
-# synth.mk  Synthesis and equivalence rules for the upe block
+# synth.mk  Synthesis and equivalence rules of a level
 #==============================================================================
 
-SYNTH_DIR     := build/upe/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/upe.v
+# LEVEL, DESCRIPTION and RESULTS (the level's build folder) are set by the
+# Makefile, and passed to the scripts as LEVEL, LEVEL_DESCRIPTION and
+# LEVEL_BUILD.
+SYNTH_DIR     := $(RESULTS)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
 SYNTH_THREADS ?= 8
 BLOCK_NETLIST ?= $(SYNTH_NETLIST)
+LEVEL_ENV     := LEVEL=$(LEVEL) LEVEL_DESCRIPTION=$(DESCRIPTION) LEVEL_BUILD=$(RESULTS)
 
-SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SYNTH_INPUTS  := design.json $(SYNTH_SOURCES) tools/synth.tcl tools/synth_inputs.tcl \
+SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESCRIPTION)"))["files"]))' 2>/dev/null)
+SYNTH_INPUTS  := $(DESCRIPTION) $(SYNTH_SOURCES) tools/synth.tcl tools/synth_inputs.tcl \
                  $(wildcard constraints/*.sdc constraints/*.tcl)
 
 #------------------------------------------------------------------------------
@@ -19,7 +23,7 @@ SYNTH_INPUTS  := design.json $(SYNTH_SOURCES) tools/synth.tcl tools/synth_inputs
 # counts by unit (cells_by_unit.txt) beside it
 $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	$(LEVEL_ENV) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
@@ -34,8 +38,8 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: equivalence
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
-	@folder=$$(realpath -m build/upe/eqcheck) && \
+	@folder=$$(realpath -m $(RESULTS)/eqcheck) && \
 	mkdir -p $$folder && \
-	gatesyn tools/eqcheck.tcl $(EQ_NETLIST) $$folder > $$folder/prepare.log 2>&1 && \
+	$(LEVEL_ENV) gatesyn tools/eqcheck.tcl $(EQ_NETLIST) $$folder > $$folder/prepare.log 2>&1 && \
 	cd $$folder && eqcheck --config job.yaml > run.log 2>&1; \
 	status=$$?; grep -h "Verdict" $$folder/run.log; exit $$status

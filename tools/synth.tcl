@@ -1,12 +1,19 @@
 # ==============================================================================
-# synth.tcl: gatesyn synthesis of upe at the slow corner
+# synth.tcl: gatesyn synthesis of a level at the slow corner
 # ==============================================================================
 
 # Run from the project root: gatesyn tools/synth.tcl [FILE ...]
-# Without files the sources, include folders and defines come from design.json.
+# LEVEL names the level (its top module), LEVEL_DESCRIPTION its design
+# description and LEVEL_BUILD its build folder. Without files the sources,
+# include folders and defines come from the description.
 
-set top        upe
-set synth_dir  build/upe/synth
+foreach name {LEVEL LEVEL_DESCRIPTION LEVEL_BUILD} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "synth.tcl: $name is not set"
+    }
+}
+set top        $::env(LEVEL)
+set synth_dir  $::env(LEVEL_BUILD)/synth
 set sdc_file   constraints/upe_func_a.sdc
 
 file mkdir $synth_dir
@@ -75,7 +82,7 @@ set_dont_touch [get_cells *u_icg]
 
 synthesize -effort high -stages $synth_dir/stages
 
-write_netlist -flat -paths $synth_dir/upe.v
+write_netlist -flat -paths $synth_dir/$top.v
 write_register_record -flat $synth_dir/registers.tsv
 
 # ------------------------------------------------------------------------------

@@ -2,20 +2,21 @@
 # synth_inputs.tcl: sources and libraries for synthesis and equivalence
 # ==============================================================================
 
-# Sets sources, includes, defines, platform and libraries. Words after the
-# script's name replace the source list of design.json.
+# Sets sources, includes, defines, platform and libraries from the design
+# description that LEVEL_DESCRIPTION names. Words after the script's name
+# replace its source list.
 
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 
-# Strings of a top-level list in design.json, once nested objects are dropped
+# Strings of a top-level list in the description, once nested objects are dropped
 proc design_list {body key} {
     if {![regexp "\"$key\"\\s*:\\s*\\\[(\[^\\\]\]*)\\\]" $body -> items]} { return {} }
     lmap item [regexp -all -inline {"[^"]*"} $items] { string trim $item \" }
 }
 
-set design_file [open design.json]
+set design_file [open $::env(LEVEL_DESCRIPTION)]
 set design_body [read $design_file]
 close $design_file
 set design_body [string range $design_body [expr {[string first "\{" $design_body] + 1}] \
