@@ -1,10 +1,17 @@
 #==============================================================================
-# Makefile  Build and check targets of the upe block
+# Makefile  Build and check targets of the upe block and its derivatives
 #==============================================================================
 
-DESIGN    := upe
+# A level is the block (upe, release 1.x) or a derivative of it (upe8, the
+# same RTL at 8 banks). Each has its own design description, sign-off
+# configuration and build folder, with the router's work folder inside it,
+# so that levels build side by side: make LEVEL=upe8 place.
+LEVEL     ?= upe
+DESCRIPTION.upe  := design.json
+DESCRIPTION.upe8 := designs/upe8.json
+DESCRIPTION := $(or $(DESCRIPTION.$(LEVEL)),$(error unknown level $(LEVEL)))
 BUILD     := build
-RESULTS   := $(BUILD)/$(DESIGN)
+RESULTS   := $(BUILD)/$(LEVEL)
 STAMPS    := $(RESULTS)/stamps
 REPORTS   := $(RESULTS)/reports
 NUM_CORES ?= 8
@@ -20,7 +27,7 @@ include tools/tools.mk
 include tools/synth.mk
 include model/murphi/model.mk
 
-BLOCK_NETLIST ?= $(RESULTS)/synth/upe.v
+BLOCK_NETLIST ?= $(RESULTS)/synth/$(LEVEL).v
 BLOCK_SDC     ?= constraints/upe_flow.sdc
 SDC_SOURCES   := $(sort $(BLOCK_SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 
@@ -28,11 +35,11 @@ SDC_SOURCES   := $(sort $(BLOCK_SDC) $(wildcard constraints/*.sdc constraints/*.
 # Stock flow
 #------------------------------------------------------------------------------
 
-FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+FLOW_WORK    := $(CURDIR)/$(RESULTS)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
 FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
                 WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) \
                 OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \
@@ -71,7 +78,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-FLOORPLAN_INPUTS := $(BLOCK_NETLIST) $(SDC_SOURCES) tools/tools.mk flow/config.mk \
+FLOORPLAN_INPUTS := $(BLOCK_NETLIST) $(SDC_SOURCES) tools/tools.mk flow/config.mk flow/levels/$(LEVEL).mk \
                     flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
                     flow/taps.tcl flow/clock_mux.tcl flow/pdn.tcl flow/bumps.tcl flow/save_stage.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/check_place.tcl
@@ -169,7 +176,7 @@ $(RESULTS)/global_route.odb: $(STAMPS)/global_route.sum $(RESULTS)/cts.odb
 	$(call restore_stage,cts,4_cts)
 	$(FLOW) do-5_1_grt
 	@mkdir -p $(REPORTS)
-	grep -A14 "Final congestion report" $(FLOW_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log \
+	grep -A14 "Final congestion report" $(FLOW_WORK)/logs/asap7/$(LEVEL)/base/5_1_grt.log \
 	  > $(REPORTS)/global_route_congestion.rpt
 	$(call save_stage,5_1_grt,global_route)
 
@@ -240,13 +247,13 @@ $(RESULTS)/eco.odb: $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl fl
 	    ECO_SPEF=$(CURDIR)/$(ECO_DIR)/input.spef ECO_OUTPUT_ODB=$(CURDIR)/$(ECO_DIR)/repaired.odb \
 	    > $(ECO_DIR)/repair.log 2>&1 || { tail -20 $(ECO_DIR)/repair.log; exit 1; }; \
 	  grep "^ECO:" $(ECO_DIR)/repair.log; \
-	  mkdir -p $(FLOW_WORK)/results/asap7/$(DESIGN)/eco; \
-	  cp $(ECO_DIR)/repaired.odb $(FLOW_WORK)/results/asap7/$(DESIGN)/eco/6_1_fill.odb; \
-	  for name in 5_route 6_1_fill; do cp $(ECO_INPUT).sdc $(FLOW_WORK)/results/asap7/$(DESIGN)/eco/$$name.sdc; done; \
+	  mkdir -p $(FLOW_WORK)/results/asap7/$(LEVEL)/eco; \
+	  cp $(ECO_DIR)/repaired.odb $(FLOW_WORK)/results/asap7/$(LEVEL)/eco/6_1_fill.odb; \
+	  for name in 5_route 6_1_fill; do cp $(ECO_INPUT).sdc $(FLOW_WORK)/results/asap7/$(LEVEL)/eco/$$name.sdc; done; \
 	  $(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds > $(ECO_DIR)/final.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/final.log; exit 1; }; \
 	  for kind in odb gds sdc; do \
-	    cp $(FLOW_WORK)/results/asap7/$(DESIGN)/eco/6_final.$$kind $(RESULTS)/eco.$$kind.new; \
+	    cp $(FLOW_WORK)/results/asap7/$(LEVEL)/eco/6_final.$$kind $(RESULTS)/eco.$$kind.new; \
 	  done; \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/save_stage.tcl RUN_LOG_NAME_STEM=save_eco \
 	    STAGE_ODB=$(CURDIR)/$(RESULTS)/eco.odb.new STAGE_DEF=$(CURDIR)/$(RESULTS)/eco.def.new \
@@ -318,7 +325,11 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 
 .PHONY: check-floorplan check-floorplan-test
 
-CHECK_FLOORPLAN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+# The bank count is read from the default of NUM_BANKS in the level's top.
+LEVEL_BANKS := $(shell sed -n 's/^  parameter int NUM_BANKS = \([0-9][0-9]*\)$$/\1/p' \
+                 $$(grep -l '^module $(LEVEL) ' $(SYNTH_SOURCES) /dev/null))
+CHECK_FLOORPLAN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+                  CHECK_BANKS=$(or $(LEVEL_BANKS),$(error no NUM_BANKS default in the top of $(LEVEL)))
 
 check-floorplan: $(REPORTS)/check_floorplan.log $(REPORTS)/check_global_place.log
 
@@ -338,6 +349,75 @@ check-floorplan-test: $(RESULTS)/global_place.odb
 	! $(CHECK_FLOORPLAN) CHECK_STAGE=global_place CHECK_DEF=$(CURDIR)/$(RESULTS)/tests/turned_macro.def \
 	  > $(RESULTS)/tests/turned_macro.log 2>&1
 	grep "^FAIL  macro orientation" $(RESULTS)/tests/turned_macro.log
+
+#------------------------------------------------------------------------------
+# Levels, bumps and drop
+#------------------------------------------------------------------------------
+
+.PHONY: level-rtl level-rtl-check power-sources power-sources-check power-sources-test \
+        netlist-checksum netlist-checksum-test drop-estimate
+
+# The derivative's top is written from the block's by scripts/derive_level.py
+# and committed. The check fails when the committed copy differs.
+LEVEL_TOPS := upe8:8
+
+level-rtl:
+	for top in $(LEVEL_TOPS); do \
+	  python3 scripts/derive_level.py rtl/upe.sv $${top%:*} $${top#*:} rtl/$${top%:*}.sv || exit 1; \
+	done
+
+level-rtl-check:
+	for top in $(LEVEL_TOPS); do \
+	  python3 scripts/derive_level.py rtl/upe.sv $${top%:*} $${top#*:} rtl/$${top%:*}.sv --check || exit 1; \
+	done
+
+# The drop sources of the level's sign-off configuration are written from
+# the bump places of its floorplan (flow/bumps.tcl). The check fails when the
+# committed file differs, and must fail on a file with one point moved.
+POWER_SOURCES := signoff/$(LEVEL).power.toml
+
+power-sources: $(RESULTS)/floorplan.odb
+	python3 scripts/power_sources.py $(LEVEL) $(RESULTS)/power_sources.toml $(POWER_SOURCES)
+
+power-sources-check: $(RESULTS)/floorplan.odb
+	python3 scripts/power_sources.py $(LEVEL) $(RESULTS)/power_sources.toml $(POWER_SOURCES) --check
+
+power-sources-test: $(RESULTS)/floorplan.odb
+	@mkdir -p $(RESULTS)/tests
+	awk '!done && /^  \["M9"/ { sub(/, [0-9.]+\]/, ", 0.000]"); done = 1 } { print }' \
+	  $(POWER_SOURCES) > $(RESULTS)/tests/moved_source.toml
+	! python3 scripts/power_sources.py $(LEVEL) $(RESULTS)/power_sources.toml \
+	  $(RESULTS)/tests/moved_source.toml --check > $(RESULTS)/tests/moved_source.log 2>&1
+	grep "differs from the bump places" $(RESULTS)/tests/moved_source.log
+
+# The synthesized netlist of a released level stays byte for byte that of its
+# release (runs/netlists.sha256). The check must fail on a changed copy.
+NETLIST_RECORD := runs/netlists.sha256
+
+netlist-checksum: $(SYNTH_NETLIST)
+	grep -q " $(SYNTH_NETLIST)$$" $(NETLIST_RECORD)
+	grep " $(SYNTH_NETLIST)$$" $(NETLIST_RECORD) | sha256sum -c -
+
+netlist-checksum-test: $(SYNTH_NETLIST)
+	@mkdir -p $(RESULTS)/tests/netlist/$(SYNTH_DIR)
+	sed '$$s/$$/ /' $(SYNTH_NETLIST) > $(RESULTS)/tests/netlist/$(SYNTH_NETLIST)
+	! (cd $(RESULTS)/tests/netlist && grep " $(SYNTH_NETLIST)$$" $(CURDIR)/$(NETLIST_RECORD) | sha256sum -c -) \
+	  > $(RESULTS)/tests/netlist_checksum.log 2>&1
+	grep "FAILED" $(RESULTS)/tests/netlist_checksum.log
+
+# Static drop of the detailed placement, with every SRAM at the
+# specification's 4 mW, before the outline is fixed
+DROP_DIR := $(RESULTS)/drop
+
+drop-estimate: $(RESULTS)/place.odb $(POWER_SOURCES) flow/drop_estimate.tcl
+	@mkdir -p $(DROP_DIR)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/drop_estimate.tcl RUN_LOG_NAME_STEM=drop_estimate \
+	  DROP_DB=$(CURDIR)/$(RESULTS)/place.odb DROP_SDC=$(CURDIR)/$(RESULTS)/place.sdc \
+	  DROP_SOURCES=$(CURDIR)/$(POWER_SOURCES) DROP_DIR=$(CURDIR)/$(DROP_DIR) \
+	  DROP_SRAM_WATTS=0.004 DROP_VOLTS=0.63 > $(DROP_DIR)/drop.log 2>&1 \
+	  || { tail -20 $(DROP_DIR)/drop.log; exit 1; }
+	grep -E "^(Sources|Macros)" $(DROP_DIR)/drop.log
+	python3 scripts/drop_summary.py 0.63 $(DROP_DIR) | tee $(DROP_DIR)/summary.txt
 
 #------------------------------------------------------------------------------
 # Own checks
@@ -416,16 +496,32 @@ slvt-test: $(CHECK_DEF)
 # Continuous integration
 #------------------------------------------------------------------------------
 
-SIGNOFF     := signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml
-SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF     := signoff run -j $(NUM_CORES) signoff/$(LEVEL).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
 
-# Each sign-off run gets its own folder, because a run empties the one it
-# writes to.
-.PHONY: ci ci-function ci-flow ci-equivalence ci-early
-ci: ci-function ci-flow ci-equivalence ci-early switch-tables
+# Both levels run side by side, each with its own build folder. The block
+# runs the whole function group. The derivative's bench runs too, while its
+# coverage and mutants are left to its whole sign-off, to keep CI near 20
+# minutes. Each sign-off run gets its own folder, because a run empties the
+# one it writes to.
+CI_LEVELS          := upe upe8
+CI_FUNCTION.upe    := lock,design,bench,coverage,mutants
+CI_FUNCTION.upe8   := lock,design,bench
+CI_EXTRA.upe       := netlist-checksum netlist-checksum-test
+
+.PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early $(addprefix ci-,$(CI_LEVELS))
+ci: ci-common $(addprefix ci-,$(CI_LEVELS))
+
+ci-common: switch-tables level-rtl-check
+
+$(addprefix ci-,$(CI_LEVELS)): ci-%:
+	$(MAKE) -j1 --no-print-directory LEVEL=$* ci-level $(CI_EXTRA.$*) > $(BUILD)/ci-$*.log 2>&1; \
+	status=$$?; cat $(BUILD)/ci-$*.log; exit $$status
+
+ci-level: ci-function ci-flow ci-equivalence ci-early power-sources-check
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only $(CI_FUNCTION.$(LEVEL)) --out $(SIGNOFF_OUT)/function
 
 ci-flow:
 	$(MAKE) global_place check-floorplan check-floorplan-test
@@ -445,7 +541,7 @@ ci-early: ci-flow
 .PHONY: signoff
 signoff: eco
 	status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/upe || status=1; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/whole || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -33,6 +33,7 @@
     "files": ["model/upe_model.sv", "tb/upe_tb.sv"],
     "inc": [],
     "data": [],
+    "defines": ["UPE_TOP=upe", "UPE_BANKS=7"],
     "timescale": "1ns/1ps",
     "seconds": 3,
     "plusargs": [

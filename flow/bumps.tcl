@@ -10,13 +10,15 @@ set pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
 set half  [expr {$pitch / 2}]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set bump_x   [expr {$middle_x + round($::env(BUMP_PHASE) * $dbu)}]
 
 # Bump columns alternate between VDD and VSS every half pitch, with VDD at the
-# die centre, and rows repeat at the full pitch. A bump feeds every strap of
-# its own bundle, so each bump gives one source point on each of them.
+# die centre moved by the level's phase, and rows repeat at the full pitch.
+# A bump feeds every strap of its own bundle, so each bump gives one source
+# point on each of them.
 set columns {}
-for {set x [expr {$middle_x - $half * (($middle_x - [$core xMin]) / $half)}]} {$x <= [$core xMax]} {incr x $half} {
-  lappend columns $x [expr {(($x - $middle_x) / $half) % 2 == 0 ? "VDD" : "VSS"}]
+for {set x [expr {$bump_x - $half * (($bump_x - [$core xMin]) / $half)}]} {$x <= [$core xMax]} {incr x $half} {
+  lappend columns $x [expr {(($x - $bump_x) / $half) % 2 == 0 ? "VDD" : "VSS"}]
 }
 set rows {}
 for {set y [expr {$middle_y - $pitch * (($middle_y - [$core yMin]) / $pitch)}]} {$y <= [$core yMax]} {incr y $pitch} {

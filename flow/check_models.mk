@@ -2,15 +2,15 @@
 # check_models.mk  Check of the hand-off timing models
 #==============================================================================
 
-HANDOFF_DIR    ?= $(BUILD)/handoff
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(DESIGN)
+HANDOFF_DIR    ?= $(RESULTS)/handoff
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/whole
 
 # {mode} and {corner} stand for the names below. A corner is ss, tt or ff,
 # or slow, typ or fast.
-MODEL_LIBERTY ?= $(HANDOFF_DIR)/$(DESIGN)_{mode}_{corner}.lib
-MODEL_LEF     ?= $(HANDOFF_DIR)/$(DESIGN).lef
-MODEL_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
-MODEL_SPEF    ?= $(HANDOFF_DIR)/$(DESIGN).spef
+MODEL_LIBERTY ?= $(HANDOFF_DIR)/$(LEVEL)_{mode}_{corner}.lib
+MODEL_LEF     ?= $(HANDOFF_DIR)/$(LEVEL).lef
+MODEL_NETLIST ?= $(HANDOFF_DIR)/$(LEVEL).v
+MODEL_SPEF    ?= $(HANDOFF_DIR)/$(LEVEL).spef
 MODEL_MODES   ?= func_a func_b
 MODEL_CORNERS ?= ss tt ff
 MODEL_CHECKS  ?= $(RESULTS)/checks/models
@@ -25,10 +25,10 @@ KIT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SIGNOFF_REPORT=none leaves out the comparison with sign-off's own tables,
 # for a run inside sign-off, which has written none yet.
-MODEL_SETTINGS = DESIGN=$(DESIGN) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+MODEL_SETTINGS = DESIGN=$(LEVEL) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	MODEL_LEF=$(MODEL_LEF) MODEL_NETLIST=$(MODEL_NETLIST) MODEL_SPEF=$(MODEL_SPEF) \
 	MODEL_MODES='$(MODEL_MODES)' MODEL_CORNERS='$(MODEL_CORNERS)' \
-	MODEL_TOP_NETLIST=tests/cases/upe_model_top.v MODEL_TOP_SDC=tests/cases/upe_model_top.sdc \
+	MODEL_TOP_NETLIST=$(HANDOFF_MODEL_TOP) MODEL_TOP_SDC=tests/cases/upe_model_top.sdc \
 	KIT_LIBERTY='$(KIT_NLDM)/asap7sc7p5t_*VT_{CORNER}_nldm_2*.lib*' \
 	MACRO_LIBERTY=$(KIT_NLDM)/fakeram_256x64.lib THREADS=$(MODEL_THREADS)
 MODEL_CHECK = $(MODEL_SETTINGS) $(STA) -no_splash -exit -no_init scripts/check_models.tcl
@@ -37,7 +37,7 @@ MODEL_CHECK = $(MODEL_SETTINGS) $(STA) -no_splash -exit -no_init scripts/check_m
 
 # Each mode and corner times the block flat for about three minutes, four
 # at a time with eight threads.
-check-models:
+check-models: $(HANDOFF_MODEL_TOP)
 	@mkdir -p $(MODEL_CHECKS)
 	MODEL_LIBERTY='$(MODEL_LIBERTY)' CHECK_DIR=$(MODEL_CHECKS) $(MODEL_CHECK) \
 	  > $(MODEL_CHECKS)/check_models.log 2>&1; \
@@ -47,16 +47,16 @@ check-models:
 # The check must fail on a model whose ingress inputs lost their hold arcs.
 # It runs on function A at the first corner only.
 TEST_CORNER   := $(firstword $(MODEL_CORNERS))
-DAMAGED_MODEL  = $(MODEL_CHECKS)/tests/$(DESIGN)_func_a_$(TEST_CORNER).lib
+DAMAGED_MODEL  = $(MODEL_CHECKS)/tests/$(LEVEL)_func_a_$(TEST_CORNER).lib
 
 check-models-test: MODEL_MODES := func_a
 check-models-test: MODEL_CORNERS := $(TEST_CORNER)
 check-models-test: SIGNOFF_REPORT := none
-check-models-test:
+check-models-test: $(HANDOFF_MODEL_TOP)
 	@mkdir -p $(MODEL_CHECKS)/tests
 	cp $(subst {mode},func_a,$(subst {corner},$(TEST_CORNER),$(MODEL_LIBERTY))) $(DAMAGED_MODEL)
 	tclsh tests/faults/drop_ingress_hold.tcl $(DAMAGED_MODEL)
-	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/$(DESIGN)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests \
+	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/$(LEVEL)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests \
 	  $(MODEL_CHECK) > $(MODEL_CHECKS)/tests/drop_ingress_hold.log 2>&1
 	grep "^FAIL  func_a $(TEST_CORNER) ingress: no hold arc at" $(MODEL_CHECKS)/tests/drop_ingress_hold.log
 
@@ -69,9 +69,9 @@ check-models-test:
 MODEL_DIAGNOSIS ?= $(HANDOFF_WORK)/diagnosis
 
 .PHONY: diagnose-paths
-diagnose-paths:
+diagnose-paths: $(HANDOFF_MODEL_TOP)
 	@mkdir -p $(MODEL_DIAGNOSIS)/paths
 	$(MODEL_SETTINGS) MODEL_CORNERS='ss ff' CHECK_DIR=$(MODEL_DIAGNOSIS)/paths \
-	  RAW_MODEL='$(HANDOFF_WORK)/models/$(DESIGN)_{mode}_{corner}.lib' \
+	  RAW_MODEL='$(HANDOFF_WORK)/models/$(LEVEL)_{mode}_{corner}.lib' \
 	  $(STA) -no_splash -exit -no_init scripts/diagnose_models.tcl > $(MODEL_DIAGNOSIS)/paths.txt 2>&1; \
 	status=$$?; cat $(MODEL_DIAGNOSIS)/paths.txt; exit $$status

@@ -1,9 +1,15 @@
 #==============================================================================
-# config.mk  Layout flow settings for the upe block
+# config.mk  Layout flow settings of a level
 #==============================================================================
 
-export DESIGN_NAME     = upe
-export DESIGN_NICKNAME = upe
+# LEVEL comes from the top-level Makefile and names the top module. Settings
+# that differ between levels (outline, bump phase) stand in levels/LEVEL.mk.
+ifeq ($(strip $(LEVEL)),)
+$(error LEVEL is not set)
+endif
+
+export DESIGN_NAME     = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM        = asap7
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -50,12 +56,9 @@ export FLOORPLAN_UTILIZATION = 52
 export CORE_ASPECT_RATIO     = 0.8333
 export CORE_MARGIN           = 1.08
 
-# The outline is frozen with the RTL, at the size that flow/floorplan.tcl
-# derived from the frozen netlist by the rule above (run signoff-01): core
-# 220.914 x 184.140 um, die 223.074 x 186.300 um (41,558.7 um2). The hook
-# keeps a given outline as it is.
-export DIE_AREA              = 0 0 223.074 186.300
-export CORE_AREA             = 1.080 1.080 221.994 185.220
+# The outline (DIE_AREA, CORE_AREA) and the bump phase (BUMP_PHASE) are set
+# for each level.
+include $(FLOW_DIR)/levels/$(LEVEL).mk
 
 export MACRO_CHANNEL         = 8
 export MACRO_PLACE_HALO      = 2 2

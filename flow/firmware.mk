@@ -2,7 +2,7 @@
 # firmware.mk  Clock switch header for firmware
 #==============================================================================
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(RESULTS)/handoff
 
 .PHONY: firmware-sequence
 

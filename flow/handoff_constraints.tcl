@@ -7,7 +7,7 @@
 # than in sign-off's timer, and the worst setup slack moved by 0.3 ps.
 source [file join [file dirname [info script]] handoff_liberty.tcl]
 read_verilog $::env(HANDOFF_NETLIST)
-link_design upe
+link_design $::env(DESIGN_NAME)
 read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1

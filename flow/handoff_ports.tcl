@@ -14,7 +14,7 @@ set groups [list $master {s_axis_* m_axis_* refill_*} clk_ring {ring_in_* ring_o
 # Block as signed off
 if {$::env(HANDOFF_SIDE) eq "block"} {
   read_verilog $::env(HANDOFF_NETLIST)
-  link_design upe
+  link_design $::env(DESIGN_NAME)
   read_spef $::env(HANDOFF_SPEF)
 
   # The port budgets of the project's constraints name reference registers,

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] handoff_liberty.tcl]
 read_verilog $::env(HANDOFF_NETLIST)
-link_design upe
+link_design $::env(DESIGN_NAME)
 read_spef $::env(HANDOFF_SPEF)
 
 read_sdc $::env(READBACK_SDC)

@@ -31,4 +31,5 @@ if {[info exists ::env(HANDOFF_DERATES)] && $::env(HANDOFF_DERATES) eq "off"} {
 puts [format "Mode %s, %s corner, without port drivers: setup %.1f ps, hold %.1f ps" $mode $corner \
         [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-write_timing_model -library_name upe_${mode}_$corner -cell_name upe $::env(HANDOFF_MODEL)
+set level $::env(DESIGN_NAME)
+write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $::env(HANDOFF_MODEL)

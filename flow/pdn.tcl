@@ -13,10 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #------------------------------------------------------------------------------
 
 # Bumps sit on the M9 straps, 40 um apart on each rail, with VSS 20 um beside
-# VDD, and the pattern is centred on the die. M8 and M9 are limited to 2 um
-# straps, so each bump column is a bundle of three, about as wide as a bump.
-# Sparse M7 straps join the M6 straps to the M8 mesh, which both run east to
-# west, and take about 5 % of the M7 tracks.
+# VDD. The pattern is centred on the die, with its VDD column moved east by
+# the level's BUMP_PHASE so that straps pass close to the corner SRAMs. M8
+# and M9 are limited to 2 um straps, so each bump column is a bundle of
+# three, about as wide as a bump. Sparse M7 straps join the M6 straps to the
+# M8 mesh, which both run east to west, and take about 5 % of the M7 tracks.
 set bump_pitch $::env(BUMP_PITCH)
 set m9_width   2.0
 set m9_bundle  {-6.0 0.0 6.0}
@@ -47,11 +48,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.0
+# The M7 straps line up with the bump pattern, which keeps a VDD and a VSS
+# strap over each corner SRAM.
+set bump_x     [expr {$middle_x + $::env(BUMP_PHASE)}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
-  -offset [strap_offset $middle_x $core_left $m7_pitch $m7_width]
+  -offset [strap_offset $bump_x $core_left $m7_pitch $m7_width]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
   -offset [strap_offset $middle_y $core_bottom $m8_pitch $m8_width]
-foreach {net centre} [list VDD $middle_x VSS [expr {$middle_x + $bump_pitch / 2.0}]] {
+foreach {net centre} [list VDD $bump_x VSS [expr {$bump_x + $bump_pitch / 2.0}]] {
   foreach shift $m9_bundle {
     add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
       -offset [strap_offset [expr {$centre + $shift}] $core_left $bump_pitch $m9_width]

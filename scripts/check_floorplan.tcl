@@ -24,8 +24,9 @@ set edges {
 }
 
 # Cells are legal only after detailed placement, so a global placement is
-# held to the rows alone.
+# held to the rows alone. The bank count is the default of the level's top.
 set stage $::env(CHECK_STAGE)
+set design_banks $::env(CHECK_BANKS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -154,6 +155,7 @@ set band_high [expr {[$core yMax] - $macro_height}]
 set faults {}
 set checked 0
 set buses [dict create]
+set edge_pins [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -195,6 +197,7 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
     dict lappend buses $base [list $index $along]
   }
+  dict incr edge_pins $edge
   incr checked
 }
 dict for {base bits} $buses {
@@ -207,7 +210,8 @@ dict for {base bits} $buses {
     set previous [lindex $bit 1]
   }
 }
-result pins $faults "$checked ports on their edges and layers, [dict size $buses] buses in bit order"
+set counts [join [lmap {edge count} $edge_pins { format "%d %s" $count $edge }] {, }]
+result pins $faults "$checked ports on their edges and layers ($counts), [dict size $buses] buses in bit order"
 
 #------------------------------------------------------------------------------
 # Macros
@@ -228,6 +232,12 @@ foreach inst $macros {
 }
 set banks [lsort -integer [dict keys $static]]
 set columns [expr {([llength $banks] + 1) / 2}]
+if {[llength $banks] != $design_banks} {
+  lappend faults "[llength $banks] banks are placed, the design has $design_banks"
+}
+if {[llength $macros] != 2 * $design_banks + 1} {
+  lappend faults "[llength $macros] SRAMs are placed, not [expr {2 * $design_banks + 1}]"
+}
 set slack [expr {round(0.1 * $dbu)}]
 set south_limit [expr {[$core yMin] + $slack}]
 set north_limit [expr {[$core yMax] - $slack}]
@@ -269,7 +279,42 @@ if {$table eq ""} {
 } elseif {[row_of $table] ne "south"} {
   lappend faults "the address table is not in the south row"
 }
-result "macro orientation" $faults "[llength $banks] facing pairs with $target_channel um channels, rows as planned"
+result "macro orientation" $faults "[llength $banks] facing pairs and [llength $macros] SRAMs with $target_channel um channels, rows as planned"
+
+# The north row leaves a gap over the address table for the clock, reset,
+# ring and test pins of the north edge.
+set faults {}
+set gap_low  [$die xMin]
+set gap_high [$die xMax]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst $macros {
+  if {[row_of $inst] ne "north"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $middle_x} {
+    set gap_low [expr {max($gap_low, [$box xMax] + $halo)}]
+  } elseif {[$box xMin] >= $middle_x} {
+    set gap_high [expr {min($gap_high, [$box xMin] - $halo)}]
+  } else {
+    lappend faults "[$inst getName] covers the middle of the north row"
+  }
+}
+set north_pins 0
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$bterm getSigType] ni {POWER GROUND} && [$box yMax] == [$die yMax]} {
+    incr north_pins
+    if {[$box xMin] < $gap_low || [$box xMax] > $gap_high} {
+      lappend faults "[$bterm getName] lies beside a north SRAM"
+    }
+  }
+}
+if {$north_pins == 0} {
+  lappend faults "no pin on the north edge"
+}
+result "north gap" $faults [format "%d pins in the %.1f um gap of the north row" \
+                              $north_pins [microns [expr {$gap_high - $gap_low}]]]
 
 #------------------------------------------------------------------------------
 # Clock mux

@@ -46,9 +46,10 @@ proc microns {value} {
 #------------------------------------------------------------------------------
 
 # The block is placed once, away from the origin, in a top of twice its size.
-set master [$db findMaster upe]
+set level  $::env(DESIGN_NAME)
+set master [$db findMaster $level]
 if {$master eq "NULL"} {
-  result "load" [list "the LEF holds no macro upe"] ""
+  result "load" [list "the LEF holds no macro $level"] ""
   exit 1
 }
 set width  [$master getWidth]
@@ -63,12 +64,12 @@ $inst setPlacementStatus FIRM
 
 set faults {}
 if {[$master getType] ne "BLOCK"} {
-  lappend faults "upe is of class [$master getType], not BLOCK"
+  lappend faults "$level is of class [$master getType], not BLOCK"
 }
 if {[llength [$inst getITerms]] != [llength [$master getMTerms]]} {
   lappend faults "the placed block has [llength [$inst getITerms]] of [llength [$master getMTerms]] pins"
 }
-result "load" $faults "upe is a BLOCK of [microns $width] x [microns $height] um, placed in the trial top"
+result "load" $faults "$level is a BLOCK of [microns $width] x [microns $height] um, placed in the trial top"
 
 #------------------------------------------------------------------------------
 # Signal pins

@@ -144,7 +144,7 @@ proc group_slack {patterns} {
 proc block_side {mode corner} {
   read_kit_libraries [kit_corner $corner]
   read_verilog [setting MODEL_NETLIST]
-  link_design [setting DESIGN upe]
+  link_design [setting DESIGN]
   read_spef [setting MODEL_SPEF]
 
   # The drivers of another point are set ahead of the constraints, which
@@ -212,7 +212,7 @@ proc block_side {mode corner} {
 
 proc model_side {mode corner} {
   set model [model_file [setting MODEL_LIBERTY] $mode $corner]
-  set design [setting DESIGN upe]
+  set design [setting DESIGN]
   read_kit_libraries [kit_corner $corner]
   read_liberty $model
   set cell [lindex [get_lib_cells -quiet */$design] 0]

@@ -122,7 +122,7 @@ proc session {} {
 
   read_kit_libraries $report $corner
   read_verilog [file join $report layout final.v]
-  link_design [setting DESIGN upe]
+  link_design [setting DESIGN]
   read_spef [file join $report parasitics $corner.spef]
   set ::clock_tree_built 1
   read_sdc [file join [setting CONSTRAINTS constraints] upe_[setting MODE func_a].sdc]

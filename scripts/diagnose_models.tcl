@@ -73,7 +73,7 @@ proc block_bare_side {mode corner} {
 proc diagnose_block {mode corner derated} {
   read_kit_libraries [kit_corner $corner]
   read_verilog [setting MODEL_NETLIST]
-  link_design [setting DESIGN upe]
+  link_design [setting DESIGN]
   read_spef [setting MODEL_SPEF]
   set ::clock_tree_built 1
   read_sdc [file join [setting CONSTRAINTS constraints] upe_$mode.sdc]

@@ -2,7 +2,7 @@
 # upe.toml: sign-off configuration of the flat upe block
 # ==============================================================================
 
-include = "signoff/upe.limits.toml"
+include = ["signoff/upe.limits.toml", "signoff/upe.power.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -155,10 +155,10 @@ release = true
 
 [[fault]]
 name    = "no_ingress_hold"
-build   = "tclsh tests/faults/drop_ingress_hold.tcl build/handoff/upe_func_a_ss.lib"
+build   = "tclsh tests/faults/drop_ingress_hold.tcl build/upe/handoff/upe_func_a_ss.lib"
 command = "make check-models MODEL_MODES=func_a MODEL_CORNERS=ss SIGNOFF_REPORT=none"
 says    = "FAIL  func_a ss ingress: no hold arc at"
-needs   = ["build/handoff/upe_func_a_ss.lib", "build/handoff/upe.lef", "build/handoff/upe.v", "build/handoff/upe.spef"]
+needs   = ["build/upe/handoff/upe_func_a_ss.lib", "build/upe/handoff/upe.lef", "build/upe/handoff/upe.v", "build/upe/handoff/upe.spef"]
 release = true
 
 # ------------------------------------------------------------------------------
@@ -167,177 +167,9 @@ release = true
 
 # The corner and the SRAM power stand in the specification's limits. The drop
 # is fed at the bumps, 40 um apart on each rail with VDD and VSS offset by
-# 20 um. The floorplan stage writes their places to build/upe/power_sources.toml,
-# one point on each M9 strap of a bump's bundle, and they are copied here.
+# 20 um. The floorplan stage writes their places from flow/bumps.tcl, one
+# point on each M9 strap of a bump's bundle, and make power-sources copies
+# them into signoff/upe.power.toml, which is included above.
 [power]
 mode     = "func_a"
 workload = "test=workload"
-sources.VDD = [
-  ["M9", 25.537, 13.150],
-  ["M9", 31.537, 13.150],
-  ["M9", 37.537, 13.150],
-  ["M9", 25.537, 53.150],
-  ["M9", 31.537, 53.150],
-  ["M9", 37.537, 53.150],
-  ["M9", 25.537, 93.150],
-  ["M9", 31.537, 93.150],
-  ["M9", 37.537, 93.150],
-  ["M9", 25.537, 133.150],
-  ["M9", 31.537, 133.150],
-  ["M9", 37.537, 133.150],
-  ["M9", 25.537, 173.150],
-  ["M9", 31.537, 173.150],
-  ["M9", 37.537, 173.150],
-  ["M9", 65.537, 13.150],
-  ["M9", 71.537, 13.150],
-  ["M9", 77.537, 13.150],
-  ["M9", 65.537, 53.150],
-  ["M9", 71.537, 53.150],
-  ["M9", 77.537, 53.150],
-  ["M9", 65.537, 93.150],
-  ["M9", 71.537, 93.150],
-  ["M9", 77.537, 93.150],
-  ["M9", 65.537, 133.150],
-  ["M9", 71.537, 133.150],
-  ["M9", 77.537, 133.150],
-  ["M9", 65.537, 173.150],
-  ["M9", 71.537, 173.150],
-  ["M9", 77.537, 173.150],
-  ["M9", 105.537, 13.150],
-  ["M9", 111.537, 13.150],
-  ["M9", 117.537, 13.150],
-  ["M9", 105.537, 53.150],
-  ["M9", 111.537, 53.150],
-  ["M9", 117.537, 53.150],
-  ["M9", 105.537, 93.150],
-  ["M9", 111.537, 93.150],
-  ["M9", 117.537, 93.150],
-  ["M9", 105.537, 133.150],
-  ["M9", 111.537, 133.150],
-  ["M9", 117.537, 133.150],
-  ["M9", 105.537, 173.150],
-  ["M9", 111.537, 173.150],
-  ["M9", 117.537, 173.150],
-  ["M9", 145.537, 13.150],
-  ["M9", 151.537, 13.150],
-  ["M9", 157.537, 13.150],
-  ["M9", 145.537, 53.150],
-  ["M9", 151.537, 53.150],
-  ["M9", 157.537, 53.150],
-  ["M9", 145.537, 93.150],
-  ["M9", 151.537, 93.150],
-  ["M9", 157.537, 93.150],
-  ["M9", 145.537, 133.150],
-  ["M9", 151.537, 133.150],
-  ["M9", 157.537, 133.150],
-  ["M9", 145.537, 173.150],
-  ["M9", 151.537, 173.150],
-  ["M9", 157.537, 173.150],
-  ["M9", 185.537, 13.150],
-  ["M9", 191.537, 13.150],
-  ["M9", 197.537, 13.150],
-  ["M9", 185.537, 53.150],
-  ["M9", 191.537, 53.150],
-  ["M9", 197.537, 53.150],
-  ["M9", 185.537, 93.150],
-  ["M9", 191.537, 93.150],
-  ["M9", 197.537, 93.150],
-  ["M9", 185.537, 133.150],
-  ["M9", 191.537, 133.150],
-  ["M9", 197.537, 133.150],
-  ["M9", 185.537, 173.150],
-  ["M9", 191.537, 173.150],
-  ["M9", 197.537, 173.150],
-]
-sources.VSS = [
-  ["M9", 5.537, 13.150],
-  ["M9", 11.537, 13.150],
-  ["M9", 17.537, 13.150],
-  ["M9", 5.537, 53.150],
-  ["M9", 11.537, 53.150],
-  ["M9", 17.537, 53.150],
-  ["M9", 5.537, 93.150],
-  ["M9", 11.537, 93.150],
-  ["M9", 17.537, 93.150],
-  ["M9", 5.537, 133.150],
-  ["M9", 11.537, 133.150],
-  ["M9", 17.537, 133.150],
-  ["M9", 5.537, 173.150],
-  ["M9", 11.537, 173.150],
-  ["M9", 17.537, 173.150],
-  ["M9", 45.537, 13.150],
-  ["M9", 51.537, 13.150],
-  ["M9", 57.537, 13.150],
-  ["M9", 45.537, 53.150],
-  ["M9", 51.537, 53.150],
-  ["M9", 57.537, 53.150],
-  ["M9", 45.537, 93.150],
-  ["M9", 51.537, 93.150],
-  ["M9", 57.537, 93.150],
-  ["M9", 45.537, 133.150],
-  ["M9", 51.537, 133.150],
-  ["M9", 57.537, 133.150],
-  ["M9", 45.537, 173.150],
-  ["M9", 51.537, 173.150],
-  ["M9", 57.537, 173.150],
-  ["M9", 85.537, 13.150],
-  ["M9", 91.537, 13.150],
-  ["M9", 97.537, 13.150],
-  ["M9", 85.537, 53.150],
-  ["M9", 91.537, 53.150],
-  ["M9", 97.537, 53.150],
-  ["M9", 85.537, 93.150],
-  ["M9", 91.537, 93.150],
-  ["M9", 97.537, 93.150],
-  ["M9", 85.537, 133.150],
-  ["M9", 91.537, 133.150],
-  ["M9", 97.537, 133.150],
-  ["M9", 85.537, 173.150],
-  ["M9", 91.537, 173.150],
-  ["M9", 97.537, 173.150],
-  ["M9", 125.537, 13.150],
-  ["M9", 131.537, 13.150],
-  ["M9", 137.537, 13.150],
-  ["M9", 125.537, 53.150],
-  ["M9", 131.537, 53.150],
-  ["M9", 137.537, 53.150],
-  ["M9", 125.537, 93.150],
-  ["M9", 131.537, 93.150],
-  ["M9", 137.537, 93.150],
-  ["M9", 125.537, 133.150],
-  ["M9", 131.537, 133.150],
-  ["M9", 137.537, 133.150],
-  ["M9", 125.537, 173.150],
-  ["M9", 131.537, 173.150],
-  ["M9", 137.537, 173.150],
-  ["M9", 165.537, 13.150],
-  ["M9", 171.537, 13.150],
-  ["M9", 177.537, 13.150],
-  ["M9", 165.537, 53.150],
-  ["M9", 171.537, 53.150],
-  ["M9", 177.537, 53.150],
-  ["M9", 165.537, 93.150],
-  ["M9", 171.537, 93.150],
-  ["M9", 177.537, 93.150],
-  ["M9", 165.537, 133.150],
-  ["M9", 171.537, 133.150],
-  ["M9", 177.537, 133.150],
-  ["M9", 165.537, 173.150],
-  ["M9", 171.537, 173.150],
-  ["M9", 177.537, 173.150],
-  ["M9", 205.537, 13.150],
-  ["M9", 211.537, 13.150],
-  ["M9", 217.537, 13.150],
-  ["M9", 205.537, 53.150],
-  ["M9", 211.537, 53.150],
-  ["M9", 217.537, 53.150],
-  ["M9", 205.537, 93.150],
-  ["M9", 211.537, 93.150],
-  ["M9", 217.537, 93.150],
-  ["M9", 205.537, 133.150],
-  ["M9", 211.537, 133.150],
-  ["M9", 217.537, 133.150],
-  ["M9", 205.537, 173.150],
-  ["M9", 211.537, 173.150],
-  ["M9", 217.537, 173.150],
-]

@@ -47,8 +47,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-set_timing_derate -early 1.00 -cell_delay [get_lib_cells */upe]
-set_timing_derate -late  1.00 -cell_delay [get_lib_cells */upe]
+set block_cell [get_lib_cells */[get_property [get_cells u_upe] ref_name]]
+set_timing_derate -early 1.00 -cell_delay $block_cell
+set_timing_derate -late  1.00 -cell_delay $block_cell
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

@@ -4,9 +4,12 @@
 
 # Deliberate test fault. It removes every hold_rising and hold_falling group
 # of the s_axis_* pins and buses from the model named as its argument, in
-# place, or from the func_a model at the slow corner in the hand-off folder.
+# place.
 
-set model [expr {$argc ? [lindex $argv 0] : "build/handoff/upe_func_a_ss.lib"}]
+if {$argc != 1} {
+  error "usage: tclsh drop_ingress_hold.tcl MODEL.lib"
+}
+set model [lindex $argv 0]
 set file [open $model]
 set lines [split [read $file] \n]
 close $file

@@ -60,7 +60,7 @@ case ${1:-} in
     damage "$layout" -f tests/cases/slvt_swap.awk "$layout"
     ;;
   hold_arcs_removed)
-    model=build/handoff/upe_func_a_fast.lib
+    model=$(make_value HANDOFF_DIR)/$(make_value LEVEL)_func_a_fast.lib
     damage "$model" -f tests/faults/hold_arcs_removed.awk "$model"
     ;;
   *)

@@ -1,0 +1,168 @@
+# ==============================================================================
+# upe8.toml: sign-off configuration of the flat upe8 block, the 8-bank
+# derivative of upe
+# ==============================================================================
+
+include = ["signoff/upe8.limits.toml", "signoff/upe8.power.toml"]
+design  = "designs/upe8.json"
+
+# ------------------------------------------------------------------------------
+# Modes, the main one first
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func_a"
+sdc  = ["constraints/upe_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc  = ["constraints/upe_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/upe_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------------
+
+# The synthesized netlist, and the DEF and GDS of the routed database after
+# the ECO stage, which keeps the final layout where nothing needs repair
+[files]
+synth = "build/upe8/synth/upe8.v"
+def   = "build/upe8/eco.def"
+gds   = "build/upe8/eco.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word, so the project's own
+# overwriting model stands in for it
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["sim/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.clock_select_q*"]
+reason = "CLK_SEL, a ring register, enters a two-flop synchronizer in each of the clk_a and clk_b handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_mux.enable_a_q*", "u_clock_mux.enable_b_q*"]
+reason = "each gate enable enters a two-flop synchronizer in the other source's handshake and one in clk_ring as CLK_STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.transfer_request_q*"]
+reason = "the four-phase request of a core register write or snapshot enters a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.transfer_data_q*", "u_ring.transfer_select_q*"]
+reason = "ring data and register select are held while the request is high and taken in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_core.ack_q*"]
+reason = "the acknowledge of the four-phase transfer enters a two-flop synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_core.snapshot_*"]
+reason = "counter snapshots are held in clk_core and copied in clk_ring only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst$*"]
+reason = "the core domain reset enters a two-flop synchronizer in clk_ring, which answers core accesses while it is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func_a", "func_b"]
+reason = "asynchronous reset pins, asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers, which no scan chain passes, still take the pins alone"
+
+# ------------------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------------------
+
+# Each build damages the netlist or layout that the check's make target reads,
+# or patches the RTL, inside the copy. Built files over 1 MB are copied only
+# when sign-off reads them, so the checks' inputs are named under needs.
+
+[[fault]]
+name    = "broken_chain"
+build   = "LEVEL=upe8 sh tests/faults/plant.sh broken_chain"
+command = "make LEVEL=upe8 scan-shift"
+says    = "FAIL  chain  5"
+needs   = ["build/upe8/eco.v", "build/upe8/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "reset_removed"
+build   = "LEVEL=upe8 sh tests/faults/plant.sh reset_removed"
+command = "make LEVEL=upe8 reset-4state"
+says    = "FAIL  m_axis_tvalid unknown"
+needs   = ["build/upe8/eco.v"]
+release = true
+
+[[fault]]
+name    = "no_handshake"
+build   = "LEVEL=upe8 sh tests/faults/plant.sh no_handshake"
+command = "make LEVEL=upe8 clock-switch"
+says    = "FAIL  low phase of"
+needs   = ["build/upe8/eco.v"]
+release = true
+
+[[fault]]
+name    = "clock_unhooked"
+build   = "LEVEL=upe8 sh tests/faults/plant.sh clock_unhooked"
+command = "make LEVEL=upe8 clock-tree"
+says    = "FAIL  clk_core reaches no register or SRAM clock pin"
+needs   = ["build/upe8/eco.def"]
+release = true
+
+[[fault]]
+name    = "slvt_swap"
+build   = "LEVEL=upe8 sh tests/faults/plant.sh slvt_swap"
+command = "make LEVEL=upe8 slvt"
+says    = "FAIL  SLVT is"
+needs   = ["build/upe8/eco.def"]
+release = true
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The corner and the SRAM power stand in the specification's limits. The drop
+# is fed at the bumps, 40 um apart on each rail with VDD and VSS offset by
+# 20 um. The floorplan stage writes their places from flow/bumps.tcl, one
+# point on each M9 strap of a bump's bundle, and make power-sources copies
+# them into signoff/upe8.power.toml, which is included above.
+[power]
+mode     = "func_a"
+workload = "test=workload"
