@@ -3,12 +3,14 @@
 #==============================================================================
 
 # Poppy runs every simulation in four states. Netlists run without their
-# specify blocks, so the cells switch with zero delay.
-SIM         := poppy sim --timescale 1ns/1ps --threads 4
+# specify blocks, so the cells switch with zero delay. UPE_TOP names the
+# level's top module for the testbenches.
+SIM_BASE    := poppy sim --timescale 1ns/1ps --threads 4
+SIM         := $(SIM_BASE) -DUPE_TOP=$(LEVEL)
 SIM_NETLIST := $(SIM) -nospecify
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
-RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESCRIPTION)"))["files"]))' 2>/dev/null)
 RTL_MODELS  := sim/asap7_cells.v sim/fakeram_256x64.v
 NET_MODELS   = $(CHECKS)/cells.v sim/fakeram_256x64.v
 
