@@ -355,7 +355,7 @@ check-floorplan-test: $(RESULTS)/global_place.odb
 #------------------------------------------------------------------------------
 
 .PHONY: level-rtl level-rtl-check power-sources power-sources-check power-sources-test \
-        netlist-checksum netlist-checksum-test drop-estimate
+        netlist-checksum netlist-checksum-test layout-checksum layout-checksum-test drop-estimate
 
 # The derivative's top is written from the block's by scripts/derive_level.py
 # and committed. The check fails when the committed copy differs.
@@ -405,6 +405,23 @@ netlist-checksum-test: $(SYNTH_NETLIST)
 	  > $(RESULTS)/tests/netlist_checksum.log 2>&1
 	grep "FAILED" $(RESULTS)/tests/netlist_checksum.log
 
+# The 7-bank layout after the ECO stage stays that of release 1.1
+# (runs/layout.sha256, the GDS without its dates). The check must fail on a
+# GDS with one changed byte.
+LAYOUT_RECORD := runs/layout.sha256
+
+layout-checksum: $(RESULTS)/eco.odb
+	python3 scripts/layout_digest.py --check $(LAYOUT_RECORD)
+
+layout-checksum-test: $(RESULTS)/eco.odb
+	@mkdir -p $(RESULTS)/tests/layout/$(RESULTS)
+	for kind in odb def v; do cp $(RESULTS)/eco.$$kind $(RESULTS)/tests/layout/$(RESULTS)/; done
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[-40] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(RESULTS)/eco.gds $(RESULTS)/tests/layout/$(RESULTS)/eco.gds
+	! (cd $(RESULTS)/tests/layout && python3 $(CURDIR)/scripts/layout_digest.py --check $(CURDIR)/$(LAYOUT_RECORD)) \
+	  > $(RESULTS)/tests/layout_checksum.log 2>&1
+	grep "eco.gds: FAILED" $(RESULTS)/tests/layout_checksum.log
+
 # Static drop of the detailed placement, with every SRAM at the
 # specification's 4 mW, before the outline is fixed
 DROP_DIR := $(RESULTS)/drop
@@ -436,6 +453,7 @@ CELL_LIBERTY   = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_SS_*.lib
 CLOCK_MODES   := func_a func_b shift
 
 include tools/checks.mk
+include tb/level.mk
 
 define judge
 grep -E '^(Mode|FIGURE|PASS|FAIL)' $(1).log > $(1).txt; cat $(1).txt; grep -q '^PASS' $(1).txt
@@ -512,7 +530,7 @@ CI_EXTRA.upe       := netlist-checksum netlist-checksum-test
 .PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early $(addprefix ci-,$(CI_LEVELS))
 ci: ci-common $(addprefix ci-,$(CI_LEVELS))
 
-ci-common: switch-tables level-rtl-check
+ci-common: switch-tables level-rtl-check bench-level-test
 
 $(addprefix ci-,$(CI_LEVELS)): ci-%:
 	$(MAKE) -j1 --no-print-directory LEVEL=$* ci-level $(CI_EXTRA.$*) > $(BUILD)/ci-$*.log 2>&1; \

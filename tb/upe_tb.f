@@ -15,5 +15,6 @@ rtl/upe_merge.sv
 rtl/upe_ring_core.sv
 rtl/upe_ring_node.sv
 rtl/upe.sv
+rtl/upe8.sv
 model/upe_model.sv
 tb/upe_tb.sv

@@ -1,5 +1,5 @@
 // ============================================================================
-// upe_tb.sv : self-checking top-level testbench of upe
+// upe_tb.sv : self-checking top-level testbench of upe and upe8
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -46,7 +46,10 @@ module upe_tb;
   // Device under test
   // ==========================================================================
 
-  localparam bit [1:0] NODE_ID = 2'd1;
+  // UPE_TOP and UPE_BANKS come from the level's design description. The bench
+  // does not compile without them, so it never tests a top that it guessed.
+  localparam int       LEVEL_BANKS = `UPE_BANKS;
+  localparam bit [1:0] NODE_ID     = 2'd1;
 
   // Both resets start high and fall in power_on() 10 ps after time zero, ahead
   // of every clock edge, so that the asynchronous resets see an edge whatever
@@ -88,7 +91,7 @@ module upe_tb;
   logic [31:0]   scan_in   = '0;
   logic [31:0]   scan_out;
 
-  upe dut (
+  `UPE_TOP dut (
     .clk_a            (clk_a),
     .clk_b            (clk_b),
     .clk_ring         (clk_ring),
@@ -1461,15 +1464,19 @@ module upe_tb;
     bit [1:0]  status;
     bit [31:0] data;
     read_register(REG_ID, status, data);
-    if (status != STATUS_DONE || data[31:8] != ID_BASE[31:8] || data[7:0] == 0 || data[7:0] > MAX_BANKS) begin
-      fail($sformatf("ID reads status %0d data %08h", status, data));
-      return;
-    end
     if (banks_known && int'(data[7:0]) != model.num_banks)
       fail($sformatf("ID gives %0d banks after power-on, %0d before", data[7:0], model.num_banks));
     if (!banks_known)
       note($sformatf("%0d context banks", data[7:0]));
-    model.num_banks = data[7:0];
+
+    // A top of another level would be tested at the wrong size throughout, so
+    // the run ends at once.
+    if (status != STATUS_DONE || data !== (ID_BASE | 32'(LEVEL_BANKS))) begin
+      fail($sformatf("ID reads status %0d data %08h, so %0d context banks where the level has %0d", status, data,
+                     data[7:0], LEVEL_BANKS));
+      $fatal(1, "bench and top are of different levels");
+    end
+    model.num_banks = LEVEL_BANKS;
     banks_known     = 1'b1;
   endtask
 
@@ -2208,6 +2215,11 @@ module upe_tb;
     int unsigned low [4];
     int unsigned high [4];
     bit          found;
+    int unsigned stalls_before;
+    int unsigned refills_before;
+    int unsigned packets_before;
+    longint      advancing_before;
+    int          traffic_cycles = 500;
 
     // reset values
     expect_register(REG_ID, id_value(), "ID");
@@ -2280,11 +2292,21 @@ module upe_tb;
     core_write(REG_OUTER_TTL, 32'hFFFF_FF05);
     expect_register(REG_OUTER_TTL, 32'h05, "OUTER_TTL upper bits");
 
-    // traffic with the new fields, drops and bank-conflict stalls
+    // Traffic with the new fields, drops and bank-conflict stalls. Random slots
+    // over every bank stall in about one cycle of 400 to 500, so the default
+    // length shows no difference between levels. +traffic_cycles=N lengthens it.
+    void'($value$plusargs("traffic_cycles=%d", traffic_cycles));
     setup_contexts(8);
-    length_profile = 1;
-    run_traffic(500, all_banks(), all_banks(), 6, 2);
+    length_profile   = 1;
+    stalls_before    = model.stall_cycles;
+    refills_before   = model.refills;
+    packets_before   = packet_id;
+    advancing_before = advancing;
+    run_traffic(traffic_cycles, all_banks(), all_banks(), 6, 2);
     stop_traffic();
+    note($sformatf("bank-conflict stalls: %0d of %0d advancing cycles, %0d packets and %0d refills on %0d banks",
+                   model.stall_cycles - stalls_before, advancing - advancing_before, packet_id - packets_before,
+                   model.refills - refills_before, model.num_banks));
     for (int i = 0; i < 10; i++)
       void'(queue_packet({4'(model.num_banks + i % (16 - model.num_banks)), 8'(i)}, 64));
     for (int i = 0; i < 40; i++)

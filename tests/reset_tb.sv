@@ -53,7 +53,7 @@ module reset_tb;
 
   // Inputs are idle and known, so that any unknown output comes from state
   // that the reset left unknown.
-  upe dut (
+  `UPE_TOP dut (
     .s_axis_tvalid    (1'b0),
     .s_axis_tready    (s_axis_tready),
     .s_axis_tdata     ('0),

@@ -27,7 +27,7 @@ module scan_shift_tb;
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
 
-  upe dut (
+  `UPE_TOP dut (
     .s_axis_tvalid    (1'b0),
     .s_axis_tready    (),
     .s_axis_tdata     ('0),

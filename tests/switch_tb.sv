@@ -65,7 +65,7 @@ module switch_tb;
   logic        ring_out_valid;
   logic [31:0] ring_out_data;
 
-  upe dut (
+  `UPE_TOP dut (
     .s_axis_tvalid    (1'b0),
     .s_axis_tready    (),
     .s_axis_tdata     ('0),

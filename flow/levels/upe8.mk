@@ -3,7 +3,7 @@
 #==============================================================================
 
 # The outline is the one that flow/floorplan.tcl derived from the 8-bank
-# netlist by the specification's rule (run upe8-place-01): core
+# netlist by the specification's rule (run upe8-synth-01): core
 # 231.174 x 192.780 um, die 233.334 x 194.940 um (45,486.1 um2).
 export DIE_AREA   = 0 0 233.334 194.940
 export CORE_AREA  = 1.080 1.080 232.254 193.860
