@@ -16,7 +16,8 @@ in the specification, and the test or run that covers it. Run names are
 those of the testbench (``+test=NAME``) or of the flow. A reading of the
 first signed-off layout (its run records, constraints, flow scripts and
 picture) added the implementation findings I1 to I5, and a reading of
-release 1.0 added I6 to I9.
+release 1.0 added I6 to I9. A reading of the plan for the 8-bank
+derivative ``upe8`` against the released block added U1 to U5.
 
 2. Findings
 ===========
@@ -247,3 +248,58 @@ The findings are listed in the order in which they were raised.
      - medium
      - The model check times TT as well as SS and FF, in both modes.
      - ``release-1.1`` (``make check-models``)
+   * - U1
+     - The derivative would build and test the 7-bank design: the top's
+       ``NUM_BANKS`` defaults to 7, the design description has no parameter
+       key, a bench may not override parameters, and synthesis, the flow
+       and the hand-off named the level ``upe``. A wrapper level would move
+       every instance path that the clock and constraint scripts name.
+     - high
+     - The top ``upe8`` is written from ``rtl/upe.sv`` by
+       ``scripts/derive_level.py`` with only the module name and the default
+       of ``NUM_BANKS`` changed, so every instance path is ``upe``'s. The
+       scripts take the level's name, description and build folder. The
+       bench takes its top and bank count from the description's defines and
+       stops unless the ID register reads that count.
+     - every bench run (ID against ``UPE_BANKS``), ``make bench-level-test``
+       (the 8-bank bench fails on the 7-bank top), ``make level-rtl-check``,
+       ``upe8-signoff-01`` (design and bench at 8 banks)
+   * - U2
+     - Any edit of the shared RTL lays out release 1.x again, whose func_a
+       margin sits on the path that the derivative stresses.
+     - high
+     - The derivative differs only in its generated top, and no RTL or
+       layout input of ``upe`` changed. CI holds the 7-bank netlist to
+       release 1.1's checksum.
+     - ``make netlist-checksum`` and ``netlist-checksum-test`` in CI,
+       ``levels-01`` (the 7-bank layout rebuilt through the ECO stage equal
+       to release 1.1's, ``make layout-checksum``)
+   * - U3
+     - The only 8-bank placement used the ingress from before the
+       acceptance-path change, and placement reads that path optimistic
+       once the reference register's clock is late-derated.
+     - medium
+     - Size and outline from a fresh synthesis at 8 banks. The derivative is
+       judged after the tree at SS with scan, gates, OCV and uncertainty.
+       func_a read -29.2 ps at placement and +9.6 ps after the tree, so the
+       acceptance path was not restructured.
+     - ``upe8-synth-01``, ``upe8-place-01``
+   * - U4
+     - The bump pattern is centred on the die, so the wider die moved the
+       VDD strap to 21.2 um from the corner SRAMs, and the drop sources of
+       the sign-off configuration were typed coordinates of the 7-bank die.
+     - medium
+     - The bump phase is a setting of each level, and the M7 straps follow
+       it. ``upe8``'s phase starts the pattern from the west core edge as in
+       ``upe``. ``make power-sources`` writes each configuration's sources
+       from the bump places, and ``make drop-estimate`` runs the drop at
+       placement before the outline is fixed.
+     - ``make power-sources-check`` in CI for both levels,
+       ``upe8-synth-01`` (drop estimate), ``upe8-signoff-01`` (sign-off drop)
+   * - U5
+     - Both levels shared the router's work folder, which each floorplan
+       run deletes.
+     - low
+     - The work folder lies inside each level's build folder.
+     - ``levels-01`` (both levels built side by side), CI (both levels run
+       side by side)

@@ -38,7 +38,7 @@ corners          SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 2.1 Contents
 ------------
 
-``make handoff`` writes every view into ``build/handoff/`` from the routed
+``make handoff`` writes every view into ``build/upe/handoff/`` from the routed
 database after the ECO stage, which is the one that sign-off reads. The files are listed
 below, where *mode* is ``func_a`` or ``func_b`` and *corner* is ``ss``,
 ``tt`` or ``ff``.

@@ -467,7 +467,7 @@ the source in use (500 ps at clk_a).
 
 The steps are kept in one source, ``doc/clock_switch.json``.
 ``scripts/clock_switch.py`` writes from it the firmware header
-``upe_clock_switch.h`` (``make firmware-sequence``, into ``build/handoff/``)
+``upe_clock_switch.h`` (``make firmware-sequence``, into ``build/upe/handoff/``)
 and the step table that the netlist clock switch simulation executes, so the
 sequence handed over is the one that was simulated. The header gives every
 offset, value, mask and cycle count as a ``UPE_`` macro, and the steps of

@@ -44,6 +44,12 @@ buffer and its SRAM ports). Seven banks come nearest the planned size, so
 the block has 1,792 slots and 15 SRAM macros. A slot of bank 7 or above is
 out of range.
 
+The derivative ``upe8`` is the same RTL at 8 banks (2,048 slots, 17 SRAM
+macros), for a chip that wants the full slot count and fewer bank-conflict
+stalls. Its top module is written from ``upe``'s with only the module name
+and the default of ``NUM_BANKS`` changed, so every instance path is the
+same. Section 12 gives its size, outline and floorplan.
+
 1.2 Size
 --------
 
@@ -657,3 +663,107 @@ The project's own scripts cover the scan shift through every chain, the
 four-state reset simulation, the netlist clock switch with its shortest
 clk_core phase, skew and insertion per mode, the SLVT share and the
 floorplan rules.
+
+12. Derivative upe8
+===================
+
+12.1 Size
+---------
+
+The current RTL was synthesized at 8 banks (run ``upe8-synth-01``) and is
+compared by unit with the 7-bank netlist of section 1.2 below. The earlier
+8-bank count of 54,068 cells came from the ingress before the
+acceptance-path change and is not used.
+
+================== ======== ======== ========
+Unit               7 banks  8 banks  Change
+================== ======== ======== ========
+``u_ingress``      15,937   17,231   +1,294
+``u_banks``        15,398   16,825   +1,427
+``u_delay``        7,007    7,011    +4
+``u_merge``        6,070    6,074    +4
+``u_ring``         2,161    2,245    +84
+``u_header``       1,440    1,431    -9
+``u_update``       1,254    1,237    -17
+``u_refill``       987      991      +4
+others             93       94       +1
+total              50,347   53,139   +2,792
+================== ======== ======== ========
+
+The eighth bank costs about 2,800 cells: its 512 entries of the header-size
+table in the ingress and its write buffer and ports in the banks. The
+routed layout after the ECO stage has 63,421 cells without taps or fill
+(run ``upe8-signoff-01``).
+
+12.2 Outline
+------------
+
+The outline is derived by the rule of section 9.1 from the 8-bank netlist,
+with 17 macros (run ``upe8-synth-01``). The flow keeps it as given.
+
+===================================== ==========================
+Quantity                              Value
+===================================== ==========================
+cell area, flip-flops at scan size    11,214.6 um2 (22,340 flip-flops)
+macro area, 17 x 16.72 x 42.0 um      11,938.1 um2
+core area at 52 %                     44,524 um2
+core, whole sites and rows            231.174 x 192.780 um
+die, 1.08 um margin                   233.334 x 194.940 um
+die area                              45,486.1 um2
+===================================== ==========================
+
+The outline of ``upe`` would put the derivative near 58 % and is not used.
+
+12.3 Floorplan and power
+------------------------
+
+The macro rows are those of ``upe``. Banks 0 to 3 and the address table
+stand in the south row, banks 4 to 7 in the north row with bank 7 at its
+east site, and the north row leaves a gap of 37.1 um over the address table
+for the 140 clock, reset, ring and test pins. The ingress and egress pins,
+1,183 on each side, are spread between the rows. The clock mux is placed at
+the die centre.
+
+The bump pattern of section 9.4 is centred on the die with a phase that is
+set for each level. For ``upe8`` its VDD column lies 5.13 um west of the
+centre line, so the pattern and the M7 straps start from the west core
+edge exactly as in ``upe``. The following table gives the distance from
+the centre of each corner SRAM to the nearest M9 strap that a bump feeds.
+
+=============================== ========== ========== ==========
+Corner SRAM                     upe        upe8,      upe8,
+                                           centred    phase
+=============================== ========== ========== ==========
+west (VDD / VSS)                16.1 / 2.1 21.2 / 1.2 16.1 / 2.1
+east (VDD / VSS)                16.1 / 2.1 21.2 / 1.2 1.6 / 6.4
+=============================== ========== ========== ==========
+
+A VDD and a VSS M7 strap cross every corner SRAM. A first trial moved the
+bumps alone by 10 um and left the M7 straps centred on the die, which put
+the VSS M7 strap beside the south-west SRAM. Its estimated VSS drop was
+12.4 mV there, against 7.9 mV with the M7 straps following the bumps. The static drop
+estimated at placement with every SRAM at 4 mW is given in run
+``upe8-synth-01``.
+
+12.4 Bank-conflict stalls
+-------------------------
+
+The random phase of the ``registers`` run (1- to 84-byte packets on eight
+slots of every bank, refills offered in 6 % of cycles, egress always ready)
+counts the cycles in which ``s_axis_tready`` is low for a bank conflict.
+With the bench's seed 1, and the phase lengthened to 20,000 cycles by
+``+traffic_cycles=20000``, the counts are given below.
+
+========================================= ============ ============
+Traffic                                   upe          upe8
+========================================= ============ ============
+500 cycles, as in sign-off                0 of 508     3 of 508
+20,000 cycles, seed 1                     39 of 20,008 50 of 20,008
+20,000 cycles, seeds 1 to 12, mean        51.3         38.8
+20,000 cycles, seeds 1 to 12, range       37 to 63     27 to 50
+========================================= ============ ============
+
+Random slots over every bank stall about once in 400 to 500 cycles at
+either size, so one run does not show the difference. The same seed gives
+different traffic at the two sizes (56 and 64 slots). Over twelve seeds the
+derivative stalls about a quarter less often.

@@ -24,6 +24,9 @@ HANDOFF_CHECKS  := $(HANDOFF_WORK)/check_lef.log \
 HANDOFF_EXPECTED := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/readback_$(mode).expected)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
 
+# The trial top of the model check instantiates the level's cell.
+HANDOFF_MODEL_TOP := $(HANDOFF_WORK)/model_top.v
+
 # Sessions of the hand-off keep their logs in their own work folder, apart
 # from those of the flow.
 HANDOFF_FLOW = $(FLOW) WORK_HOME=$(abspath $(HANDOFF_WORK)) \
@@ -109,9 +112,6 @@ $(HANDOFF_MODEL_WORK)/model_%.tsv: $(HANDOFF_MODEL_WORK)/$(LEVEL)_%.lib flow/han
 	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_RAW_MODEL=$(abspath $<) HANDOFF_PORT_SLACK=$(abspath $@) > /dev/null
 	@grep "^Port slack" $(HANDOFF_LOGS)/ports_model_$*.log
-
-# The trial top instantiates the level's cell
-HANDOFF_MODEL_TOP := $(HANDOFF_WORK)/model_top.v
 
 $(HANDOFF_MODEL_TOP): tests/cases/upe_model_top.v
 	@mkdir -p $(@D)

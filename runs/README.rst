@@ -33,7 +33,24 @@ route-03    GDS                +10.8    0.0      -6.7      0        0   11,466 +
 eco-01      ECO on route-03    +32.9    0.0      +2.0      \-       0   11,476 + 10,534
 release-1.0 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
 release-1.1 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
+levels-01   ECO, both levels   +32.9    0.0      +2.0      0        0   11,476 + 10,534
 =========== ================== ======== ======== ========= ======== === ==========================
+
+The derivative ``upe8`` (8 banks, 17 SRAMs) has runs of its own, read the
+same way.
+
+================ ================== ======== ======== ========= ======== === ==========================
+Run              Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (cells + macros, um2)
+================ ================== ======== ======== ========= ======== === ==========================
+upe8-synth-01    floorplan, drop    \-       \-       \-        \-       \-  11,215 + 11,938 at scan size
+upe8-place-01    clock tree         +9.6     0.0      -0.7      \-       \-  12,187 + 11,938
+upe8-route-01    ECO after GDS      +37.9    0.0      +2.0      0        0   12,275 + 11,938
+upe8-signoff-01  whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
+================ ================== ======== ======== ========= ======== === ==========================
+
+``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.
+``levels-01`` rebuilt the 7-bank layout with the scripts that take the
+level, equal to release 1.1's.
 
 In signoff-01 and signoff-02 the sign-off command read +39.0 ps of setup slack and +1.8 ps
 of hold slack on the same layout. The route-02 record explains the
@@ -44,5 +61,5 @@ rebuilt the layout of release-1.0 equal byte for byte and changed the
 timing models only.
 
 The pictures are written by ``make place``, ``make route`` and ``make final``
-(``flow/picture.tcl``) into ``build/upe/`` and reduced for this folder with
+(``flow/picture.tcl``) into ``build/LEVEL/`` and reduced for this folder with
 ImageMagick (``convert final.png -resize 1000x -strip -colors 64``).
