@@ -106,6 +106,8 @@ figure with the least margin after hold.
 As for ``upe``: DRC on 96 of 480 windows, the SRAMs as black boxes in DRC
 and LVS with no device extraction, SRAM timing from the typical view only,
 and power and drop with the SRAM power that the specification states. The
-own-check faults and the record were not run on this level. The layout was
-built once in the working checkout; a rebuild from the committed files is
-reported in the run table.
+own-check faults and the record were not run on this level. The layout was built
+again from the floorplan at commit ``0db24a3`` (8 threads, about 15
+minutes), and its database, DEF and netlist after the ECO stage came out
+equal byte for byte, and its GDS apart from the dates, to the layout
+judged here. Sign-off was not run again on that rebuild.
