@@ -84,7 +84,7 @@ clock-switch-test: $(CHECKS)/cells.v $(CHECKS)/clock_switch.svh $(CHECK_NETLIST)
 	! $(SWITCH_RUN) -I $(CHECKS) $(CHECKS)/tests/no_handshake.v tests/switch_tb.sv \
 	  > $(CHECKS)/tests/no_handshake.log 2>&1
 	grep -E "^FAIL  (high|low) phase of" $(CHECKS)/tests/no_handshake.log
-	patch -s -o $(CHECKS)/tests/poll_never_matches/clock_switch.json $(SWITCH_SOURCE) \
+	patch -s -o "$$(realpath $(CHECKS)/tests/poll_never_matches)/clock_switch.json" $(SWITCH_SOURCE) \
 	  tests/cases/poll_never_matches.patch
 	python3 $(SWITCH_GENERATOR) $(CHECKS)/tests/poll_never_matches/clock_switch.json \
 	  --include $(CHECKS)/tests/poll_never_matches/clock_switch.svh
