@@ -78,6 +78,12 @@ every mode, and SLVT at 6.5 % of 63,421 cells with 54.4 % utilization and
 a core 1.199 times as wide as tall. The floorplan check passed at the
 floorplan and at global placement (run ``upe8-synth-01``).
 
+Each own check was also seen to fail on its bad input at 8 banks (``make
+LEVEL=upe8 own-checks-test``): a chain broken at chain 5, a reset removed
+from the RTL, gates that skip the handshake, a poll that never matches,
+stopped sources, a tree root that drives nothing and half the cells
+swapped to SLVT. Sign-off plants the same faults only in a release run.
+
 The mutant that survives, the inverted clock of entry 5 of bank 7's write
 buffer, is explained in ``tb/README.rst``, section 8.
 
@@ -106,7 +112,8 @@ figure with the least margin after hold.
 As for ``upe``: DRC on 96 of 480 windows, the SRAMs as black boxes in DRC
 and LVS with no device extraction, SRAM timing from the typical view only,
 and power and drop with the SRAM power that the specification states. The
-own-check faults and the record were not run on this level. The layout was built
+own-check faults were not planted through sign-off, and the record was not
+written, on this level. The layout was built
 again from the floorplan at commit ``0db24a3`` (8 threads, about 15
 minutes), and its database, DEF and netlist after the ECO stage came out
 equal byte for byte, and its GDS apart from the dates, to the layout
