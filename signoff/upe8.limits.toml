@@ -111,3 +111,9 @@ max = 11
 figure = "latency_spread_cycles"   # first-beat latency equal in every run and mode
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline of the first full pass: die 233.334 x 194.940 um, 52 % starting utilization at 1.2:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 45487
