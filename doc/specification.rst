@@ -617,8 +617,7 @@ Signal                      From to             Meaning
 
 The testbench is self-checking against the reference model in ``model/``. It
 is written from the interface document and this specification, not from the
-RTL. It has at most twelve runs, each in mode A unless named, with a
-watchdog.
+RTL. It has twelve runs, each in mode A unless named, with a watchdog.
 
 ============================ =====================================================================
 Run                          Content
@@ -641,6 +640,9 @@ ring_reset                   ring reset in mid-traffic with an access in the fir
 registers                    every ring register and error status
 lengths                      inner lengths 1, 84, 85, 88, 89, 92, 93, 128, 129 and the largest,
                              drops for every reason
+stalls                       one packet sequence of minimum-length packets for both levels,
+                             bank-conflict stalls per 10,000 packets (section 12.4); not run by
+                             sign-off
 ============================ =====================================================================
 
 Every traffic run prints ``FIGURE latency_cycles`` and fails if any packet's
@@ -748,22 +750,65 @@ estimated at placement with every SRAM at 4 mW is given in run
 12.4 Bank-conflict stalls
 -------------------------
 
-The random phase of the ``registers`` run (1- to 84-byte packets on eight
-slots of every bank, refills offered in 6 % of cycles, egress always ready)
-counts the cycles in which ``s_axis_tready`` is low for a bank conflict.
-With the bench's seed 1, and the phase lengthened to 20,000 cycles by
-``+traffic_cycles=20000``, the counts are given below.
+A slot number is ``{bank, index}`` (interface document, section 1), so slot
+*s* lies in bank ``s / 256`` at either size. Slots 0 to 1,791 lie in banks 0
+to 6 at both sizes, and bank 7 of ``upe8`` holds only slots 1,792 to 2,047.
+A hot bearer therefore falls in the same bank at both sizes.
 
-========================================= ============ ============
-Traffic                                   upe          upe8
-========================================= ============ ============
-500 cycles, as in sign-off                0 of 508     3 of 508
-20,000 cycles, seed 1                     39 of 20,008 50 of 20,008
-20,000 cycles, seeds 1 to 12, mean        51.3         38.8
-20,000 cycles, seeds 1 to 12, range       37 to 63     27 to 50
-========================================= ============ ============
+The sizes are compared with the ``stalls`` run of the testbench, which sends
+one packet sequence to both. The run first refills the 32 address pairs and
+all slots from 0 to 1,791, in the same order at both sizes. It then offers
+200,000 packets of 1 byte back to back, with the egress always ready and no
+refills. Each packet is one beat with no extra beat, so a packet can start in
+every cycle, and every low ``s_axis_tready`` in an advancing cycle is a
+bank-conflict stall. The slots, contexts and data come from a generator that
+is seeded by ``+seed`` and that nothing else in the bench draws from. The two
+traffics pick the slot of each packet as follows.
 
-Random slots over every bank stall about once in 400 to 500 cycles at
-either size, so one run does not show the difference. The same seed gives
-different traffic at the two sizes (56 and 64 slots). Over twelve seeds the
-derivative stalls about a quarter less often.
+=========== =====================================================================
+Traffic     Slot of each packet
+=========== =====================================================================
+uniform     uniform over 0 to 1,791
+hot         with probability 75 %, one of 4 hot bearers picked uniformly, else
+            uniform over 0 to 1,791. The hot bearers are the first 4 distinct
+            slots that the generator draws after seeding.
+=========== =====================================================================
+
+The stall count is the bench's own (``tb/README.rst``, section 2.2), and
+the run compares it with ``STALL_CYCLES`` at the end. The scoreboard checks
+every packet. ``make bench-stalls`` makes the four runs of one seed
+(``BENCH_STALLS_SEED``, 1 by default) and prints their table. Its results
+for seeds 1 and 2 are given below, with the hot bearers and their banks.
+
+======= ==== ======= ============== ============== ====================================
+Traffic Seed Packets upe, 7 banks   upe8, 8 banks  Hot bearers (bank)
+                     stalls (per    stalls (per
+                     10,000)        10,000)
+======= ==== ======= ============== ============== ====================================
+uniform 1    200,000 354 (17.7)     354 (17.7)
+hot     1    200,000 1,660 (83.0)   1,660 (83.0)   3c1 (3), 35e (3), 467 (4), 60b (6)
+uniform 2    200,000 316 (15.8)     316 (15.8)
+hot     2    200,000 137 (6.8)      137 (6.8)      142 (1), 2ce (2), 42f (4), 564 (5)
+======= ==== ======= ============== ============== ====================================
+
+Seeds 3 to 8 were run in the same way. Over seeds 1 to 8, uniform slots gave
+14.8 to 18.4 stalls per 10,000 packets. With two hot bearers in one bank
+(seeds 1, 3, 6 and 7) the hot traffic gave 83.0 to 89.3, and with the four
+in four banks (seeds 2, 4, 5 and 8) it gave 4.2 to 6.8. Every run gave the
+same count at both sizes, and the two logs of a run differ only in the bank
+count.
+
+The eighth bank removes no stall from traffic confined to slots 0 to 1,791,
+because that traffic never reaches bank 7 and banks 0 to 6 behave alike at
+both sizes. How the hot bearers fall on banks decides their stalls. Two in
+one bank stall about five times as often as uniform slots. One in a bank
+stalls less than uniform slots, because its write-backs replace one another
+in the write buffer (section 4.3).
+
+The figures do not show the gain of the eighth bank for a tester that spreads
+its bearers over all 2,048 slots, since no such sequence is valid at 7 banks.
+They hold for minimum-length packets without refills. Longer packets start
+less often, and refills add their own stalls (section 6), so neither is
+measured here. Earlier figures from the random phase of the ``registers`` run
+drew their slots from a pool that grows with the bank count, so the two sizes
+saw different traffic, and they are not used.

@@ -2426,6 +2426,132 @@ module upe_tb;
   endtask
 
   // ==========================================================================
+  // Stalls run
+  // ==========================================================================
+
+  // Slots, contexts and data of the stalls run come from a generator of its
+  // own, seeded by +seed alone. Nothing else in the bench draws from it, so
+  // both levels get the same packets in the same order.
+  localparam int STALL_SLOTS = 7 * 256;
+
+  bit [63:0] stall_state;
+  realtime   watchdog_end = 40us;
+
+  // splitmix64
+  function automatic bit [63:0] stall_draw();
+    bit [63:0] z;
+    stall_state += 64'h9E37_79B9_7F4A_7C15;
+    z = stall_state;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic int stall_pick(int count);
+    return int'(stall_draw() % 64'(count));
+  endfunction
+
+  // one byte, so every packet is one beat with no extra beat behind any header
+  function automatic upe_packet stall_packet(bit [11:0] slot);
+    upe_packet     packet;
+    logic [1023:0] data;
+    packet = new(packet_id++, slot, 1);
+    for (int w = 0; w < 16; w++)
+      data[64*w +: 64] = stall_draw();
+    packet.beats.push_back(data);
+    packet.keeps.push_back(keep_of(1));
+    return packet;
+  endfunction
+
+  task automatic test_stalls();
+    int          packets     = 200000;
+    int          hot_bearers = 0;
+    int          hot_percent = 75;
+    int          seed        = 1;
+    bit [11:0]   hot [$];
+    bit [11:0]   slot;
+    bit [63:0]   word;
+    int          code;
+    bit          repeated;
+    int          queued;
+    int unsigned stalls_before;
+    longint      advancing_before;
+    int          stalls;
+    string       hot_list;
+    bit [63:0]   digest;
+
+    void'($value$plusargs("stall_packets=%d", packets));
+    void'($value$plusargs("hot_bearers=%d", hot_bearers));
+    void'($value$plusargs("hot_percent=%d", hot_percent));
+    void'($value$plusargs("seed=%d", seed));
+    if (packets < 1 || hot_bearers < 0 || hot_bearers > 64 || hot_percent < 0 || hot_percent > 100) begin
+      fail($sformatf("stalls run: %0d packets, %0d hot bearers at %0d %%", packets, hot_bearers, hot_percent));
+      return;
+    end
+    stall_state = 64'(seed);
+
+    // hot bearers, the first distinct draws
+    while (hot.size() < hot_bearers) begin
+      slot     = 12'(stall_pick(STALL_SLOTS));
+      repeated = 0;
+      foreach (hot[i])
+        repeated |= hot[i] == slot;
+      if (!repeated)
+        hot.push_back(slot);
+    end
+    hot_list = "";
+    foreach (hot[i])
+      hot_list = {hot_list, i == 0 ? "" : ", ", $sformatf("%03h in bank %0d", hot[i], hot[i][11:8])};
+    if (hot.size() > 0)
+      note($sformatf("hot bearers, %0d %% of packets: %s", hot_percent, hot_list));
+
+    // address pairs, then slots 0 to 1,791 with the banks in turn
+    for (int p = 0; p < 32; p++) begin
+      word = stall_draw();
+      void'(queue_pair(8'(p), word[31:0], word[63:32], 0, 0));
+    end
+    for (int index = 0; index < 256; index++)
+      for (int bank = 0; bank < 7; bank++) begin
+        slot = {4'(bank), 8'(index)};
+        word = stall_draw();
+        code = stall_pick(3);
+        void'(queue_refill(slot, make_static(word[31:0], pair_of(slot), word[37:32], word[41:38], word[47:42],
+                                             code == 1 || (code == 2 && word[48]), code == 2, 1'b1),
+                           stall_draw()));
+      end
+    wait_idle(20000);
+
+    // The run lasts about a cycle a packet, so the watchdog is moved out by
+    // four cycles a packet to allow for stalls.
+    watchdog_end     = $realtime + (4.0 * packets + 20000.0) * core_period;
+    stalls_before    = model.stall_cycles;
+    advancing_before = advancing;
+    queued           = 0;
+
+    // The digest of slots and data is printed so that the logs of the two
+    // levels show that they got the same sequence.
+    digest = 64'hCBF2_9CE4_8422_2325;
+    while (queued < packets) begin
+      while (ingress_queue.size() < 8 && queued < packets) begin
+        if (hot.size() > 0 && stall_pick(100) < hot_percent)
+          slot = hot[stall_pick(hot.size())];
+        else
+          slot = 12'(stall_pick(STALL_SLOTS));
+        ingress_queue.push_back(stall_packet(slot));
+        digest = (digest ^ {ingress_queue[$].beats[0][51:0], slot}) * 64'h0000_0100_0000_01B3;
+        queued++;
+      end
+      @(cycle_event);
+    end
+    wait_idle();
+    stalls = model.stall_cycles - stalls_before;
+    note($sformatf("stalls: %0d packets, %0d stall cycles, %0.1f per 10000 packets, %0d advancing cycles, %0d banks, %0d hot bearers, seed %0d, sequence %016h",
+                   packets, stalls, 10000.0 * stalls / packets, advancing - advancing_before, model.num_banks,
+                   hot_bearers, seed, digest));
+    expect_counters("counters after the stalls run");
+  endtask
+
+  // ==========================================================================
   // Main sequence and watchdog
   // ==========================================================================
 
@@ -2450,6 +2576,7 @@ module upe_tb;
     else if (test_name == "ring_reset")   test_ring_reset();
     else if (test_name == "registers")    test_registers();
     else if (test_name == "lengths")      test_lengths();
+    else if (test_name == "stalls")       test_stalls();
     else                                  fail($sformatf("unknown run %s", test_name));
     wait_idle();
     if (latency_count > 0) begin
@@ -2468,6 +2595,8 @@ module upe_tb;
 
   initial begin
     #(40us);
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     $display("BENCH FAIL watchdog at %0t", $realtime);
     $finish;
   end
