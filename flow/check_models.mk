@@ -44,10 +44,13 @@ check-models: $(HANDOFF_MODEL_TOP)
 	status=$$?; cat $(MODEL_CHECKS)/check_models.log; \
 	grep -q '^PASS  timing models' $(MODEL_CHECKS)/check_models.log && exit $$status; exit 1
 
-# The check must fail on a model whose ingress inputs lost their hold arcs.
-# It runs on function A at the first corner only.
+# The check must fail on a model whose ingress inputs lost their hold arcs,
+# and on the router's model as written, which keeps arcs at the reset pins
+# and takes the minimum period of clk_a from the registers that it clocks
+# directly. Both run on function A at the first corner only.
 TEST_CORNER   := $(firstword $(MODEL_CORNERS))
 DAMAGED_MODEL  = $(MODEL_CHECKS)/tests/$(LEVEL)_func_a_$(TEST_CORNER).lib
+RAW_MODEL      = $(HANDOFF_WORK)/models/$(LEVEL)_func_a_$(TEST_CORNER).lib
 
 check-models-test: MODEL_MODES := func_a
 check-models-test: MODEL_CORNERS := $(TEST_CORNER)
@@ -59,6 +62,13 @@ check-models-test: $(HANDOFF_MODEL_TOP)
 	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/$(LEVEL)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests \
 	  $(MODEL_CHECK) > $(MODEL_CHECKS)/tests/drop_ingress_hold.log 2>&1
 	grep "^FAIL  func_a $(TEST_CORNER) ingress: no hold arc at" $(MODEL_CHECKS)/tests/drop_ingress_hold.log
+	@mkdir -p $(MODEL_CHECKS)/tests/raw
+	cp $(RAW_MODEL) $(MODEL_CHECKS)/tests/raw/$(LEVEL)_func_a_$(TEST_CORNER).lib
+	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/raw/$(LEVEL)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests/raw \
+	  $(MODEL_CHECK) > $(MODEL_CHECKS)/tests/raw_model.log 2>&1
+	grep "^FAIL  func_a $(TEST_CORNER): [0-9]* arcs at core_rst_n, which a functional model leaves untimed" \
+	  $(MODEL_CHECKS)/tests/raw_model.log
+	grep "^FAIL  func_a $(TEST_CORNER) clk_a: minimum period" $(MODEL_CHECKS)/tests/raw_model.log
 
 #------------------------------------------------------------------------------
 # Diagnosis

@@ -41,7 +41,8 @@ handoff_mode   = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
 .PHONY: handoff handoff-views handoff-test
 .SECONDARY: $(HANDOFF_EXPECTED) \
-            $(foreach stem,$(HANDOFF_MODEL_STEMS),$(addprefix $(HANDOFF_WORK)/models/,$(LEVEL)_$(stem).lib block_$(stem).tsv model_$(stem).tsv))
+            $(foreach stem,$(HANDOFF_MODEL_STEMS),$(addprefix $(HANDOFF_WORK)/models/,$(LEVEL)_$(stem).lib block_$(stem).tsv \
+              period_$(stem).tsv model_$(stem).tsv))
 
 # Rules that add a file to the folder also make it a prerequisite of the
 # manifest, which is written last and lists the whole folder.
@@ -98,13 +99,15 @@ HANDOFF_PORTS = $(HANDOFF_STA) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl \
                 MODEL_TOP_NETLIST=$(abspath $(HANDOFF_MODEL_TOP)) \
                 MODEL_TOP_SDC=$(CURDIR)/tests/cases/upe_model_top.sdc
 
-$(HANDOFF_MODEL_WORK)/block_%.tsv: $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).spef flow/handoff_ports.tcl \
-                                   flow/handoff_liberty.tcl $(SDC_SOURCES)
+# The block's session also writes the minimum period at each clock pin.
+$(HANDOFF_MODEL_WORK)/block_%.tsv $(HANDOFF_MODEL_WORK)/period_%.tsv: $(HANDOFF_DIR)/$(LEVEL).v \
+    $(HANDOFF_DIR)/$(LEVEL).spef flow/handoff_ports.tcl flow/handoff_liberty.tcl $(SDC_SOURCES)
 	@mkdir -p $(@D)
 	$(HANDOFF_PORTS) RUN_LOG_NAME_STEM=ports_block_$* HANDOFF_SIDE=block \
 	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
-	  HANDOFF_PORT_SLACK=$(abspath $@) > /dev/null
-	@grep "^Port slack" $(HANDOFF_LOGS)/ports_block_$*.log
+	  HANDOFF_PORT_SLACK=$(abspath $(HANDOFF_MODEL_WORK)/block_$*.tsv) \
+	  HANDOFF_PERIODS=$(abspath $(HANDOFF_MODEL_WORK)/period_$*.tsv) > /dev/null
+	@grep "^Port slack\|^Minimum period" $(HANDOFF_LOGS)/ports_block_$*.log
 
 $(HANDOFF_MODEL_WORK)/model_%.tsv: $(HANDOFF_MODEL_WORK)/$(LEVEL)_%.lib flow/handoff_ports.tcl flow/handoff_liberty.tcl \
                                    $(HANDOFF_MODEL_TOP) tests/cases/upe_model_top.sdc
@@ -119,10 +122,21 @@ $(HANDOFF_MODEL_TOP): tests/cases/upe_model_top.v
 	grep -q '^  $(LEVEL) u_upe ($$' $@
 
 handoff_master = $(if $(filter func_b,$(call handoff_mode,$(1))),clk_b,clk_a)
+handoff_other  = $(if $(filter func_b,$(call handoff_mode,$(1))),clk_a,clk_b)
+
+# The resets are asynchronous and released through synchronizers inside the
+# block, so the models carry no arcs at their pins. The other source clock
+# of a mode clocks only its gate's handshake there, and no port arc relates
+# to it once the reset arcs are gone, so the timer would skip its pulse
+# width and period checks; they are left out of that mode's model and stand
+# in the other mode's (doc/integration.rst, section 4.4).
+HANDOFF_UNTIMED := core_rst_n ring_rst_n
 
 $(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_MODEL_WORK)/$(LEVEL)_%.lib $(HANDOFF_MODEL_WORK)/block_%.tsv \
-                          $(HANDOFF_MODEL_WORK)/model_%.tsv flow/handoff_shift.py
-	python3 flow/handoff_shift.py $(wordlist 1,3,$^) --clocks "$(call handoff_master,$*) clk_ring" --output $@
+                          $(HANDOFF_MODEL_WORK)/model_%.tsv $(HANDOFF_MODEL_WORK)/period_%.tsv flow/handoff_shift.py
+	python3 flow/handoff_shift.py $(wordlist 1,3,$^) --clocks "$(call handoff_master,$*) clk_ring" \
+	  --periods $(HANDOFF_MODEL_WORK)/period_$*.tsv --untimed "$(HANDOFF_UNTIMED)" \
+	  --checkless $(call handoff_other,$*) --output $@
 
 # The constraints of each mode are written in OpenSTA at the slow corner,
 # whose registers set the reference points of the port budgets.

@@ -9,7 +9,16 @@ source [file join [file dirname [info script]] handoff_liberty.tcl]
 
 set mode $::env(HANDOFF_MODE)
 set master [dict get {func_a clk_a func_b clk_b} $mode]
-set groups [list $master {s_axis_* m_axis_* refill_*} clk_ring {ring_in_* ring_out_* ring_node_id*}]
+
+# Chains 0 to 30 run on clk_core and chain 31 on clk_ring. Their ports carry
+# budgets in the functional modes too, where scan_en is held low.
+set core_scan {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set groups [list \
+  $master  [concat {s_axis_* m_axis_* refill_*} $core_scan] \
+  clk_ring {ring_in_* ring_out_* ring_node_id* scan_in[31] scan_out[31]}]
 
 # Block as signed off
 if {$::env(HANDOFF_SIDE) eq "block"} {
@@ -62,6 +71,38 @@ foreach {clock patterns} $groups {
     set_output_delay -clock $clock 0.0 $outputs
   }
   lappend ports {*}$inputs {*}$outputs
+}
+
+# Minimum period of each clock port from the block's own paths. clk_core is
+# generated from the mode's source clock, so its paths count at that port.
+if {$::env(HANDOFF_SIDE) eq "block"} {
+  sta::redirect_string_begin
+  report_clock_min_period
+  set text [sta::redirect_string_end]
+  set periods [dict create]
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(\S+) period_min = (\S+) fmax = \S+$} $line -> clock period]
+        || ![string is double -strict $period]} {
+      error "unread line '$line' of report_clock_min_period"
+    }
+    set port [expr {$clock eq "clk_core" ? $master : $clock}]
+    if {![dict exists $periods $port] || $period > [dict get $periods $port]} {
+      dict set periods $port $period
+    }
+  }
+  set file [open $::env(HANDOFF_PERIODS).new w]
+  puts $file "clock\tminimum_period"
+  foreach port {clk_a clk_b clk_ring} {
+    if {![dict exists $periods $port]} {
+      error "report_clock_min_period gives no figure for $port"
+    }
+    puts $file [format "%s\t%.3f" $port [dict get $periods $port]]
+  }
+  close $file
+  file rename -force $::env(HANDOFF_PERIODS).new $::env(HANDOFF_PERIODS)
+  puts [format "Minimum period of the block, %s at the %s corner: %s" $mode $::env(HANDOFF_CORNER) \
+    [join [lmap port {clk_a clk_b clk_ring} {format "%s %.1f ps" $port [dict get $periods $port]}] ", "]]
 }
 
 # Slack by check and edge of each port, in ps

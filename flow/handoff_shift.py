@@ -5,7 +5,9 @@
 """Write a copy of the router's Liberty model in which the check and
 clock-to-output arcs of each port are moved by the difference between the
 model's slack and the block's slack at that port, both timed with zero port
-budgets (flow/handoff_ports.tcl)."""
+budgets (flow/handoff_ports.tcl). The minimum period of each clock pin is
+set to the block's own. The arcs of the untimed ports, and the pulse width
+and minimum period arcs of the checkless clock pins, are left out."""
 
 import argparse
 import os
@@ -79,7 +81,57 @@ def shift_line(line, amount):
     return re.sub(r'"[^"]*"', shifted, line)
 
 
-def rewrite(lines, moves, clocks):
+def read_periods(path):
+    periods = {}
+    with open(path) as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if header != ["clock", "minimum_period"]:
+            sys.exit(f"FAIL  {path}: unexpected header {header}")
+        for number, line in enumerate(file, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                periods[fields[0]] = float(fields[1])
+            except (IndexError, ValueError):
+                sys.exit(f"FAIL  {path} line {number}: {line.strip()!r}")
+    if not periods:
+        sys.exit(f"FAIL  {path}: no clock")
+    return periods
+
+
+def drop_groups(lines, untimed, checkless):
+    """Leave out every timing group of the untimed ports, and the pulse width
+    and minimum period groups of the clock pins named checkless."""
+    output = []
+    removed = {}
+    pin = None
+    group = []
+    depth = 0
+    for line in lines:
+        stripped = line.strip()
+        if depth:
+            group.append(line)
+            depth += stripped.count("{") - stripped.count("}")
+            if depth == 0:
+                kind = next((match.group(1) for text in group
+                             if (match := re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", text))), None)
+                if pin in untimed or (pin in checkless and kind in ("min_pulse_width", "minimum_period")):
+                    removed[pin, kind] = removed.get((pin, kind), 0) + 1
+                else:
+                    output.extend(group)
+                group = []
+            continue
+        match = re.match(r'pin\("([^"]+)"\)\s*\{', stripped)
+        if match:
+            pin = match.group(1)
+        if stripped.startswith("timing()") and (pin in untimed or pin in checkless):
+            group = [line]
+            depth = stripped.count("{") - stripped.count("}")
+            continue
+        output.append(line)
+    return output, removed
+
+
+def rewrite(lines, moves, clocks, periods):
     output = []
     pin = timing_type = related = table = None
     early = in_values = False
@@ -105,7 +157,10 @@ def rewrite(lines, moves, clocks):
             table = None
         if table and stripped.startswith("values("):
             in_values = True
-        if in_values and related in clocks:
+        if in_values and timing_type == "minimum_period" and pin in periods:
+            line = re.sub(r'"[^"]*"', f'"{periods[pin]:.3f}"', line)
+            done.add((pin, "minimum_period"))
+        elif in_values and related in clocks:
             key, sign = table_key(timing_type, early, table)
             if key and (pin, key) in moves:
                 line = shift_line(line, sign * moves[pin, key])
@@ -124,6 +179,10 @@ def main():
     parser.add_argument("block", help="port slack of the block")
     parser.add_argument("timed", help="port slack of the model in the trial top")
     parser.add_argument("--clocks", required=True, help="clock pins whose arcs are moved")
+    parser.add_argument("--periods", required=True, help="minimum period of the block at each clock pin")
+    parser.add_argument("--untimed", default="", help="ports whose arcs are left out")
+    parser.add_argument("--checkless", default="",
+                        help="clock pins whose pulse width and minimum period arcs are left out")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -133,16 +192,33 @@ def main():
     if not lines[0].startswith("/*"):
         sys.exit(f"FAIL  {arguments.model}: no comment line to follow")
     clocks = arguments.clocks.split()
-    shifted, counts, done = rewrite(lines[1:], moves, clocks)
+    untimed = set(arguments.untimed.split())
+    checkless = set(arguments.checkless.split())
+    periods = {clock: value for clock, value in read_periods(arguments.periods).items() if clock not in checkless}
+    kept, removed = drop_groups(lines[1:], untimed, checkless)
+    shifted, counts, done = rewrite(kept, moves, clocks, periods)
 
     # Each correction must land on an arc of the model
     unused = sorted(set(moves) - done)
     if unused:
         pin, key = unused[0]
         sys.exit(f"FAIL  {len(unused)} corrections found no arc, first {pin} {key}")
+    for clock in sorted(periods):
+        if (clock, "minimum_period") not in done:
+            sys.exit(f"FAIL  the model has no minimum period arc at {clock}")
+    ports = set(re.findall(r'^\s*pin\("([^"]+)"\)', "\n".join(lines), re.M))
+    for port in sorted((untimed | checkless) - ports):
+        sys.exit(f"FAIL  the model has no port {port}")
+    for clock in sorted(checkless):
+        for kind in ("min_pulse_width", "minimum_period"):
+            if (clock, kind) not in removed:
+                sys.exit(f"FAIL  the model has no {kind} arc at {clock} to leave out")
+    done = {key for key in done if key[1] != "minimum_period"}
 
-    note = ("/* Arcs of the ports corrected onto the block's port slack with its OCV by "
-            "flow/handoff_shift.py: generated, do not edit. */")
+    note = ("/* Arcs of the ports corrected onto the block's port slack with its OCV, minimum "
+            "periods set to the block's own, and the arcs of the asynchronous resets and the clock "
+            "checks of the other source clock left out, by flow/handoff_shift.py: generated, "
+            "do not edit. */")
     with open(arguments.output + ".new", "w") as file:
         file.write("\n".join([lines[0], note] + shifted))
     os.replace(arguments.output + ".new", arguments.output)
@@ -150,7 +226,10 @@ def main():
     largest = max(moves.items(), key=lambda item: abs(item[1]))
     print(f"Model corrected: {len(done)} port checks and edges, "
           + ", ".join(f"{key} {counts[key]} tables" for key in sorted(counts))
-          + f"; largest {largest[1]:+.2f} ps at {largest[0][0]} {largest[0][1]}")
+          + f"; largest {largest[1]:+.2f} ps at {largest[0][0]} {largest[0][1]}; minimum period "
+          + ", ".join(f"{clock} {periods[clock]:.1f} ps" for clock in sorted(periods))
+          + "; arcs left out: "
+          + (", ".join(f"{pin} {kind} {count}" for (pin, kind), count in sorted(removed.items())) or "none"))
 
 
 if __name__ == "__main__":

@@ -18,12 +18,35 @@ set points {
 }
 
 # ring_rst_n is bounded by a maximum delay rather than a budget, so the ring
-# group leaves it out
-set groups {
-  ingress {core {s_axis_*}}
-  egress  {core {m_axis_*}}
-  refill  {core {refill_*}}
-  ring    {ring {ring_in_* ring_out_* ring_node_id*}}
+# group leaves it out. Chains 0 to 30 run on clk_core and chain 31 on
+# clk_ring, with budgets in the functional modes too.
+set core_scan {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set groups [list \
+  ingress   {core {s_axis_*}} \
+  egress    {core {m_axis_*}} \
+  refill    {core {refill_*}} \
+  ring      {ring {ring_in_* ring_out_* ring_node_id*}} \
+  scan      [list core $core_scan] \
+  scan_ring {ring {scan_in[31] scan_out[31]}}]
+
+# Ports without arcs in a functional model: the resets are asynchronous and
+# released through synchronizers inside the block, test_mode and scan_en are
+# held low, and clk_scan is deselected by test_mode
+set untimed {core_rst_n ring_rst_n test_mode scan_en clk_scan}
+set reset_ports {core_rst_n ring_rst_n}
+
+# Clock pins whose minimum period and pulse width are compared: the mode's
+# source clock and clk_ring. The other source clock clocks only its gate's
+# handshake in the mode, and its model carries no such arcs there.
+set clock_pins {clk_a clk_b clk_ring}
+proc compared_pins {mode} {
+  list [dict get {func_a clk_a func_b clk_b} $mode] clk_ring
+}
+proc checkless_pin {mode} {
+  dict get {func_a clk_b func_b clk_a} $mode
 }
 
 proc setting {name {default ""}} {
@@ -51,7 +74,7 @@ proc kit_corner {corner} {
 
 proc in_group {name patterns} {
   foreach pattern $patterns {
-    if {[string match $pattern $name]} {
+    if {$pattern eq $name || [string match $pattern $name]} {
       return 1
     }
   }
@@ -171,6 +194,41 @@ proc block_side {mode corner} {
   foreach {group spec} $::groups {
     lassign $spec role patterns
     puts "SLACK $point $group [group_slack $patterns]"
+  }
+
+  # Minimum period from the block's own paths, where clk_core counts at the
+  # mode's source clock, and the recovery of the reset pins' paths, which a
+  # maximum delay bounds
+  if {$point eq [lindex [dict keys $::points] 0]} {
+    set master [dict get {func_a clk_a func_b clk_b} $mode]
+    sta::redirect_string_begin
+    report_clock_min_period
+    set text [sta::redirect_string_end]
+    set periods [dict create]
+    foreach line [split $text \n] {
+      if {[string trim $line] eq ""} continue
+      if {![regexp {^(\S+) period_min = (\S+) fmax = \S+$} $line -> clock period]
+          || ![string is double -strict $period]} {
+        error "unread line '$line' of report_clock_min_period"
+      }
+      set pin [expr {$clock eq "clk_core" ? $master : $clock}]
+      if {![dict exists $periods $pin] || $period > [dict get $periods $pin]} {
+        dict set periods $pin $period
+      }
+    }
+    foreach pin $::clock_pins {
+      if {[dict exists $periods $pin]} {
+        puts [format "PERIOD %s %s %.3f" $point $pin [dict get $periods $pin]]
+      }
+    }
+    set worst ""
+    foreach path [find_timing_paths -from [get_ports $::reset_ports] -path_delay max -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts "RECOVERY $point $worst"
   }
 
   # Sign-off launches inputs from the reference register late in setup and
@@ -316,6 +374,26 @@ proc model_side {mode corner} {
       }
     }
   }
+  if {$first} {
+    foreach port $::untimed {
+      set count 0
+      dict for {key -} $arcs {
+        lassign [split $key ,] to from
+        if {$to eq $port || $from eq $port} {
+          incr count
+        }
+      }
+      puts "UNTIMED $port $count"
+    }
+    set pin [checkless_pin $mode]
+    set count 0
+    foreach role {width period} {
+      if {[dict exists $arcs $pin,$pin,$role]} {
+        incr count
+      }
+    }
+    puts "CHECKLESS $pin $count"
+  }
 
   # Trial top with the budgets, timed as the integration notes say
   set point [setting CHECK_POINT]
@@ -332,6 +410,33 @@ proc model_side {mode corner} {
   foreach {group spec} $::groups {
     lassign $spec role patterns
     puts "SLACK $point $group [group_slack $patterns]"
+  }
+
+  # The model's minimum period, and the slack of the narrower pulse, at each
+  # clock pin
+  if {$first} {
+    sta::redirect_string_begin
+    report_check_types -min_period -min_pulse_width -verbose -max_count 1000
+    set text [sta::redirect_string_end]
+    set pin ""
+    set kind ""
+    set widths [dict create]
+    foreach line [split $text \n] {
+      if {[regexp {^Pin: u_upe/(\S+)$} $line -> pin]} {
+        set kind period
+      } elseif {[regexp {^Check: sequential_clock_pulse_width} $line]} {
+        set kind width
+      } elseif {$kind eq "period" && [regexp {^\s*(-?[0-9.]+)\s+min period$} $line -> value]} {
+        puts [format "PERIOD %s %s %.3f" $point $pin [expr {-$value}]]
+      } elseif {$kind eq "width" && [regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)$} $line -> value]} {
+        if {![dict exists $widths $pin] || $value < [dict get $widths $pin]} {
+          dict set widths $pin $value
+        }
+      }
+    }
+    dict for {pin value} $widths {
+      puts [format "WIDTH %s %s %.3f" $point $pin $value]
+    }
   }
 }
 
@@ -422,9 +527,35 @@ proc signoff_records {mode corner} {
         dict set records reference,[lindex $fields 1] [expr {1000.0 * [lindex $fields 3]}]
         dict set records pin,[lindex $fields 1] [lindex $fields 2]
       }
+      sink {
+        set sink_clock([lindex $fields 2]) [lindex $fields 1]
+      }
+      width {
+        lassign $fields - slack pin
+        if {![string is double -strict $slack]} {
+          close $file
+          error "unread line '$line' in $table"
+        }
+        set slack [expr {1000.0 * $slack}]
+        if {![info exists width($pin)] || $slack < $width($pin)} {
+          set width($pin) $slack
+        }
+      }
     }
   }
   close $file
+
+  # Pulse width slack at the registers of each clock pin, clk_core counted
+  # at the mode's source clock
+  set master [dict get {func_a clk_a func_b clk_b} $mode]
+  foreach pin [array names width] {
+    if {![info exists sink_clock($pin)]} continue
+    set clock $sink_clock($pin)
+    set port [expr {$clock eq "clk_core" ? $master : $clock}]
+    if {![dict exists $records width,$port] || $width($pin) < [dict get $records width,$port]} {
+      dict set records width,$port $width($pin)
+    }
+  }
   return $records
 }
 
@@ -530,9 +661,17 @@ foreach {mode corner} $combinations {
       set mean_arrival($mode,$corner,$point,$clock) $mean
     } elseif {[regexp {^OFFSET (\S+) (\S+) (\S+)$} $line -> point clock offset]} {
       set reference_offset($mode,$corner,$clock) $offset
+    } elseif {[regexp {^PERIOD (\S+) (\S+) (\S+)$} $line -> point pin period]} {
+      set block_period($mode,$corner,$pin) $period
+    } elseif {[regexp {^RECOVERY (\S+) (\S*)$} $line -> point slack]} {
+      if {$slack eq ""} {
+        lappend failures "$label block: no path from the reset pins"
+      } else {
+        set recovery($mode,$corner) [expr {$slack}]
+      }
     } elseif {[regexp {^PROBLEM (.*)$} $line -> message]} {
       lappend failures "$label block: $message"
-    } elseif {[regexp {^(SLACK|INSERTION|REFERENCE|OFFSET) } $line]} {
+    } elseif {[regexp {^(SLACK|INSERTION|REFERENCE|OFFSET|PERIOD|RECOVERY) } $line]} {
       lappend failures "$label block: unread line '$line'"
     }
   }
@@ -590,6 +729,8 @@ foreach {mode corner} $combinations {
 # The model in the trial top, every mode, corner and point
 set model_logs [run_batches $jobs]
 set rows {}
+set clock_rows {}
+set recovery_rows {}
 foreach job $jobs {
   lassign [split [lindex $job 0] ,] mode corner point
   set label "$mode $corner"
@@ -602,10 +743,74 @@ foreach job $jobs {
       set arc [dict get {setup "setup arc" hold "hold arc" output "clock-to-output arc"} $kind]
       set ports [expr {$kind eq "output" ? "outputs" : "inputs"}]
       lappend failures "$label $group: no $arc at $count $ports, first $first"
+    } elseif {[regexp {^UNTIMED (\S+) (\d+)$} $line -> port count]} {
+      set untimed_seen($mode,$corner,$port) 1
+      if {$count} {
+        lappend failures "$label: $count arcs at $port, which a functional model leaves untimed"
+      }
+    } elseif {[regexp {^CHECKLESS (\S+) (\d+)$} $line -> pin count]} {
+      set checkless_seen($mode,$corner) 1
+      if {$count} {
+        lappend failures "$label: $count pulse width or period arcs at $pin, which clocks only its handshake in $mode"
+      }
+    } elseif {[regexp {^PERIOD (\S+) (\S+) (\S+)$} $line -> - pin period]} {
+      set model_period($mode,$corner,$pin) $period
+    } elseif {[regexp {^WIDTH (\S+) (\S+) (\S+)$} $line -> - pin slack]} {
+      set model_width($mode,$corner,$pin) $slack
     } elseif {[regexp {^PROBLEM (.*)$} $line -> message]} {
       lappend failures "$label $point model: $message"
-    } elseif {[regexp {^(SLACK|ARCS) } $line]} {
+    } elseif {[regexp {^(SLACK|ARCS|UNTIMED|CHECKLESS|PERIOD|WIDTH) } $line]} {
       lappend failures "$label $point model: unread line '$line'"
+    }
+  }
+
+  # Ports left untimed, minimum period and pulse width, judged once
+  if {$point eq [lindex [dict keys $points] 0]} {
+    foreach port $untimed {
+      if {![info exists untimed_seen($mode,$corner,$port)]} {
+        lappend failures "$label: no count of the arcs at $port"
+      }
+    }
+    if {![info exists checkless_seen($mode,$corner)]} {
+      lappend failures "$label: no count of the clock checks at [checkless_pin $mode]"
+    }
+    foreach pin [compared_pins $mode] {
+      set row [list $mode $corner $pin]
+      if {![info exists model_period($mode,$corner,$pin)] || ![info exists block_period($mode,$corner,$pin)]} {
+        lappend failures "$label: no minimum period of $pin from the [expr {[info exists model_period($mode,$corner,$pin)] ? "block" : "model"}] side"
+        lappend row - - -
+      } else {
+        set gap [expr {$model_period($mode,$corner,$pin) - $block_period($mode,$corner,$pin)}]
+        if {abs($gap) > $tolerance} {
+          lappend failures [format "%s %s: minimum period %.1f ps in the model, %.1f ps in the block" \
+            $label $pin $model_period($mode,$corner,$pin) $block_period($mode,$corner,$pin)]
+        }
+        lappend row [format %.1f $model_period($mode,$corner,$pin)] [format %.1f $block_period($mode,$corner,$pin)] [format %+.1f $gap]
+      }
+
+      # Sign-off's records give the pulse width at the registers. A model
+      # that reads wider than they do fails, and a narrower one is shown.
+      if {![info exists model_width($mode,$corner,$pin)]} {
+        lappend failures "$label: no pulse width check at $pin in the model"
+        lappend row - - -
+      } elseif {!$compare} {
+        lappend row [format %.1f $model_width($mode,$corner,$pin)] - -
+      } elseif {![dict exists $records($mode,$corner) width,$pin]} {
+        lappend failures "$label: sign-off records no pulse width at the registers of $pin"
+        lappend row [format %.1f $model_width($mode,$corner,$pin)] - -
+      } else {
+        set flat [dict get $records($mode,$corner) width,$pin]
+        set gap [expr {$model_width($mode,$corner,$pin) - $flat}]
+        if {$gap > $tolerance} {
+          lappend failures [format "%s %s: pulse width slack %.1f ps in the model, %.1f ps in sign-off's records" \
+            $label $pin $model_width($mode,$corner,$pin) $flat]
+        }
+        lappend row [format %.1f $model_width($mode,$corner,$pin)] [format %.1f $flat] [format %+.1f $gap]
+      }
+      lappend clock_rows $row
+    }
+    if {[info exists recovery($mode,$corner)]} {
+      lappend recovery_rows [list $mode $corner [format %.1f $recovery($mode,$corner)]]
     }
   }
 
@@ -645,11 +850,23 @@ foreach row $rows {
   puts [format $format {*}$row]
 }
 puts ""
+puts "Clock pins: minimum period and the slack of the narrower pulse (ps)"
+set format "%-7s %-6s %-9s %12s %9s %6s %12s %9s %6s"
+puts [format $format Mode Corner Pin "Period model" block Gap "Width model" sign-off Gap]
+foreach row $clock_rows {
+  puts [format $format {*}$row]
+}
+puts ""
+puts "Reset pins: no arcs in the models; worst recovery slack in flat timing, within the 1 ns maximum delay"
+foreach row $recovery_rows {
+  puts [format "%-7s %-6s %9s ps" {*}$row]
+}
+puts ""
 foreach failure $failures {
   puts "FAIL  $failure"
 }
 if {[llength $failures] || ![llength $rows]} {
   exit 1
 }
-puts [format "PASS  timing models: %d models at %d operating points, setup and hold of %d port groups within %.1f ps of the block" \
-  [expr {[llength $combinations] / 2}] [dict size $points] [expr {[llength $groups] / 2}] $tolerance]
+puts [format "PASS  timing models: %d models at %d operating points, setup and hold of %d port groups and the minimum period of the source clock and clk_ring within %.1f ps of the block, pulse widths no wider than sign-off's, no arcs at %s" \
+  [expr {[llength $combinations] / 2}] [dict size $points] [expr {[llength $groups] / 2}] $tolerance [join $untimed ", "]]

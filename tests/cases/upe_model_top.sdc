@@ -118,3 +118,26 @@ set_input_delay  {*}$ring_reference -max [expr {$share * 4000.0 + $insertion(rin
 set_input_delay  {*}$ring_reference -min [expr {$insertion(ring,input,min)}]                    $ring_inputs
 set_output_delay {*}$ring_reference -max [expr {$share * 4000.0 - $insertion(ring,output,max)}] $ring_outputs
 set_output_delay {*}$ring_reference -min [expr {-$insertion(ring,output,min)}]                  $ring_outputs
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# scan_en is held low in the functional modes, but the chain ports keep
+# budgets there: chains 0 to 30 on the core clock and chain 31 on the ring
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs  [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set_input_delay  {*}$core_reference -max [expr {$share * 0.40 * $core_period + $insertion(core,input,max)}]  $core_scan_inputs
+set_input_delay  {*}$core_reference -min [expr {$insertion(core,input,min)}]                                 $core_scan_inputs
+set_output_delay {*}$core_reference -max [expr {$share * 0.40 * $core_period - $insertion(core,output,max)}] $core_scan_outputs
+set_output_delay {*}$core_reference -min [expr {-$insertion(core,output,min)}]                               $core_scan_outputs
+set_input_delay  {*}$ring_reference -max [expr {$share * 4000.0 + $insertion(ring,input,max)}]  [get_ports {scan_in[31]}]
+set_input_delay  {*}$ring_reference -min [expr {$insertion(ring,input,min)}]                    [get_ports {scan_in[31]}]
+set_output_delay {*}$ring_reference -max [expr {$share * 4000.0 - $insertion(ring,output,max)}] [get_ports {scan_out[31]}]
+set_output_delay {*}$ring_reference -min [expr {-$insertion(ring,output,min)}]                  [get_ports {scan_out[31]}]
