@@ -406,9 +406,12 @@ netlist-checksum-test: $(SYNTH_NETLIST)
 	grep "FAILED" $(RESULTS)/tests/netlist_checksum.log
 
 # The 7-bank layout after the ECO stage stays that of release 1.1
-# (runs/layout.sha256, the GDS without its dates). The check must fail on a
-# GDS with one changed byte.
-LAYOUT_RECORD := runs/layout.sha256
+# (runs/layout.sha256), and the 8-bank one that of its recorded sign-off
+# (runs/layout-upe8.sha256), the GDS without its dates. The check must fail
+# on a GDS with one changed byte.
+LAYOUT_RECORD.upe  := runs/layout.sha256
+LAYOUT_RECORD.upe8 := runs/layout-upe8.sha256
+LAYOUT_RECORD      := $(LAYOUT_RECORD.$(LEVEL))
 
 layout-checksum: $(RESULTS)/eco.odb
 	python3 scripts/layout_digest.py --check $(LAYOUT_RECORD)
@@ -530,7 +533,7 @@ CI_EXTRA.upe       := netlist-checksum netlist-checksum-test
 .PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early $(addprefix ci-,$(CI_LEVELS))
 ci: ci-common $(addprefix ci-,$(CI_LEVELS))
 
-ci-common: switch-tables level-rtl-check bench-level-test
+ci-common: switch-tables level-rtl-check bench-level-test bench-stalls bench-stalls-test
 
 $(addprefix ci-,$(CI_LEVELS)): ci-%:
 	$(MAKE) -j1 --no-print-directory LEVEL=$* ci-level $(CI_EXTRA.$*) > $(BUILD)/ci-$*.log 2>&1; \
@@ -582,26 +585,77 @@ $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
 # Release
 #------------------------------------------------------------------------------
 
-# The whole chain from a clean checkout: layout, ECO, the hand-off views with
-# their checks, the whole sign-off under the release bars, the own checks,
-# and the timing models against that sign-off run. The last three always
-# run. The release compares the figures with runs/signoff.csv, which a run
-# of its own writes first (make record) and which is committed. The record
-# leaves out the constraint checks, whose audit of the port paths takes over
-# an hour, so their figures (timed endpoints, exceptions) stay as recorded.
+# The record leaves out the constraint checks, whose audit of the port paths
+# takes over an hour, so their figures (timed endpoints, exceptions) stay as
+# recorded. A release compares its figures with runs/signoff.csv, which a
+# run of its own writes first (make record) and which is committed.
 RECORD_CHECKS := design,bench,size,placement,routing,power,slack,electrical,corners,goals
 
-.PHONY: release record
+.PHONY: record release release-views release-signoff release-checks
 record: eco
 	$(SIGNOFF) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/record
 
-release: eco
-	$(MAKE) handoff-views
+# One level's share of a release: its layout through the ECO stage, checked
+# against the recorded digests, and the hand-off views; the whole sign-off
+# under the release bars; then the own checks and the timing models against
+# that sign-off run. The own checks and the model check both always run.
+release-views: eco
+	$(MAKE) --no-print-directory layout-checksum handoff-views
+
+release-signoff:
+	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release
+
+release-checks:
 	status=0; \
-	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) check-models SIGNOFF_REPORT=$(SIGNOFF_OUT)/release || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-models SIGNOFF_REPORT=$(SIGNOFF_OUT)/release || status=1; \
 	exit $$status
+
+# Both levels from one make release. Every level builds at the pinned thread
+# count, so that upe comes out equal to release 1.1. Whole sign-offs run one
+# at a time, and the derivative's layout builds while the block signs off.
+# Each step keeps its log and exit status in build/release, and the release
+# fails if any step did.
+RELEASE_LEVELS := upe upe8
+RELEASE_STEPS  := views signoff checks
+RELEASE_LOGS   := $(BUILD)/release
+RELEASE_TARGETS := $(foreach level,$(RELEASE_LEVELS),$(foreach step,$(RELEASE_STEPS),release-$(step)-$(level)))
+
+# The block's model check runs beside the derivative's sign-off, so it takes
+# fewer sessions at a time to keep within memory.
+RELEASE_MODEL_THREADS.upe  := 4
+RELEASE_MODEL_THREADS.upe8 := 8
+
+.PHONY: release-levels $(RELEASE_TARGETS)
+release:
+	@rm -rf $(RELEASE_LOGS)
+	@mkdir -p $(RELEASE_LOGS)
+	$(MAKE) -j4 --no-print-directory release-levels
+	@status=0; \
+	for target in $(RELEASE_TARGETS); do \
+	  if [ "$$(cat $(RELEASE_LOGS)/$$target.status 2>/dev/null)" = 0 ]; then \
+	    echo "PASS  $$target"; \
+	  else \
+	    echo "FAIL  $$target (build/release/$$target.log)"; status=1; \
+	  fi; \
+	done; \
+	grep -h "^SIGNOFF " $(RELEASE_LOGS)/release-signoff-*.log || true; \
+	exit $$status
+
+release-levels: $(foreach level,$(RELEASE_LEVELS),release-checks-$(level))
+
+release-views-upe8: release-views-upe
+$(foreach level,$(RELEASE_LEVELS),release-signoff-$(level)): release-signoff-%: release-views-%
+release-signoff-upe8: release-signoff-upe
+$(foreach level,$(RELEASE_LEVELS),release-checks-$(level)): release-checks-%: release-signoff-%
+
+$(RELEASE_TARGETS):
+	@echo "$$(date +%H:%M:%S) start $@"
+	@$(MAKE) -j1 --no-print-directory LEVEL=$(lastword $(subst -, ,$@)) NUM_CORES=$(NUM_CORES) \
+	  MODEL_THREADS=$(RELEASE_MODEL_THREADS.$(lastword $(subst -, ,$@))) \
+	  $(subst -$(lastword $(subst -, ,$@)),,$@) > $(RELEASE_LOGS)/$@.log 2>&1; \
+	status=$$?; echo $$status > $(RELEASE_LOGS)/$@.status; \
+	echo "$$(date +%H:%M:%S) end $@, exit $$status"
 
 #------------------------------------------------------------------------------
 # Housekeeping

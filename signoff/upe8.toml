@@ -154,6 +154,14 @@ says    = "FAIL  SLVT is"
 needs   = ["build/upe8/eco.def"]
 release = true
 
+[[fault]]
+name    = "no_ingress_hold"
+build   = "tclsh tests/faults/drop_ingress_hold.tcl build/upe8/handoff/upe8_func_a_ss.lib"
+command = "make LEVEL=upe8 check-models MODEL_MODES=func_a MODEL_CORNERS=ss SIGNOFF_REPORT=none"
+says    = "FAIL  func_a ss ingress: no hold arc at"
+needs   = ["build/upe8/handoff/upe8_func_a_ss.lib", "build/upe8/handoff/upe8.lef", "build/upe8/handoff/upe8.v", "build/upe8/handoff/upe8.spef"]
+release = true
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
