@@ -5,6 +5,10 @@
 include = ["signoff/upe.limits.toml", "signoff/upe.power.toml"]
 design  = "design.json"
 
+# The constraint audit of the port paths took 52 minutes of its 60 alone, and
+# ran out beside other work, so every time-out is doubled
+patience = 6
+
 # ------------------------------------------------------------------------------
 # Modes, the main one first
 # ------------------------------------------------------------------------------

@@ -6,6 +6,10 @@
 include = ["signoff/upe8.limits.toml", "signoff/upe8.power.toml"]
 design  = "designs/upe8.json"
 
+# The constraint audit of the port paths took 52 minutes of its 60 alone, and
+# ran out beside other work, so every time-out is doubled
+patience = 6
+
 # ------------------------------------------------------------------------------
 # Modes, the main one first
 # ------------------------------------------------------------------------------
