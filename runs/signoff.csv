@@ -22,10 +22,14 @@ upe8,bench_latency_cycles,8
 upe8,cell_area_um2,12290.9
 upe8,core_area_um2,44565.7
 upe8,die_area_um2,45486.1
+upe8,excepted_endpoints,1998
+upe8,exceptions,26
 upe8,hold_slack_ns,0.001983
 upe8,latency_spread_cycles,0
+upe8,max_delays_ns,12.6
 upe8,period_ns,1
 upe8,power_mw,145.426
 upe8,setup_slack_ns,0.037906
 upe8,synth_cells,53139
+upe8,timed_endpoints,142608
 upe8,wire_length_um,898374
