@@ -5,8 +5,9 @@
 """Two comparisons for the diagnosis of the timing models.
 
 arcs A.lib B.lib
-    Counts the tables of each arc type that differ between two models of
-    the same block, such as models written with and without derates.
+    Counts the tables of each arc type, by kind of pin, that are equal,
+    differ, or stand in one model only, between two models of the same
+    block, such as models written with and without derates.
 ports BLOCK.tsv BARE.tsv MODEL.tsv
     Slack of the model at each port (flow/handoff_ports.tcl) against the
     block with and without derates, by port group, direction and check."""
@@ -53,17 +54,31 @@ def tables(path):
     return found
 
 
+def pin_class(pin):
+    if pin.startswith(("scan_in", "scan_out")):
+        return "scan"
+    if pin.startswith("clk_"):
+        return pin
+    if pin.endswith("_rst_n"):
+        return "reset"
+    return "interface"
+
+
 def compare_arcs(first, second):
     one, two = tables(first), tables(second)
-    if set(one) != set(two):
-        sys.exit(f"FAIL  the models hold different arcs, {len(set(one) ^ set(two))} apart")
-    counts = collections.defaultdict(lambda: [0, 0])
-    for key in one:
+    counts = collections.defaultdict(lambda: [0, 0, 0, 0])
+    for key in set(one) | set(two):
         pin, kind, related, side, table = key
-        counts[kind, side, table][one[key] != two[key]] += 1
-    print(f"{'Arc type':22} {'Side':6} {'Table':17} {'Same':>6} {'Changed':>8}")
-    for (kind, side, table), (same, changed) in sorted(counts.items()):
-        print(f"{kind:22} {side:6} {table:17} {same:6} {changed:8}")
+        row = counts[pin_class(pin), kind, side, table]
+        if key not in two:
+            row[2] += 1
+        elif key not in one:
+            row[3] += 1
+        else:
+            row[one[key] != two[key]] += 1
+    print(f"{'Pins':10} {'Arc type':22} {'Side':6} {'Table':17} {'Same':>6} {'Changed':>8} {'Only A':>7} {'Only B':>7}")
+    for (pins, kind, side, table), (same, changed, first_only, second_only) in sorted(counts.items()):
+        print(f"{pins:10} {kind:22} {side:6} {table:17} {same:6} {changed:8} {first_only:7} {second_only:7}")
 
 
 def slack(path):
