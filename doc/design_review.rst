@@ -17,7 +17,10 @@ those of the testbench (``+test=NAME``) or of the flow. A reading of the
 first signed-off layout (its run records, constraints, flow scripts and
 picture) added the implementation findings I1 to I5, and a reading of
 release 1.0 added I6 to I9. A reading of the plan for the 8-bank
-derivative ``upe8`` against the released block added U1 to U5.
+derivative ``upe8`` against the released block added U1 to U5. A reading of
+the hand-off timing models against flat timing, port by port and clock pin
+by clock pin, and of the derivative's record and stall figures, added M1 to
+M7 for release 2.0.
 
 2. Findings
 ===========
@@ -303,3 +306,73 @@ The findings are listed in the order in which they were raised.
      - The work folder lies inside each level's build folder.
      - ``levels-01`` (both levels built side by side), CI (both levels run
        side by side)
+   * - M1
+     - The timing models carried recovery arcs of ``core_rst_n`` and
+       ``ring_rst_n`` against clk_a, clk_b and clk_ring (-178 to +16 ps at
+       SS), which flat timing does not make: it bounds the pins' paths to
+       the reset synchronizers by a 1 ns maximum delay without clock latency
+       and leaves removal from the pins untimed.
+     - medium
+     - The reset arcs are left out of the functional models, with the
+       reason in the integration notes (section 3.4), as are arcs at
+       ``test_mode``, ``scan_en`` and ``clk_scan``, which are constant or
+       deselected there. The model check fails on any arc at these ports and
+       shows the flat recovery slack of the reset pins.
+     - ``release-2.0`` (``make check-models`` on both levels),
+       ``make check-models-test`` (the router's model fails on its reset
+       arcs)
+   * - M2
+     - The router's minimum period of a clock pin counted only the registers
+       that the pin clocks directly: clk_a read 482.7 ps in ``upe8``'s
+       func_a model at SS, where clk_core, which clk_a sources, needs
+       924.7 ps.
+     - medium
+     - The minimum period of each clock pin is set to the block's own, from
+       the paths of every clock that the pin sources in the mode, and the
+       model check compares it with flat timing within 5 ps.
+     - ``release-2.0``, ``make check-models-test`` (the router's model
+       fails on clk_a's period)
+   * - M3
+     - The scan chain ports keep budgets in the functional modes and have
+       arcs in the models, but the arcs were neither corrected nor checked.
+     - low
+     - The scan ports are corrected like the interface ports and form two
+       groups of the model check (chains on clk_core and on clk_ring).
+     - ``release-2.0`` (both levels, within 5 ps at both operating points)
+   * - M4
+     - With the reset arcs left out, no port arc relates to the other source
+       clock of a mode (clk_b in func_a), and the timer then skips the pulse
+       width and period checks at that pin. The model check's first run
+       read them as zero.
+     - low
+     - Those two checks are left out of that mode's model. The pin clocks
+       only its gate's handshake there, whose registers the other mode's
+       model covers. The model check fails if the arcs are present.
+     - ``release-2.0``
+   * - M5
+     - The router's pulse width checks at the source clock and clk_ring read
+       up to 55 ps narrower than sign-off's worst pulse width at the pin's
+       registers.
+     - low
+     - Kept as written, because they are pessimistic. The model check
+       compares them with sign-off's records and fails if a model reads more
+       than 5 ps wider.
+     - ``release-2.0``
+   * - M6
+     - The stall figures of the two levels came from traffic that differed
+       between them, because the bench drew slots from a pool that grows
+       with the bank count.
+     - low
+     - The ``stalls`` run sends one packet sequence over slots 0 to 1,791 to
+       both levels. Both stall alike, since that traffic never reaches bank
+       7 (specification, section 12.4).
+     - ``make bench-stalls`` in CI, ``make bench-stalls-test``
+   * - M7
+     - The record of ``upe8`` was written by a run without the constraint
+       checks, and the record check lists every figure of a run that the
+       file lacks, so the release run would have failed on the timed
+       endpoints and exceptions.
+     - low
+     - The constraint checks were recorded in a run of their own on the same
+       layout.
+     - ``runs/signoff.csv``, ``release-2.0`` (record check of ``upe8``)

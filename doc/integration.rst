@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst : integration notes of the upe block
+.. integration.rst : integration notes of the upe and upe8 blocks
 .. ===========================================================================
 
 ============================
@@ -9,28 +9,39 @@ Radome-UPE integration notes
 1. Block
 ========
 
-The UPE (``upe``) is the GTP-U user-plane encapsulator of the core-network
-load tester, one block on each 800GbE port. It is delivered as one flat hard
-block in ASAP7 with 15 SRAM macros and 1,792 bearer slots. It runs at
-1.0 GHz in mode A and at 625 MHz in mode B on the same layout. The ports and
-registers are defined in the interface document, and the structure behind
-them in the specification.
+The UPE is the GTP-U user-plane encapsulator of the core-network load
+tester, one block on each 800GbE port. It is delivered as one flat hard
+block in ASAP7 at two levels of one RTL: ``upe8`` with the nominal 8 context
+banks and 2,048 bearer slots, and ``upe`` with 7 banks and 1,792 slots. Both
+run at 1.0 GHz in mode A and at 625 MHz in mode B on one layout each. The
+ports, registers, modes, resets, clocks and constraints are the same at both
+levels. The ports and registers are defined in the interface document, and
+the structure behind them in the specification.
 
-The physical data of the block are given below.
+The physical data of the two levels are given below.
 
-================ ===========================================================
-Item             Value
-================ ===========================================================
-die              223.074 x 186.300 um (41,558.7 um2), origin at 0, 0
-core             220.914 x 184.140 um, 1.08 um inside the die
-macros           15 ``fakeram_256x64`` (16.72 x 42.0 um) in two rows along
-                 the north and south core edges
-placed cells     59,327 without taps or fill (run ``release-1.0``)
-signal layers    M1 to M7, routed on M2 to M7
-supply layers    M8 and M9, pins on both
-supplies         VDD and VSS, one domain
-corners          SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-================ ===========================================================
+================ =================================== ===================================
+Item             ``upe8``                            ``upe``
+================ =================================== ===================================
+banks, slots     8, 2,048                            7, 1,792
+die              233.334 x 194.940 um                223.074 x 186.300 um
+                 (45,486.1 um2), origin at 0, 0      (41,558.7 um2), origin at 0, 0
+core             231.174 x 192.780 um, 1.08 um       220.914 x 184.140 um, 1.08 um
+                 inside the die                      inside the die
+macros           17 ``fakeram_256x64``, 8 in the     15 ``fakeram_256x64``, 6 in the
+                 north row and 9 in the south row    north row and 9 in the south row
+placed cells     63,421 without taps or fill         59,327 without taps or fill
+signal layers    M1 to M7, routed on M2 to M7        M1 to M7, routed on M2 to M7
+supply layers    M8 and M9, pins on both             M8 and M9, pins on both
+bump phase       VDD column 5.13 um west of the      VDD column on the die's centre
+                 die's centre line                   line
+power, workload  145.4 mW                            130.0 mW
+================ =================================== ===================================
+
+Both levels have one supply domain (VDD and VSS) and are signed off at the
+corners SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The figures of
+this document come from run ``release-2.0`` unless another run is named.
+Where a section gives one figure, it holds for both levels.
 
 2. Views
 ========
@@ -38,29 +49,31 @@ corners          SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 2.1 Contents
 ------------
 
-``make handoff`` writes every view into ``build/upe/handoff/`` from the routed
-database after the ECO stage, which is the one that sign-off reads. The files are listed
-below, where *mode* is ``func_a`` or ``func_b`` and *corner* is ``ss``,
-``tt`` or ``ff``.
+``make LEVEL=<level> handoff`` writes every view of a level into
+``build/<level>/handoff/`` from the routed database after the ECO stage,
+which is the one that sign-off reads, and then runs the model check. The
+files are listed below, where *level* is ``upe8`` or ``upe``, *mode* is
+``func_a`` or ``func_b`` and *corner* is ``ss``, ``tt`` or ``ff``. The
+firmware header is the same for both levels.
 
 ============================= ==============================================
 File                          Content
 ============================= ==============================================
-``upe.gds``                   layout with filler cells, merged with the
+``<level>.gds``               layout with filler cells, merged with the
                               kit's cell layouts
-``upe.lef``                   abstract with the outline, the signal pins on
+``<level>.lef``               abstract with the outline, the signal pins on
                               their edges and layers, obstructions on M1 to
-                              M7, and the VDD and VSS pins
-``upe_<mode>_<corner>.lib``   timing model of one functional mode at one
-                              corner
-``upe.v``                     final netlist with scan chains and clock tree,
+                              M7, and the VDD and VSS pins on M8 and M9
+``<level>_<mode>_<corner>``   timing model of one functional mode at one
+``.lib``                      corner
+``<level>.v``                 final netlist with scan chains and clock tree,
                               without tap and filler cells
-``upe.spef``                  parasitics extracted from the routed layout,
+``<level>.spef``              parasitics extracted from the routed layout,
                               one extraction for SS, TT and FF as at
                               sign-off
-``upe_func_a.sdc``            stand-alone constraints of mode A
-``upe_func_b.sdc``            stand-alone constraints of mode B
-``upe_shift.sdc``             stand-alone constraints of scan shift
+``<level>_func_a.sdc``        stand-alone constraints of mode A
+``<level>_func_b.sdc``        stand-alone constraints of mode B
+``<level>_shift.sdc``         stand-alone constraints of scan shift
 ``upe_clock_switch.h``        clock switch sequence for firmware
 ``MANIFEST.txt``              every file of the folder with its SHA-256
                               checksum, and the commit it was built from
@@ -68,7 +81,7 @@ File                          Content
 
 The commit in the manifest carries ``-dirty`` when the work tree differed
 from it. The order of the scan chains is written by the flow to
-``build/upe/scan_chains.txt`` (section 7).
+``build/<level>/scan_chains.txt`` (section 7).
 
 2.2 Making and checking
 -----------------------
@@ -91,7 +104,29 @@ are timed in the open timer with every port budget at zero and sign-off's
 drivers, loads and derates, and each check and output arc of a port is
 moved by the difference of the two slacks at that port and edge. The
 tables keep the slew and load dependence that the router wrote. The
-correction and its diagnosis are given in run ``release-1.1``.
+correction and its diagnosis are given in run ``release-1.1``. Since
+release 2.0 the scan chain ports are corrected in the same way, because
+they keep budgets in the functional modes (section 3.2).
+
+Three more changes were made to the router's models in release 2.0.
+
+* The arcs of ``core_rst_n`` and ``ring_rst_n`` are left out (section 3.4).
+  The router had written recovery checks of both pins against clk_a, clk_b
+  and clk_ring, which the block's flat timing does not make.
+* The minimum period of each clock pin is the block's own, from the paths
+  of the clocks that the pin sources in the mode. The router counted only
+  the registers that a pin clocks directly, so clk_a read 482.7 ps in
+  ``upe8``'s func_a model at SS, where clk_core, which clk_a sources, needs
+  924.7 ps.
+* In each functional mode the other source clock (clk_b in func_a, clk_a in
+  func_b) clocks only the handshake of its own gate in the clock mux. With
+  the reset arcs gone no port arc relates to it, and the timer then skips
+  the pulse width and period arcs of that pin. These arcs are left out of
+  the mode's model, and the pin's limits stand in the other mode's model
+  (section 4.4).
+
+A model of ``upe`` therefore differs from release 1.1's in these arcs and
+in the scan ports, and in nothing else.
 
 The chip reads one model for each mode and corner, for both setup and hold
 analysis, because the late and early arcs stand in the same file. The
@@ -110,46 +145,33 @@ reference register (section 3.3), counted from the clock edge at the top's
 clock port, as sign-off counts it from the edge at the block's clock pin.
 
 ``make check-models`` reads each model with the LEF, times a trial top that
-holds one ``upe`` in exactly that way, with the port budgets of section 3.2
+holds one block in exactly that way, with the port budgets of section 3.2
 in the model's mode, and compares the worst setup and hold slack of each
-port group (ingress, egress, refill, ring) with flat timing of the block from
-the same netlist and parasitics with sign-off's constraints. It does so at
-SS, TT and FF in both functional modes and at two operating points, the
-sign-off drivers and loads and a ``BUFx2_ASAP7_75t_L`` driver with a 10 fF
-load on every port. It fails where the two differ by more than 5 ps, where a
-model, an arc or a figure is missing, and where flat timing reads better
-than sign-off's own record. The worst slack of each group at the sign-off
-drivers and loads is given below in ps, from run ``release-1.1``. At the
-second operating point the largest difference was 1.8 ps.
+port group (ingress, egress, refill, ring, and the scan chains on clk_core
+and on clk_ring) with flat timing of the block from the same netlist and
+parasitics with sign-off's constraints. It does so at SS, TT and FF in both
+functional modes and at two operating points, the sign-off drivers and
+loads and a ``BUFx2_ASAP7_75t_L`` driver with a 10 fF load on every port.
+It fails where the two differ by more than 5 ps, where a model, an arc or a
+figure is missing, and where flat timing reads better than sign-off's own
+record. It also fails where a model has an arc at a port of section 3.4,
+where the minimum period of the mode's source clock or of clk_ring differs
+from the block's by more than 5 ps, and where a pulse width check at those
+pins reads more than 5 ps wider in the model than sign-off's worst pulse
+width at the pin's registers. The largest difference of any port group at
+either operating point is given below in ps for each level, from run
+``release-2.0``. The full tables are in that run's record.
 
-======= ====== ======== ============ ============ ============ ============
-Mode    Corner Group    Setup model  Setup block  Hold model   Hold block
-======= ====== ======== ============ ============ ============ ============
-func_a  SS     ingress          32.8         32.8         10.1         10.1
-func_a  SS     egress          153.1        153.1         53.2         53.2
-func_a  SS     refill           64.0         64.0         34.2         34.2
-func_a  SS     ring           5190.1       5190.1         20.2         20.2
-func_a  TT     ingress         159.9        159.9          8.2          8.2
-func_a  TT     egress          253.2        253.2         35.8         35.8
-func_a  TT     refill          216.2        216.2         19.5         19.5
-func_a  TT     ring           5341.6       5341.6          8.2          8.2
-func_a  FF     ingress         231.0        231.0          3.5          3.5
-func_a  FF     egress          305.3        305.3         26.3         26.3
-func_a  FF     refill          297.6        297.5          8.6          8.6
-func_a  FF     ring           5423.4       5423.4          2.7          2.7
-func_b  SS     ingress         344.8        344.8         10.1         10.1
-func_b  SS     egress          450.6        450.6         53.2         53.2
-func_b  SS     refill          406.0        406.0         34.2         34.2
-func_b  SS     ring           5190.1       5190.1         20.2         20.2
-func_b  TT     ingress         471.9        471.9          8.2          8.2
-func_b  TT     egress          542.4        542.4         35.8         35.8
-func_b  TT     refill          558.2        558.2         19.5         19.5
-func_b  TT     ring           5341.6       5341.6          8.2          8.2
-func_b  FF     ingress         543.0        543.0          3.5          3.5
-func_b  FF     egress          587.3        587.3         26.3         26.3
-func_b  FF     refill          639.6        639.5          8.6          8.6
-func_b  FF     ring           5423.4       5423.4          2.7          2.7
-======= ====== ======== ============ ============ ============ ============
+======= ====== ============= =============
+Mode    Corner ``upe8`` (ps) ``upe`` (ps)
+======= ====== ============= =============
+func_a  SS     2.0           1.2
+func_a  TT     1.0           1.8
+func_a  FF     0.4           0.8
+func_b  SS     1.4           1.3
+func_b  TT     0.8           1.7
+func_b  FF     0.3           1.1
+======= ====== ============= =============
 
 The LEF is loaded by a trial top together with the kit's technology and cell
 LEFs, and the load must end without an error. The stand-alone constraints
@@ -174,28 +196,32 @@ switch sequence that also drives the netlist clock switch simulation
 
 Each edge carries its ports in bit order from the lower coordinate up, on
 two layers in turn. The west and east edges share one order, so a data bit
-leaves at the height at which it arrives. The west and east pins stand
-between the macro rows, and the north and south pins at the middle of their
-edges. The pins of each edge are given below.
+leaves at the height at which it arrives. The north and south pins stand at
+the middle of their edges. Both levels have the same pins in the same order and pitch. The
+pins of each edge are given below, with their span at each level.
 
-======= ============================== ===== ====== ================== ===============
-Edge    Ports                          Pins  Layers Span (um)          Pitch (um)
-======= ============================== ===== ====== ================== ===============
-west    ``s_axis_*``                   1,183 M4, M6 y 45.13 to 141.18  0.081, 0.163 on
-                                                                       one layer
-east    ``m_axis_*``                   1,183 M4, M6 y 45.13 to 141.18  0.081, 0.163 on
-                                                                       one layer
-south   ``refill_*``                   220   M5, M7 x 90.49 to 132.56  0.192, 0.384 on
-                                                                       one layer
-north   ``ring_*``, ``clk_*``,         140   M5, M7 x 98.17 to 124.88  0.192, 0.384 on
-        resets, ``test_mode``,                                         one layer
+======= ============================== ===== ====== ================== ================== ===============
+Edge    Ports                          Pins  Layers Span, ``upe8``     Span, ``upe``      Pitch (um)
+                                                    (um)               (um)
+======= ============================== ===== ====== ================== ================== ===============
+west    ``s_axis_*``                   1,183 M4, M6 y 45.13 to 149.82  y 45.13 to 141.18  0.081, 0.163 on
+                                                                                          one layer
+east    ``m_axis_*``                   1,183 M4, M6 y 45.13 to 149.82  y 45.13 to 141.18  0.081, 0.163 on
+                                                                                          one layer
+south   ``refill_*``                   220   M5, M7 x 95.63 to 137.68  x 90.49 to 132.56  0.192, 0.384 on
+                                                                                          one layer
+north   ``ring_*``, ``clk_*``,         140   M5, M7 x 103.31 to 130.00 x 98.17 to 124.88  0.192, 0.384 on
+        resets, ``test_mode``,                                                            one layer
         ``scan_*``
-======= ============================== ===== ====== ================== ===============
+======= ============================== ===== ====== ================== ================== ===============
 
 The west and east pitches are means, because each pin is moved to the
 nearest track of its layer, which leaves 0.128 to 0.192 um between pins of
-one layer. The four clock pins stand together in the middle of the north edge
-(x = 111.23 to 111.82 um). The supply pins are described in section 8.
+one layer. The west and east pins stand between the macro rows, so their
+span grows with the taller core of ``upe8``. The four clock pins stand
+together in the middle of the north edge (x = 116.35 to 116.96 um in
+``upe8``, 111.23 to 111.82 um in ``upe``). The supply pins are described in
+section 8.
 
 3.2 Budgets
 -----------
@@ -223,7 +249,7 @@ test      ``scan_in[31]``, ``scan_out[31]``      in/out clk_ring 4 ns   4,000  4
 The block's sign-off drives each input through a ``BUFx4_ASAP7_75t_L`` and
 loads each output with 5 fF. ``test_mode`` and ``scan_en`` are constant
 in each mode (section 5.1). ``core_rst_n`` and ``ring_rst_n`` are
-asynchronous and need only the width given in section 6.
+asynchronous and need only the width given in section 6 (section 3.4).
 
 3.3 Reference and hold
 ----------------------
@@ -235,11 +261,51 @@ which differs between SS and FF. An input must settle within its budget
 after that arrival and must not change before it.
 
 The 8 ps of hold uncertainty are included in the block's figures. The worst
-hold slack at the input ports is
-+3.5 ps at the ingress ports in func_a at FF (run ``release-1.0``), and this
-is all the margin that these ports have. The timing models carry the
+hold slack at the input ports is at the ingress ports at FF, +2.0 ps in
+``upe8`` and +3.5 ps in ``upe`` (model check of run ``release-2.0``), and
+this is all the margin that these ports have. The timing models carry the
 requirement, with the block's variation, as setup and hold arcs against the
 clock pin, so a chip timed with them sees it directly.
+
+3.4 Ports without arcs
+----------------------
+
+The ports below have no arcs in either functional model, for the reasons
+given. Every other signal port has setup and hold arcs, or clock-to-output
+arcs, corrected onto the block's slack and compared with flat timing by the
+model check.
+
+============== ================================================================
+Port           Reason
+============== ================================================================
+``core_rst_n`` asynchronous: asserted at once, and released through two-flop
+``ring_rst_n`` synchronizers in every domain that it resets (section 6), so a
+               release may come at any time relative to every clock. Flat
+               timing bounds the paths from each pin to the synchronizers'
+               first stages by a maximum delay of 1 ns that ignores clock
+               latency, and leaves removal from the pins untimed, because a
+               synchronizer takes a release in any cycle. Recovery and
+               removal are timed inside the block from the synchronizer
+               outputs. None of this puts a time on the chip relative to a
+               clock, so an arc against a clock pin would ask for a check
+               that the block's sign-off does not make.
+``test_mode``  held at 0 by case analysis in both functional modes
+``scan_en``    held at 0 by case analysis in both functional modes
+``clk_scan``   deselected by ``test_mode`` in both functional modes, so it
+               reaches no register
+============== ================================================================
+
+The worst slack of the reset pins' maximum delay in flat timing is given
+below in ps, from the model check of run ``release-2.0``. It is the same in
+both functional modes.
+
+====== ============= =============
+Corner ``upe8`` (ps) ``upe`` (ps)
+====== ============= =============
+SS     842.5         908.7
+TT     888.1         935.3
+FF     912.7         947.4
+====== ============= =============
 
 4. Clocks
 =========
@@ -258,7 +324,8 @@ clk_b        625 MHz      second PLL, 400GbE plan         gate B of the clock mu
 clk_ring     100 MHz      register ring                   ring node on a tree of its own, scan
                                                           chain 31
 clk_scan     100 MHz      tester, shift only              test input of the clock mux
-clk_core     of the mode  clock mux output                every other register and the 15 SRAMs
+clk_core     of the mode  clock mux output                every other register and the 17 or 15
+                                                          SRAMs
 ============ ============ =============================== ==========================================
 
 Setup uncertainty is 3 % of each period, and hold uncertainty 8 ps.
@@ -268,9 +335,10 @@ Setup uncertainty is 3 % of each period, and hold uncertainty 8 ps.
 
 The clock mux (``u_clock_mux``) has one gate on each source, an OR of the
 two gated clocks and a test mux that passes clk_scan in shift. Its five
-cells are fixed in one row at the die centre (y = 93.15 um, x = 110.00 to
-113.08 um). From the north edge, clk_a and clk_b therefore run about 93 um
-to the centre before the tree starts.
+cells are fixed in one row at the die centre (y = 97.47 um, x = 115.13 to
+118.21 um in ``upe8``; y = 93.15 um, x = 110.00 to 113.08 um in ``upe``).
+From the north edge, clk_a and clk_b therefore run about 95 um to the
+centre before the tree starts.
 
 The clk_core tree is rooted on the mux output (``u_clock_mux.u_select/Y``).
 It reaches all clk_core registers and the clock pins of the SRAMs, which
@@ -281,32 +349,67 @@ hang on the register tree rather than on a separate tree.
 
 The insertion from each clock pin to the block's registers is given below
 at SS and FF, as the shortest and longest clock tree path of the timing
-models of run ``release-1.0`` at the smallest input slew. It is the
-latency against which the chip's tree balances the block. In func_b the
-shortest clk_a path and in func_a the clk_b paths reach only the
-handshake registers of the clock mux. clk_scan times only shift, which has
-no timing model.
+models of run ``release-2.0`` at the smallest input slew, rise or fall. It is the latency
+against which the chip's tree balances the block. In func_b the shortest
+clk_a path and in func_a the clk_b paths reach only the handshake
+registers of the clock mux. clk_scan times only shift, which has no timing
+model.
 
-============ ====== ====================== ======================
-Clock pin    Mode   SS (ps)                FF (ps)
-============ ====== ====================== ======================
-clk_a        func_a 268.0 to 327.7         162.7 to 202.7
-clk_b        func_b 328.3 (longest)        202.1 (longest)
-clk_ring     all    60.6 to 68.4           39.2 to 45.2
-============ ====== ====================== ======================
+============ ====== ====================== ====================== ====================== ======================
+Clock pin    Mode   ``upe8`` SS (ps)       ``upe8`` FF (ps)       ``upe`` SS (ps)        ``upe`` FF (ps)
+============ ====== ====================== ====================== ====================== ======================
+clk_a        func_a 283.5 to 378.6         173.3 to 223.5         268.0 to 369.0         162.7 to 214.6
+clk_b        func_b 366.5 (longest)        222.0 (longest)        351.9 (longest)        214.8 (longest)
+clk_ring     all    59.1 to 72.8           37.9 to 45.7           60.6 to 73.1           39.2 to 46.2
+============ ====== ====================== ====================== ====================== ======================
 
 The clk_core tree, measured from the mux output at SS by the project's
-clock tree check in run ``release-1.0``, is given below against the
+clock tree check in run ``release-2.0``, is given below against the
 specification's limits of 80 ps of skew and 350 ps of insertion in each
 mode. The insertion is the latest arrival at a register or SRAM clock pin.
 
-====== ========== ===============
-Mode   Skew (ps)  Insertion (ps)
-====== ========== ===============
-func_a 42.9       245.6
-func_b 42.9       245.6
-shift  42.9       245.7
-====== ========== ===============
+====== ========================= =========================
+Mode   ``upe8`` skew, insertion  ``upe`` skew, insertion
+       (ps)                      (ps)
+====== ========================= =========================
+func_a 39.1, 257.1               42.9, 245.6
+func_b 39.1, 257.1               42.9, 245.6
+shift  39.1, 257.2               42.9, 245.7
+====== ========================= =========================
+
+4.4 Period and pulse width
+--------------------------
+
+Each functional model carries a minimum period and a pulse width check at
+the mode's source clock (clk_a in func_a, clk_b in func_b) and at
+clk_ring. The minimum period is the block's own, from the paths of every
+clock that the pin sources in the mode, clk_core included, without the
+port paths. The pulse width checks are the router's, and read narrower
+than sign-off's worst pulse width at the pin's registers, so they are
+pessimistic by the amounts below. The figures are from the model check of
+run ``release-2.0`` at SS and FF (TT lies between them). The model's
+period equals the block's at every corner.
+
+====== ====== ======== =================== ================= =================== =================
+Mode   Corner Pin      ``upe8`` minimum    ``upe8`` pulse    ``upe`` minimum     ``upe`` pulse
+                       period (ps)         width, model -    period (ps)         width, model -
+                                           sign-off (ps)                         sign-off (ps)
+====== ====== ======== =================== ================= =================== =================
+func_a SS     clk_a    924.7               -53.0             938.7               -50.9
+func_a SS     clk_ring 1,149.4             -13.5             1,145.0             -13.2
+func_a FF     clk_a    639.0               -42.5             645.5               -30.9
+func_a FF     clk_ring 754.9               -7.5              752.6               -7.6
+func_b SS     clk_b    942.7               -54.7             956.7               -53.8
+func_b SS     clk_ring 1,149.4             -13.5             1,145.0             -13.2
+func_b FF     clk_b    657.0               -42.2             663.5               -31.0
+func_b FF     clk_ring 754.9               -7.5              752.6               -7.6
+====== ====== ======== =================== ================= =================== =================
+
+The other source clock has no period or pulse width check in a mode's
+model. In func_a clk_b clocks only the handshake registers of gate B, which
+are also clk_b registers in func_b, so the func_b model's checks at clk_b
+cover them, and likewise for clk_a. The periods of the specification (1,000
+and 1,600 ps) lie far above every minimum period of the table.
 
 5. Modes
 ========
@@ -364,7 +467,8 @@ for at least two periods of the new source, and none of its phases is
 shorter than those of the source in use (500 ps at clk_a). The netlist clock
 switch simulation drives the same steps from A to B and back to A with both
 clocks running. Its shortest clk_core phase was
-500 ps high and low, with no zero-width pulse (run ``release-1.0``).
+500 ps high and low, with no zero-width pulse, at both levels (run
+``release-2.0``).
 
 6. Resets
 =========
@@ -440,13 +544,14 @@ Chains 0 to 29 have one length and chain 30 takes the rest. The
 synchronizers, the reset synchronizers and the clock mux flip-flops are left
 out. Both clocks shift at 100 MHz. The chains are given below.
 
-======== ========== ======================================== ==============================================
-Chains   Clock      Ports                                    Length
-======== ========== ======================================== ==============================================
-0 to 29  clk_core   ``scan_in[29:0]``, ``scan_out[29:0]``    674 each
-30       clk_core   ``scan_in[30]``, ``scan_out[30]``        661
-31       clk_ring   ``scan_in[31]``, ``scan_out[31]``        336
-======== ========== ======================================== ==============================================
+======== ========== ======================================== ============== ==============
+Chains   Clock      Ports                                    Length,        Length,
+                                                             ``upe8``       ``upe``
+======== ========== ======================================== ============== ==============
+0 to 29  clk_core   ``scan_in[29:0]``, ``scan_out[29:0]``    710 each       674 each
+30       clk_core   ``scan_in[30]``, ``scan_out[30]``        692            661
+31       clk_ring   ``scan_in[31]``, ``scan_out[31]``        336            336
+======== ========== ======================================== ============== ==============
 
 The kit's scan flip-flops (``SDFHx1`` to ``SDFHx4``) have only an inverted
 output, and each stage drives the next scan input from it, so data is
@@ -462,11 +567,12 @@ on common edges at 100 MHz, with ``test_mode`` and ``scan_en`` at 1, both
 resets asserted, and clk_a and clk_b low. It changes ``scan_in`` at the
 falling edge and compares ``scan_out`` before the rising edge over twice the
 longest chain, with the inversion above. It passed on
-all 32 chains in run ``release-1.0``.
+all 32 chains of both levels in run ``release-2.0``.
 
 In func_a and func_b, ``scan_en`` must be 0 and the scan inputs are ignored.
 ``scan_out`` then follows the last stage of each chain, and is unknown after
-reset until the chains have been shifted.
+reset until the chains have been shifted. The scan ports keep their budgets
+of section 3.2 in these modes, and the models time them.
 
 8. Power
 ========
@@ -474,8 +580,8 @@ reset until the chains have been shifted.
 8.1 Grid
 --------
 
-The block has one supply domain with the rails VDD and VSS, at 0.63 V at
-SS. The grid runs from the cell rails up to a mesh on M8 and M9, as given
+Each level has one supply domain with the rails VDD and VSS, at 0.63 V at
+SS, and the same grid. The grid runs from the cell rails up to a mesh on M8 and M9, as given
 below. M5, M7 and M9 run north to south, and M6 and M8 east to west.
 
 ======= ========================================= =========== ==============
@@ -494,21 +600,29 @@ M5      straps over each SRAM's M4 supply pins    0.120       1.92
 ---------
 
 The chip feeds each rail through bumps on a 40 um pitch in both directions.
-VDD and VSS columns alternate every 20 um, with a VDD column at the die
-centre, and each column stands over one bundle of M9 straps. The bump places
-are given below.
+VDD and VSS columns alternate every 20 um, and each column stands over one
+bundle of M9 straps. In ``upe`` a VDD column stands on the die's centre
+line. In ``upe8`` the pattern is shifted 5.13 um west (the bump phase of
+``flow/levels/upe8.mk``), so that it starts from the west core edge as in
+``upe`` and keeps the VSS straps over the west corner SRAMs. The bump
+places are given below.
 
-====== ======= ========================================= ===============================
-Rail   Bumps   Columns, x (um)                           Rows, y (um)
-====== ======= ========================================= ===============================
-VDD    25      31.537, 71.537, 111.537, 151.537, 191.537 13.15, 53.15, 93.15, 133.15,
-                                                         173.15
-VSS    30      11.537, 51.537, 91.537, 131.537, 171.537, 13.15, 53.15, 93.15, 133.15,
-               211.537                                   173.15
-====== ======= ========================================= ===============================
+====== ====== ======================================================= ===============================
+Level  Rail   Columns, x (um)                                         Rows, y (um)
+====== ====== ======================================================= ===============================
+upe8   VDD    31.537, 71.537, 111.537, 151.537, 191.537, and 231.537  17.47, 57.47, 97.47, 137.47,
+              at the east edge, where two of its three straps fit     177.47
+upe8   VSS    11.537, 51.537, 91.537, 131.537, 171.537, 211.537       17.47, 57.47, 97.47, 137.47,
+                                                                      177.47
+upe    VDD    31.537, 71.537, 111.537, 151.537, 191.537               13.15, 53.15, 93.15, 133.15,
+                                                                      173.15
+upe    VSS    11.537, 51.537, 91.537, 131.537, 171.537, 211.537       13.15, 53.15, 93.15, 133.15,
+                                                                      173.15
+====== ====== ======================================================= ===============================
 
-The drop analysis takes one source point on each M9 strap under each bump.
-A chip whose bumps stand elsewhere must analyse the drop again.
+The drop analysis takes one source point on each M9 strap under each bump
+(``signoff/<level>.power.toml``, written by ``make power-sources``). A chip
+whose bumps stand elsewhere must analyse the drop again.
 
 8.3 Power and drop
 ------------------
@@ -519,17 +633,19 @@ alone, from the bump points to the cells, at that power. The chip's drop
 ahead of the bumps adds to it, so the chip must share the limit of 3 %
 between the two.
 
-======================== ======================================================== =============
-Figure                   Value                                                    Limit
-======================== ======================================================== =============
-power, workload at SS    130.0 mW (run ``release-1.0``)                           \-
-SRAM power               102.0 mW, with 4 mW added to each                        \-
-leakage at SS            3.1 mW                                                   \-
-static drop, VDD         2.27 % (14.3 mV), run ``release-1.0``                    3 % (18.9 mV)
-static drop, VSS         2.19 % (13.8 mV), run ``release-1.0``                    3 % (18.9 mV)
-worst place, VDD         SRAM of bank 4 (static), at x 9.4, y 164.4 um            \-
-worst place, VSS         header address table SRAM, at x 111.5, y 21.9 um         \-
-======================== ======================================================== =============
+================ ============================================ ============================================ =============
+Figure           ``upe8``                                     ``upe``                                      Limit
+================ ============================================ ============================================ =============
+power, workload  145.4 mW                                     130.0 mW                                     \-
+SRAM power       115.5 mW, with 4 mW added to each            102.0 mW, with 4 mW added to each            \-
+leakage          3.6 mW                                       3.1 mW                                       \-
+static drop, VDD 2.17 % (13.7 mV)                             2.27 % (14.3 mV)                             3 % (18.9 mV)
+static drop, VSS 2.31 % (14.6 mV)                             2.19 % (13.8 mV)                             3 % (18.9 mV)
+worst place, VDD SRAM of bank 4 (static), at x 9.4,           SRAM of bank 4 (static), at x 9.4,           \-
+                 y 173.0 um                                   y 164.4 um
+worst place, VSS SRAM of bank 3 (dynamic), at x 223.9,        header address table SRAM, at x 111.5,       \-
+                 y 21.9 um                                    y 21.9 um
+================ ============================================ ============================================ =============
 
 9. Basis and limits of the figures
 ==================================
@@ -551,7 +667,7 @@ variation                  5 % on cell and net delays, early and late.
 activity                   From the workload run of the testbench without cell delays,
                            so glitch power is not counted.
 DRC                        Run on the sample of windows that sign-off draws
-                           (88 of the die's 437 windows in run ``release-1.0``). Markers
+                           (run ``release-2.0``: see its record). Markers
                            of rules that stock blocks also break are not judged.
 LVS                        The kit has no deck with device extraction. LVS traces metal
                            and vias to the cells' pins and extracts no device.
@@ -561,7 +677,8 @@ metal fill                 None in the GDS.
 scan capture               Capture with clk_scan (``test_mode`` 1, ``scan_en`` 0) is
                            not a mode of the constraints and is not timed. No test
                            patterns were generated, so fault coverage is not known.
-slots                      1,792 in 7 banks, within the 7 to 10 banks accepted after
-                           trial synthesis, against the 2,048 in 8 banks first asked
-                           for. Packets of a slot in bank 7 or above are dropped.
+slots                      2,048 in 8 banks in ``upe8``, as first asked for. 1,792 in 7
+                           banks in ``upe``, within the 7 to 10 banks accepted after
+                           trial synthesis, where packets of a slot in bank 7 or above
+                           are dropped.
 ========================== ==============================================================

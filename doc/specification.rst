@@ -701,7 +701,10 @@ routed layout after the ECO stage has 63,421 cells without taps or fill
 ------------
 
 The outline is derived by the rule of section 9.1 from the 8-bank netlist,
-with 17 macros (run ``upe8-synth-01``). The flow keeps it as given.
+with 17 macros (run ``upe8-synth-01``). It is frozen in
+``flow/levels/upe8.mk``, which the flow keeps as given, and its die area of
+45,487 um2 is a goal of the specification's limits. The freeze rules of
+section 1.3 hold for ``upe8`` as for ``upe``.
 
 ===================================== ==========================
 Quantity                              Value
