@@ -34,6 +34,7 @@ eco-01      ECO on route-03    +32.9    0.0      +2.0      \-       0   11,476 +
 release-1.0 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
 release-1.1 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
 levels-01   ECO, both levels   +32.9    0.0      +2.0      0        0   11,476 + 10,534
+release-2.0 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
 =========== ================== ======== ======== ========= ======== === ==========================
 
 The derivative ``upe8`` (8 banks, 17 SRAMs) has runs of its own, read the
@@ -46,6 +47,7 @@ upe8-synth-01    floorplan, drop    \-       \-       \-        \-       \-  11,
 upe8-place-01    clock tree         +9.6     0.0      -0.7      \-       \-  12,187 + 11,938
 upe8-route-01    ECO after GDS      +37.9    0.0      +2.0      0        0   12,275 + 11,938
 upe8-signoff-01  whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
+release-2.0      whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
 ================ ================== ======== ======== ========= ======== === ==========================
 
 ``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.
@@ -58,7 +60,8 @@ difference. The eco-01 figures are those of the ECO stage's own timing,
 which reads the layout as sign-off does, so its setup and hold equal
 sign-off's. From release-1.0 on, the figures are sign-off's. release-1.1
 rebuilt the layout of release-1.0 equal byte for byte and changed the
-timing models only.
+timing models only. release-2.0 built both levels from one clean run, each
+layout equal to its recorded one, and signed off both.
 
 The pictures are written by ``make place``, ``make route`` and ``make final``
 (``flow/picture.tcl``) into ``build/LEVEL/`` and reduced for this folder with
