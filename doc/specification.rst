@@ -753,65 +753,112 @@ estimated at placement with every SRAM at 4 mW is given in run
 12.4 Bank-conflict stalls
 -------------------------
 
-A slot number is ``{bank, index}`` (interface document, section 1), so slot
-*s* lies in bank ``s / 256`` at either size. Slots 0 to 1,791 lie in banks 0
-to 6 at both sizes, and bank 7 of ``upe8`` holds only slots 1,792 to 2,047.
-A hot bearer therefore falls in the same bank at both sizes.
+A slot number is ``{bank, index}`` (interface document, section 1). The
+``stalls`` run of the testbench numbers its bearers from 0 and places bearer
+*b* in a slot by one of the two rules below, chosen by ``+placement``.
 
-The sizes are compared with the ``stalls`` run of the testbench, which sends
-one packet sequence to both. The run first refills the 32 address pairs and
-all slots from 0 to 1,791, in the same order at both sizes. It then offers
-200,000 packets of 1 byte back to back, with the egress always ready and no
-refills. Each packet is one beat with no extra beat, so a packet can start in
-every cycle, and every low ``s_axis_tready`` in an advancing cycle is a
-bank-conflict stall. The slots, contexts and data come from a generator that
-is seeded by ``+seed`` and that nothing else in the bench draws from. The two
-traffics pick the slot of each packet as follows.
+=========== ================================= ========================================
+Placement   Slot of bearer *b*                Bearers 0 to 1,791 fill
+=========== ================================= ========================================
+confined    bank ``b / 256``, index           banks 0 to 6 at both sizes, so bank 7 of
+            ``b mod 256``                     ``upe8`` stays empty
+spread      bank ``b mod NUM_BANKS``, index   every bank at either size, 256 slots a
+            ``b / NUM_BANKS``                 bank at 7 banks and 224 at 8
+=========== ================================= ========================================
+
+The run refills the 32 address pairs and the slot of every bearer. It then
+offers 200,000 packets of 1 byte back to back, with the egress always ready
+and no refills. Each packet is one beat with no extra beat, so a packet can
+start in every cycle, and every low ``s_axis_tready`` in an advancing cycle
+is a bank-conflict stall. The bearers, contexts and data come from a
+generator that is seeded by ``+seed`` and that nothing else in the bench
+draws from. One seed therefore gives the same bearer sequence at both sizes
+and in both placements. The two traffics pick the bearer of each packet as
+follows.
 
 =========== =====================================================================
-Traffic     Slot of each packet
+Traffic     Bearer of each packet
 =========== =====================================================================
-uniform     uniform over 0 to 1,791
+uniform     uniform over all bearers
 hot         with probability 75 %, one of 4 hot bearers picked uniformly, else
-            uniform over 0 to 1,791. The hot bearers are the first 4 distinct
-            slots that the generator draws after seeding.
+            uniform over all bearers. The hot bearers are the first 4 distinct
+            bearers that the generator draws after seeding.
 =========== =====================================================================
 
-The stall count is the bench's own (``tb/README.rst``, section 2.2), and
-the run compares it with ``STALL_CYCLES`` at the end. The scoreboard checks
-every packet. ``make bench-stalls`` makes the four runs of one seed
-(``BENCH_STALLS_SEED``, 1 by default) and prints their table. Its results
-for seeds 1 and 2 are given below, with the hot bearers and their banks.
+Each seed is run in five cases: 1,792 bearers confined and spread, each at
+both sizes, and 2,048 bearers spread over ``upe8``. The last case has a
+sequence of its own, because 2,048 bearers do not fit in 7 banks. The stall
+count is the bench's own (``tb/README.rst``, section 2.2), and the run
+compares it with ``STALL_CYCLES`` at the end. The scoreboard checks every
+packet.
 
-======= ==== ======= ============== ============== ====================================
-Traffic Seed Packets upe, 7 banks   upe8, 8 banks  Hot bearers (bank)
-                     stalls (per    stalls (per
-                     10,000)        10,000)
-======= ==== ======= ============== ============== ====================================
-uniform 1    200,000 354 (17.7)     354 (17.7)
-hot     1    200,000 1,660 (83.0)   1,660 (83.0)   3c1 (3), 35e (3), 467 (4), 60b (6)
-uniform 2    200,000 316 (15.8)     316 (15.8)
-hot     2    200,000 137 (6.8)      137 (6.8)      142 (1), 2ce (2), 42f (4), 564 (5)
-======= ==== ======= ============== ============== ====================================
+The table below was made by ``make bench-stalls-table`` with its defaults,
+which are seeds 1 to 8, 200,000 packets a run and 4 hot bearers at 75 %.
+The target runs the 80 runs one at a time in the simulator (about two
+minutes) and writes the table to ``build/bench_stalls/table.txt``. It stops
+when a run fails, and when runs of the same bearers, traffic and seed report
+different sequences. Figures are stalls per 10,000 packets.
 
-Seeds 3 to 8 were run in the same way. Over seeds 1 to 8, uniform slots gave
-14.8 to 18.4 stalls per 10,000 packets. With two hot bearers in one bank
-(seeds 1, 3, 6 and 7) the hot traffic gave 83.0 to 89.3, and with the four
-in four banks (seeds 2, 4, 5 and 8) it gave 4.2 to 6.8. Every run gave the
-same count at both sizes, and the two logs of a run differ only in the bank
-count.
+======= ===== ========== ========== ========== ========== ===========
+Traffic Seed  Confined,  Confined,  Spread,    Spread,    Spread,
+              1,792,     1,792,     1,792,     1,792,     2,048,
+              ``upe``    ``upe8``   ``upe``    ``upe8``   ``upe8``
+======= ===== ========== ========== ========== ========== ===========
+uniform 1     17.7       17.7       16.6       7.1        9.3
+uniform 2     15.8       15.8       19.9       10.2       7.7
+uniform 3     17.8       17.8       17.1       7.8        9.2
+uniform 4     14.8       14.8       17.4       7.4        10.3
+uniform 5     16.2       16.2       18.4       10.8       8.9
+uniform 6     16.9       16.9       16.6       10.2       7.8
+uniform 7     18.4       18.4       17.6       8.0        6.6
+uniform 8     16.4       16.4       18.6       7.3        8.6
+uniform mean  16.8       16.8       17.8       8.6        8.6
+hot     1     83.0       83.0       91.2       5.2        4.2
+hot     2     6.8        6.8        88.7       4.1        4.1
+hot     3     86.5       86.5       4.3        75.5       72.2
+hot     4     6.2        6.2        89.8       4.3        4.7
+hot     5     4.7        4.7        91.8       3.9        2.2
+hot     6     88.9       88.9       85.8       70.8       69.5
+hot     7     89.3       89.3       88.8       2.4        2.4
+hot     8     4.2        4.2        5.0        5.2        75.2
+hot     mean  46.2       46.2       68.2       21.4       29.3
+======= ===== ========== ========== ========== ========== ===========
 
-The eighth bank removes no stall from traffic confined to slots 0 to 1,791,
-because that traffic never reaches bank 7 and banks 0 to 6 behave alike at
-both sizes. How the hot bearers fall on banks decides their stalls. Two in
-one bank stall about five times as often as uniform slots. One in a bank
-stalls less than uniform slots, because its write-backs replace one another
-in the write buffer (section 4.3).
+For bearers spread over every bank, the eighth bank halves the stalls of
+uniform traffic, from a mean of 17.8 to 8.6 per 10,000 packets, and the
+ranges of the eight seeds (16.6 to 19.9 and 6.6 to 10.8) do not overlap.
+The 2,048 bearers of the full block stall as often as 1,792 spread over the
+same 8 banks. The fall is far larger than the change in each bank's share of
+the starts, from a seventh to an eighth. A stall needs three entries in one
+bank's write buffer (section 4.3), so it needs several conflicts in one bank
+close together, whose chance falls faster than the share. The runs count
+stalls only and do not show this directly. At one start a cycle, the stalls
+cost 0.18 % of the ingress rate at 7 banks and 0.09 % at 8.
 
-The figures do not show the gain of the eighth bank for a tester that spreads
-its bearers over all 2,048 slots, since no such sequence is valid at 7 banks.
-They hold for minimum-length packets without refills. Longer packets start
-less often, and refills add their own stalls (section 6), so neither is
-measured here. Earlier figures from the random phase of the ``registers`` run
-drew their slots from a pool that grows with the bank count, so the two sizes
-saw different traffic, and they are not used.
+Confined traffic never reaches bank 7, and banks 0 to 6 behave alike at both
+sizes, so every confined run gave the same count at both sizes, and the two
+logs of a run differ only in the bank count. The eighth bank removes no stall
+from such traffic.
+
+With hot bearers, the figure depends on whether two of the four share a
+bank, at every size and in both placements. A shared bank gave 83.0 to 91.8
+stalls per 10,000 packets where the bearers fill 7 banks (confined at both
+sizes, spread on ``upe``) and 69.5 to 75.5 where they fill 8. Four separate
+banks gave 4.2 to 6.8 on 7 banks and 2.2 to 5.2 on 8, less than uniform
+traffic, because the write-backs of a hot bearer replace one another in the
+write buffer. Spreading moves the hot bearers to other banks when the bank
+count changes, so the hot columns of the spread case compare different bank
+patterns. Two hot bearers shared a bank in six seeds of eight when spread
+over 7 banks, and in two (three for 2,048 bearers) when spread over 8, while
+the chance of a shared bank for four random bearers is about 65 % on 7 banks
+and 59 % on 8. The hot means of the table therefore reflect the eight draws
+more than the bank count. Weighting the figures of each pattern by these
+chances gives an estimate of about 60 stalls per 10,000 packets on 7 banks
+and 44 on 8, a quarter fewer, from only five runs with a shared bank on 8.
+
+The figures hold for minimum-length packets in mode A without refills, and
+for the two traffics above. Longer packets start less often, and refills add
+their own stalls (section 6), so neither is measured here, nor are other
+shares or numbers of hot bearers. Earlier figures from the random phase of
+the ``registers`` run drew their slots from a pool that grows with the bank
+count, so the two sizes saw different traffic, and they are not used.

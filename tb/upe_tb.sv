@@ -2429,12 +2429,13 @@ module upe_tb;
   // Stalls run
   // ==========================================================================
 
-  // Slots, contexts and data of the stalls run come from a generator of its
+  // Bearers, contexts and data of the stalls run come from a generator of its
   // own, seeded by +seed alone. Nothing else in the bench draws from it, so
-  // both levels get the same packets in the same order.
-  localparam int STALL_SLOTS = 7 * 256;
+  // both levels get the same bearers in the same order.
+  localparam int STALL_BEARERS = 7 * 256;
 
   bit [63:0] stall_state;
+  bit        stall_spread;
   realtime   watchdog_end = 40us;
 
   // splitmix64
@@ -2451,6 +2452,14 @@ module upe_tb;
     return int'(stall_draw() % 64'(count));
   endfunction
 
+  // A confined bearer takes the slot of its own number. Spread bearers go
+  // round the banks, so every bank of the level holds an equal share.
+  function automatic bit [11:0] stall_slot(int bearer);
+    if (stall_spread)
+      return {4'(bearer % model.num_banks), 8'(bearer / model.num_banks)};
+    return 12'(bearer);
+  endfunction
+
   // one byte, so every packet is one beat with no extra beat behind any header
   function automatic upe_packet stall_packet(bit [11:0] slot);
     upe_packet     packet;
@@ -2465,10 +2474,13 @@ module upe_tb;
 
   task automatic test_stalls();
     int          packets     = 200000;
+    int          bearers     = STALL_BEARERS;
+    string       placement   = "confined";
     int          hot_bearers = 0;
     int          hot_percent = 75;
     int          seed        = 1;
-    bit [11:0]   hot [$];
+    int          hot [$];
+    int          bearer;
     bit [11:0]   slot;
     bit [63:0]   word;
     int          code;
@@ -2481,6 +2493,8 @@ module upe_tb;
     bit [63:0]   digest;
 
     void'($value$plusargs("stall_packets=%d", packets));
+    void'($value$plusargs("bearers=%d", bearers));
+    void'($value$plusargs("placement=%s", placement));
     void'($value$plusargs("hot_bearers=%d", hot_bearers));
     void'($value$plusargs("hot_percent=%d", hot_percent));
     void'($value$plusargs("seed=%d", seed));
@@ -2488,31 +2502,42 @@ module upe_tb;
       fail($sformatf("stalls run: %0d packets, %0d hot bearers at %0d %%", packets, hot_bearers, hot_percent));
       return;
     end
-    stall_state = 64'(seed);
+    if (bearers < 256 || bearers % 256 != 0 || bearers > 256 * model.num_banks || hot_bearers > bearers) begin
+      fail($sformatf("stalls run: %0d bearers on %0d banks", bearers, model.num_banks));
+      return;
+    end
+    if (placement != "confined" && placement != "spread") begin
+      fail($sformatf("stalls run: unknown placement %s", placement));
+      return;
+    end
+    stall_spread = placement == "spread";
+    stall_state  = 64'(seed);
 
     // hot bearers, the first distinct draws
     while (hot.size() < hot_bearers) begin
-      slot     = 12'(stall_pick(STALL_SLOTS));
+      bearer   = stall_pick(bearers);
       repeated = 0;
       foreach (hot[i])
-        repeated |= hot[i] == slot;
+        repeated |= hot[i] == bearer;
       if (!repeated)
-        hot.push_back(slot);
+        hot.push_back(bearer);
     end
     hot_list = "";
-    foreach (hot[i])
-      hot_list = {hot_list, i == 0 ? "" : ", ", $sformatf("%03h in bank %0d", hot[i], hot[i][11:8])};
+    foreach (hot[i]) begin
+      slot     = stall_slot(hot[i]);
+      hot_list = {hot_list, i == 0 ? "" : ", ", $sformatf("%03h in bank %0d", hot[i], slot[11:8])};
+    end
     if (hot.size() > 0)
       note($sformatf("hot bearers, %0d %% of packets: %s", hot_percent, hot_list));
 
-    // address pairs, then slots 0 to 1,791 with the banks in turn
+    // address pairs, then every bearer in groups of 256 taken in turn
     for (int p = 0; p < 32; p++) begin
       word = stall_draw();
       void'(queue_pair(8'(p), word[31:0], word[63:32], 0, 0));
     end
     for (int index = 0; index < 256; index++)
-      for (int bank = 0; bank < 7; bank++) begin
-        slot = {4'(bank), 8'(index)};
+      for (int group = 0; group < bearers / 256; group++) begin
+        slot = stall_slot(256 * group + index);
         word = stall_draw();
         code = stall_pick(3);
         void'(queue_refill(slot, make_static(word[31:0], pair_of(slot), word[37:32], word[41:38], word[47:42],
@@ -2528,26 +2553,26 @@ module upe_tb;
     advancing_before = advancing;
     queued           = 0;
 
-    // The digest of slots and data is printed so that the logs of the two
-    // levels show that they got the same sequence.
+    // The digest of bearers and data is printed so that the logs of the two
+    // levels and both placements show that they got the same sequence.
     digest = 64'hCBF2_9CE4_8422_2325;
     while (queued < packets) begin
       while (ingress_queue.size() < 8 && queued < packets) begin
         if (hot.size() > 0 && stall_pick(100) < hot_percent)
-          slot = hot[stall_pick(hot.size())];
+          bearer = hot[stall_pick(hot.size())];
         else
-          slot = 12'(stall_pick(STALL_SLOTS));
-        ingress_queue.push_back(stall_packet(slot));
-        digest = (digest ^ {ingress_queue[$].beats[0][51:0], slot}) * 64'h0000_0100_0000_01B3;
+          bearer = stall_pick(bearers);
+        ingress_queue.push_back(stall_packet(stall_slot(bearer)));
+        digest = (digest ^ {ingress_queue[$].beats[0][51:0], 12'(bearer)}) * 64'h0000_0100_0000_01B3;
         queued++;
       end
       @(cycle_event);
     end
     wait_idle();
     stalls = model.stall_cycles - stalls_before;
-    note($sformatf("stalls: %0d packets, %0d stall cycles, %0.1f per 10000 packets, %0d advancing cycles, %0d banks, %0d hot bearers, seed %0d, sequence %016h",
+    note($sformatf("stalls: %0d packets, %0d stall cycles, %0.1f per 10000 packets, %0d advancing cycles, %0d banks, %0d bearers %s, %0d hot bearers, seed %0d, sequence %016h",
                    packets, stalls, 10000.0 * stalls / packets, advancing - advancing_before, model.num_banks,
-                   hot_bearers, seed, digest));
+                   bearers, placement, hot_bearers, seed, digest));
     expect_counters("counters after the stalls run");
   endtask
 
