@@ -9,7 +9,10 @@
 LEVEL     ?= upe
 DESCRIPTION.upe  := design.json
 DESCRIPTION.upe8 := designs/upe8.json
+DESCRIPTION.upe8_eco1 := designs/upe8_eco1.json
 DESCRIPTION := $(or $(DESCRIPTION.$(LEVEL)),$(error unknown level $(LEVEL)))
+LEVEL_TOP.upe8_eco1 := upe8
+LEVEL_TOP   := $(or $(LEVEL_TOP.$(LEVEL)),$(LEVEL))
 BUILD     := build
 RESULTS   := $(BUILD)/$(LEVEL)
 STAMPS    := $(RESULTS)/stamps
@@ -24,10 +27,12 @@ export FLOW_HOME
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include eco/sources.mk
+include eco/bench.mk
 include tools/synth.mk
 include model/murphi/model.mk
 
-BLOCK_NETLIST ?= $(RESULTS)/synth/$(LEVEL).v
+BLOCK_NETLIST ?= $(RESULTS)/synth/$(LEVEL_TOP).v
 BLOCK_SDC     ?= constraints/upe_flow.sdc
 SDC_SOURCES   := $(sort $(BLOCK_SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 
@@ -36,10 +41,10 @@ SDC_SOURCES   := $(sort $(BLOCK_SDC) $(wildcard constraints/*.sdc constraints/*.
 #------------------------------------------------------------------------------
 
 FLOW_WORK    := $(CURDIR)/$(RESULTS)/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL)/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL_TOP)/base
 FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL_TOP) \
                 WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) \
                 OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \
@@ -176,7 +181,7 @@ $(RESULTS)/global_route.odb: $(STAMPS)/global_route.sum $(RESULTS)/cts.odb
 	$(call restore_stage,cts,4_cts)
 	$(FLOW) do-5_1_grt
 	@mkdir -p $(REPORTS)
-	grep -A14 "Final congestion report" $(FLOW_WORK)/logs/asap7/$(LEVEL)/base/5_1_grt.log \
+	grep -A14 "Final congestion report" $(FLOW_WORK)/logs/asap7/$(LEVEL_TOP)/base/5_1_grt.log \
 	  > $(REPORTS)/global_route_congestion.rpt
 	$(call save_stage,5_1_grt,global_route)
 
@@ -233,6 +238,8 @@ endef
 .PHONY: eco
 eco: $(RESULTS)/eco.odb $(REPORTS)/eco_timing.rpt
 
+# A functional ECO of a frozen level has a stage of its own (eco/layout.mk).
+ifeq ($(LEVEL_TOP),$(LEVEL))
 $(RESULTS)/eco.odb: $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl flow/eco.tcl \
                     $(SDC_SOURCES)
 	rm -rf $(ECO_DIR)
@@ -247,19 +254,20 @@ $(RESULTS)/eco.odb: $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl fl
 	    ECO_SPEF=$(CURDIR)/$(ECO_DIR)/input.spef ECO_OUTPUT_ODB=$(CURDIR)/$(ECO_DIR)/repaired.odb \
 	    > $(ECO_DIR)/repair.log 2>&1 || { tail -20 $(ECO_DIR)/repair.log; exit 1; }; \
 	  grep "^ECO:" $(ECO_DIR)/repair.log; \
-	  mkdir -p $(FLOW_WORK)/results/asap7/$(LEVEL)/eco; \
-	  cp $(ECO_DIR)/repaired.odb $(FLOW_WORK)/results/asap7/$(LEVEL)/eco/6_1_fill.odb; \
-	  for name in 5_route 6_1_fill; do cp $(ECO_INPUT).sdc $(FLOW_WORK)/results/asap7/$(LEVEL)/eco/$$name.sdc; done; \
+	  mkdir -p $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/eco; \
+	  cp $(ECO_DIR)/repaired.odb $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/eco/6_1_fill.odb; \
+	  for name in 5_route 6_1_fill; do cp $(ECO_INPUT).sdc $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/eco/$$name.sdc; done; \
 	  $(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds > $(ECO_DIR)/final.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/final.log; exit 1; }; \
 	  for kind in odb gds sdc; do \
-	    cp $(FLOW_WORK)/results/asap7/$(LEVEL)/eco/6_final.$$kind $(RESULTS)/eco.$$kind.new; \
+	    cp $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/eco/6_final.$$kind $(RESULTS)/eco.$$kind.new; \
 	  done; \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/save_stage.tcl RUN_LOG_NAME_STEM=save_eco \
 	    STAGE_ODB=$(CURDIR)/$(RESULTS)/eco.odb.new STAGE_DEF=$(CURDIR)/$(RESULTS)/eco.def.new \
 	    STAGE_NETLIST=$(CURDIR)/$(RESULTS)/eco.v.new > /dev/null; \
 	fi
 	for kind in gds v sdc def odb; do mv $(RESULTS)/eco.$$kind.new $(RESULTS)/eco.$$kind; done
+endif
 
 # The table compares the layout before and after the ECO in each mode and
 # corner, and the ECO fails if the repaired layout still misses.
@@ -327,7 +335,7 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 
 # The bank count is read from the default of NUM_BANKS in the level's top.
 LEVEL_BANKS := $(shell sed -n 's/^  parameter int NUM_BANKS = \([0-9][0-9]*\)$$/\1/p' \
-                 $$(grep -l '^module $(LEVEL) ' $(SYNTH_SOURCES) /dev/null))
+                 $$(grep -l '^module $(LEVEL_TOP) ' $(SYNTH_SOURCES) /dev/null))
 CHECK_FLOORPLAN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
                   CHECK_BANKS=$(or $(LEVEL_BANKS),$(error no NUM_BANKS default in the top of $(LEVEL)))
 
@@ -374,7 +382,7 @@ level-rtl-check:
 # The drop sources of the level's sign-off configuration are written from
 # the bump places of its floorplan (flow/bumps.tcl). The check fails when the
 # committed file differs, and must fail on a file with one point moved.
-POWER_SOURCES := signoff/$(LEVEL).power.toml
+POWER_SOURCES := signoff/$(LEVEL_TOP).power.toml
 
 power-sources: $(RESULTS)/floorplan.odb
 	python3 scripts/power_sources.py $(LEVEL) $(RESULTS)/power_sources.toml $(POWER_SOURCES)
@@ -411,6 +419,7 @@ netlist-checksum-test: $(SYNTH_NETLIST)
 # on a GDS with one changed byte.
 LAYOUT_RECORD.upe  := runs/layout.sha256
 LAYOUT_RECORD.upe8 := runs/layout-upe8.sha256
+LAYOUT_RECORD.upe8_eco1 := runs/layout-upe8_eco1.sha256
 LAYOUT_RECORD      := $(LAYOUT_RECORD.$(LEVEL))
 
 layout-checksum: $(RESULTS)/eco.odb
@@ -656,6 +665,10 @@ $(RELEASE_TARGETS):
 	  $(subst -$(lastword $(subst -, ,$@)),,$@) > $(RELEASE_LOGS)/$@.log 2>&1; \
 	status=$$?; echo $$status > $(RELEASE_LOGS)/$@.status; \
 	echo "$$(date +%H:%M:%S) end $@, exit $$status"
+
+ifneq ($(LEVEL_TOP),$(LEVEL))
+include eco/layout.mk
+endif
 
 #------------------------------------------------------------------------------
 # Housekeeping

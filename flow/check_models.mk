@@ -7,10 +7,10 @@ SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/whole
 
 # {mode} and {corner} stand for the names below. A corner is ss, tt or ff,
 # or slow, typ or fast.
-MODEL_LIBERTY ?= $(HANDOFF_DIR)/$(LEVEL)_{mode}_{corner}.lib
-MODEL_LEF     ?= $(HANDOFF_DIR)/$(LEVEL).lef
-MODEL_NETLIST ?= $(HANDOFF_DIR)/$(LEVEL).v
-MODEL_SPEF    ?= $(HANDOFF_DIR)/$(LEVEL).spef
+MODEL_LIBERTY ?= $(HANDOFF_DIR)/$(LEVEL_TOP)_{mode}_{corner}.lib
+MODEL_LEF     ?= $(HANDOFF_DIR)/$(LEVEL_TOP).lef
+MODEL_NETLIST ?= $(HANDOFF_DIR)/$(LEVEL_TOP).v
+MODEL_SPEF    ?= $(HANDOFF_DIR)/$(LEVEL_TOP).spef
 MODEL_MODES   ?= func_a func_b
 MODEL_CORNERS ?= ss tt ff
 MODEL_CHECKS  ?= $(RESULTS)/checks/models
@@ -25,7 +25,7 @@ KIT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SIGNOFF_REPORT=none leaves out the comparison with sign-off's own tables,
 # for a run inside sign-off, which has written none yet.
-MODEL_SETTINGS = DESIGN=$(LEVEL) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+MODEL_SETTINGS = DESIGN=$(LEVEL_TOP) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	MODEL_LEF=$(MODEL_LEF) MODEL_NETLIST=$(MODEL_NETLIST) MODEL_SPEF=$(MODEL_SPEF) \
 	MODEL_MODES='$(MODEL_MODES)' MODEL_CORNERS='$(MODEL_CORNERS)' \
 	MODEL_TOP_NETLIST=$(HANDOFF_MODEL_TOP) MODEL_TOP_SDC=tests/cases/upe_model_top.sdc \
@@ -49,8 +49,8 @@ check-models: $(HANDOFF_MODEL_TOP)
 # and takes the minimum period of clk_a from the registers that it clocks
 # directly. Both run on function A at the first corner only.
 TEST_CORNER   := $(firstword $(MODEL_CORNERS))
-DAMAGED_MODEL  = $(MODEL_CHECKS)/tests/$(LEVEL)_func_a_$(TEST_CORNER).lib
-RAW_MODEL      = $(HANDOFF_WORK)/models/$(LEVEL)_func_a_$(TEST_CORNER).lib
+DAMAGED_MODEL  = $(MODEL_CHECKS)/tests/$(LEVEL_TOP)_func_a_$(TEST_CORNER).lib
+RAW_MODEL      = $(HANDOFF_WORK)/models/$(LEVEL_TOP)_func_a_$(TEST_CORNER).lib
 
 check-models-test: MODEL_MODES := func_a
 check-models-test: MODEL_CORNERS := $(TEST_CORNER)
@@ -59,12 +59,12 @@ check-models-test: $(HANDOFF_MODEL_TOP)
 	@mkdir -p $(MODEL_CHECKS)/tests
 	cp $(subst {mode},func_a,$(subst {corner},$(TEST_CORNER),$(MODEL_LIBERTY))) $(DAMAGED_MODEL)
 	tclsh tests/faults/drop_ingress_hold.tcl $(DAMAGED_MODEL)
-	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/$(LEVEL)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests \
+	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/$(LEVEL_TOP)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests \
 	  $(MODEL_CHECK) > $(MODEL_CHECKS)/tests/drop_ingress_hold.log 2>&1
 	grep "^FAIL  func_a $(TEST_CORNER) ingress: no hold arc at" $(MODEL_CHECKS)/tests/drop_ingress_hold.log
 	@mkdir -p $(MODEL_CHECKS)/tests/raw
-	cp $(RAW_MODEL) $(MODEL_CHECKS)/tests/raw/$(LEVEL)_func_a_$(TEST_CORNER).lib
-	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/raw/$(LEVEL)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests/raw \
+	cp $(RAW_MODEL) $(MODEL_CHECKS)/tests/raw/$(LEVEL_TOP)_func_a_$(TEST_CORNER).lib
+	! MODEL_LIBERTY='$(MODEL_CHECKS)/tests/raw/$(LEVEL_TOP)_{mode}_{corner}.lib' CHECK_DIR=$(MODEL_CHECKS)/tests/raw \
 	  $(MODEL_CHECK) > $(MODEL_CHECKS)/tests/raw_model.log 2>&1
 	grep "^FAIL  func_a $(TEST_CORNER): [0-9]* arcs at core_rst_n, which a functional model leaves untimed" \
 	  $(MODEL_CHECKS)/tests/raw_model.log
@@ -82,6 +82,6 @@ MODEL_DIAGNOSIS ?= $(HANDOFF_WORK)/diagnosis
 diagnose-paths: $(HANDOFF_MODEL_TOP)
 	@mkdir -p $(MODEL_DIAGNOSIS)/paths
 	$(MODEL_SETTINGS) MODEL_CORNERS='ss ff' CHECK_DIR=$(MODEL_DIAGNOSIS)/paths \
-	  RAW_MODEL='$(HANDOFF_WORK)/models/$(LEVEL)_{mode}_{corner}.lib' \
+	  RAW_MODEL='$(HANDOFF_WORK)/models/$(LEVEL_TOP)_{mode}_{corner}.lib' \
 	  $(STA) -no_splash -exit -no_init scripts/diagnose_models.tcl > $(MODEL_DIAGNOSIS)/paths.txt 2>&1; \
 	status=$$?; cat $(MODEL_DIAGNOSIS)/paths.txt; exit $$status

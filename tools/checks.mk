@@ -6,7 +6,7 @@
 # specify blocks, so the cells switch with zero delay. UPE_TOP names the
 # level's top module for the testbenches.
 SIM_BASE    := poppy sim --timescale 1ns/1ps --threads 4
-SIM         := $(SIM_BASE) -DUPE_TOP=$(LEVEL)
+SIM         := $(SIM_BASE) -DUPE_TOP=$(LEVEL_TOP)
 SIM_NETLIST := $(SIM) -nospecify
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
@@ -37,7 +37,7 @@ scan-shift-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.hex $(CHECK_NETLIST)
 # Four-state reset
 #------------------------------------------------------------------------------
 
-reset-4state: $(CHECKS)/cells.v $(CHECK_NETLIST)
+reset-4state: $(CHECKS)/cells.v $(CHECK_NETLIST) $(RTL_SOURCES)
 	@mkdir -p $(CHECKS)
 	$(SIM) --top reset_tb $(RTL_MODELS) $(RTL_SOURCES) tests/reset_tb.sv \
 	  > $(CHECKS)/reset_rtl.log 2>&1; \

@@ -3,13 +3,14 @@
 #==============================================================================
 
 # LEVEL, DESCRIPTION and RESULTS (the level's build folder) are set by the
-# Makefile, and passed to the scripts as LEVEL, LEVEL_DESCRIPTION and
-# LEVEL_BUILD.
+# Makefile, and passed to the scripts as LEVEL (the top module, LEVEL_TOP
+# where an ECO keeps its level's top), LEVEL_DESCRIPTION and LEVEL_BUILD.
+LEVEL_TOP     ?= $(LEVEL)
 SYNTH_DIR     := $(RESULTS)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL_TOP).v
 SYNTH_THREADS ?= 8
 BLOCK_NETLIST ?= $(SYNTH_NETLIST)
-LEVEL_ENV     := LEVEL=$(LEVEL) LEVEL_DESCRIPTION=$(DESCRIPTION) LEVEL_BUILD=$(RESULTS)
+LEVEL_ENV     := LEVEL=$(LEVEL_TOP) LEVEL_DESCRIPTION=$(DESCRIPTION) LEVEL_BUILD=$(RESULTS)
 
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESCRIPTION)"))["files"]))' 2>/dev/null)
 SYNTH_INPUTS  := $(DESCRIPTION) $(SYNTH_SOURCES) tools/synth.tcl tools/synth_inputs.tcl \

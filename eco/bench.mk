@@ -1,0 +1,50 @@
+#==============================================================================
+# bench.mk  Testbench runs of the patched upe8_eco1 sources
+#==============================================================================
+
+# The patched bench and model run rqi_revision on the patched RTL, where it
+# must pass, and on the released RTL, where it must fail with its own lines
+# for byte 42 and for REVISION. Both take the file list and defines of upe8.
+BENCH_ECO1_SOURCE  := $(BUILD)/upe8_eco1/src
+BENCH_ECO1_DIR     := $(BUILD)/upe8_eco1/bench
+BENCH_ECO1_RUN     := +test=rqi_revision
+BENCH_ECO1_MODELS  := sim/asap7_cells.v sim/fakeram_256x64.v
+BENCH_ECO1_LEVEL   := $(shell python3 -c 'import json; d = json.load(open("designs/upe8.json")); \
+                        print(" ".join(d["files"]))' 2>/dev/null)
+BENCH_ECO1_FILES   := $(shell python3 -c 'import json; d = json.load(open("designs/upe8.json")); \
+                        print(" ".join(d["bench"]["files"]))' 2>/dev/null)
+BENCH_ECO1_DEFINES := $(shell python3 -c 'import json; d = json.load(open("designs/upe8.json")); \
+                        print(" ".join("+define+" + x for x in d["bench"]["defines"]))' 2>/dev/null)
+BENCH_ECO1_BENCH   := $(addprefix $(BENCH_ECO1_SOURCE)/,$(BENCH_ECO1_FILES))
+BENCH_ECO1_RTL     := $(addprefix $(BENCH_ECO1_SOURCE)/,$(BENCH_ECO1_LEVEL))
+BENCH_ECO1_FROZEN  := $(BENCH_ECO1_LEVEL)
+
+# run RTL LOG
+define eco1_run
+$(SIM_BASE) --top upe_tb $(BENCH_ECO1_DEFINES) $(BENCH_ECO1_MODELS) $(1) $(BENCH_ECO1_BENCH) \
+  $(BENCH_ECO1_RUN) > $(2) 2>&1
+endef
+
+.PHONY: bench-eco1 bench-eco1-test
+
+bench-eco1: $(BENCH_ECO1_SOURCE)/.patched
+	@mkdir -p $(BENCH_ECO1_DIR)
+	$(call eco1_run,$(BENCH_ECO1_RTL),$(BENCH_ECO1_DIR)/patched.log)
+	grep -x 'BENCH PASS' $(BENCH_ECO1_DIR)/patched.log
+
+# A failing run ends with $finish, so the simulator still returns 0 and the
+# log decides. The lines must show bit 6 of byte 42 clear where it was
+# expected set, and REVISION unmapped after power-on and during core reset.
+BENCH_ECO1_TEST_LOG := $(BENCH_ECO1_DIR)/released.log
+
+bench-eco1-test: $(BENCH_ECO1_SOURCE)/.patched
+	@mkdir -p $(BENCH_ECO1_DIR)
+	$(call eco1_run,$(BENCH_ECO1_FROZEN),$(BENCH_ECO1_TEST_LOG))
+	! grep -x 'BENCH PASS' $(BENCH_ECO1_TEST_LOG)
+	grep -E '^BENCH FAIL ([0-9]+ errors|too many errors)$$' $(BENCH_ECO1_TEST_LOG)
+	grep '^BENCH FAIL REVISION read gave status 3 data 00000000 after power-on, expected status 0 and data 00000001 ' \
+	  $(BENCH_ECO1_TEST_LOG)
+	grep '^BENCH FAIL REVISION read gave status 3 data 00000000 during core reset in mode A, expected status 0 and data 00000001 ' \
+	  $(BENCH_ECO1_TEST_LOG)
+	grep -E '^BENCH FAIL byte 42 of slot [0-9a-f]{3} reads 0x[0-3][0-9a-f] where 0x[4-7][0-9a-f] was expected \(downlink container, rqi 1, mode A, packet [0-9]+\) ' \
+	  $(BENCH_ECO1_TEST_LOG)
