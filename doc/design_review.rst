@@ -20,7 +20,9 @@ release 1.0 added I6 to I9. A reading of the plan for the 8-bank
 derivative ``upe8`` against the released block added U1 to U5. A reading of
 the hand-off timing models against flat timing, port by port and clock pin
 by clock pin, and of the derivative's record and stall figures, added M1 to
-M7 for release 2.0.
+M7 for release 2.0. A reading of the plan for functional ECO 1 of ``upe8``
+(``upe8_eco1``) added E1 to E5, and its runs added E6 to E8 for release
+2.1.
 
 2. Findings
 ===========
@@ -376,3 +378,89 @@ The findings are listed in the order in which they were raised.
      - The constraint checks were recorded in a run of their own on the same
        layout.
      - ``runs/signoff.csv``, ``release-2.0`` (record check of ``upe8``)
+   * - E1
+     - The released ECO stage does not fit a patched copy. With nothing to
+       repair it keeps its input's GDS and netlist, so the result would be
+       release 2.0's layout, and its legalization and resizing would move
+       start cells that no ``except`` list names.
+     - high
+     - The ECO has a stage and target of its own (``eco/layout.mk``,
+       ``flow/eco_patch.tcl``). Start cells are locked through placement,
+       routing and antenna repair and set back to placed before anything is
+       written. Fill, reports, GDS and DEF always come from the patched
+       database. A goal of the configuration allows no moved start cell.
+     - ``upe8_eco1-01``: ``frozen`` placement passes, ``cells_moved`` 0, and
+       the GDS digest differs from release 2.0's; ``release-2.1``
+   * - E2
+     - The own checks and faults would judge release 2.0. The scan-shift
+       check reads a chain listing that only placement writes, and the
+       faults of ``upe8``'s configuration name ``build/upe8``.
+     - medium
+     - The ECO stage writes the chain listing again from the patched
+       database (``flow/scan_listing.tcl``), and every fault, own check and
+       model check of ``signoff/upe8_eco1.toml`` names ``build/upe8_eco1``.
+     - ``release-2.1``: six faults of ``upe8_eco1`` caught, scan shift with
+       the new chain lengths
+   * - E3
+     - The incremental route is not confined to the changed nets. The router
+       also touches neighbouring wires, so a bound taken from the changed
+       nets alone fails, and a new long net gets no antenna repair.
+     - medium
+     - Rerouted nets are bounded by the figure of the first run (101, of
+       which 61 lost their wires). The antenna check runs after the route,
+       with repair and a second detailed route when it finds any, before
+       fill. Skew, insertion and port paths are read again in each mode by
+       the whole sign-off and the own checks.
+     - ``upe8_eco1-01``, ``release-2.1`` (``nets_rerouted`` goal, clock
+       checks, model check)
+   * - E4
+     - ``REVISION`` at 0x030 breaks the registers run, which expects status 3
+       there, and the ring node would answer it as a core register with
+       status 1 during a core reset.
+     - medium
+     - The patch takes 0x030 out of the bench's unmapped list, and
+       ``REVISION`` is decoded in the ring domain. The ``rqi_revision`` run
+       reads it during a core reset and expects status 0 and the value 1.
+     - ``rqi_revision`` (``make bench-eco1`` and ``bench-eco1-test`` in CI),
+       ``registers`` on the patched RTL
+   * - E5
+     - A new flip-flop clocked by where it sits would take the clock gate of
+       its neighbours, whose enable differs, so a packet with nothing
+       behind it would carry the previous packet's ``rqi``.
+     - medium
+     - Each new flip-flop takes the nearest leaf of the clock gate that the
+       resynthesized netlist puts it behind and joins the scan chain that
+       passes that leaf (``flow/eco_patch.tcl``).
+     - ``rqi_revision`` (isolated packet), ``equiv`` of ``upe8_eco1``,
+       ``upe8_eco1-01`` (leaves and chain joins)
+   * - E6
+     - The layout flow had swept static bits 58 to 63 of the bank and update
+       stages as dead, while the frozen synthesized netlist still holds
+       them, so a comparison with the synthesized netlist alone finds no
+       change on ``u_banks.ctx_static[58]`` and ``u_update.upd_static[58]``.
+     - medium
+     - ``scripts/eco_cones.py`` copies each changed cone gate by gate until
+       it reaches a net that the routed netlist already has, so a register
+       that the routed netlist lacks is copied too and put on a leaf of its
+       clock gate.
+     - ``upe8_eco1-01`` (4 flip-flops added), ``equiv`` of ``upe8_eco1``
+   * - E7
+     - The fault ``reset_removed`` patches ``rtl/upe_merge.sv``, while the
+       reset check of ``upe8_eco1`` reads the patched copy in its build
+       folder, which was not made again, so the fault would not reach the
+       check.
+     - medium
+     - The reset check depends on the RTL that it reads, so the copy is made
+       again from the damaged source before the check runs.
+     - ``release-2.1``: fault ``reset_removed`` of ``upe8_eco1`` caught
+   * - E8
+     - The stall comparison of the two sizes confined the bearers to slots 0
+       to 1,791, which fill the same 7 banks at both sizes, so it showed
+       nothing of the eighth bank.
+     - low
+     - The ``stalls`` run gains a placement that spreads the same bearer
+       sequence over every bank, and a run over all 2,048 bearers of
+       ``upe8``. The eighth bank halves uniform stalls, from 17.8 to 8.6 per
+       10,000 packets over seeds 1 to 8 (specification, section 12.4).
+     - ``make bench-stalls-table``, ``make bench-stalls`` and
+       ``bench-stalls-test`` in CI

@@ -23,10 +23,16 @@ significant byte of a field sits at the lowest byte offset. A transfer takes
 place at a rising clock edge at which valid and ready are both high. All
 port signals are active high except the resets.
 
-``NUM_BANKS`` is the number of context banks (7 in this implementation),
-which the ``ID`` register gives in bits 7:0. A
+``NUM_BANKS`` is the number of context banks (7 in ``upe`` and 8 in
+``upe8``), which the ``ID`` register gives in bits 7:0. A
 slot number is 12 bits wide, ``{bank[3:0], index[7:0]}``, and a slot exists
 if its bank is below ``NUM_BANKS``.
+
+ECO 1 of ``upe8`` adds one header bit and one register. The design after
+this change is called ``upe8_eco1``, and its top module, ports and ``ID``
+value are those of ``upe8``. Where the two states differ, this document
+gives both: from ECO 1 of ``upe8``, and in release 2.0 of ``upe8`` and in
+``upe``, which are not changed by the ECO.
 
 2. Ports
 ========
@@ -180,7 +186,8 @@ Offset Size H      Content
 39     1    40, 44 next extension header type, 0x85 if E is 1, else 0
 40     1    44     extension length, 1
 41     1    44     ``PDU type << 4``
-42     1    44     QFI in bits 5:0, bits 7:6 zero
+42     1    44     QFI in bits 5:0, bit 7 (PPP) zero. Bit 6 is the RQI from ECO 1
+                   of ``upe8`` and zero in release 2.0 of ``upe8`` and in ``upe``
 43     1    44     next extension header type, 0
 ====== ==== ====== ======================================================================
 
@@ -188,6 +195,15 @@ S is the static word's sequence enable and E its container enable. *H* is 36
 when both are 0, 40 when only S is 1, and 44 when E is 1. The header
 checksum is the one's complement of the one's complement sum of the ten
 16-bit words of bytes 0 to 19, taken with the checksum field at 0.
+
+From ECO 1 of ``upe8``, bit 6 of byte 42 (RQI, reflective QoS indication)
+is the static word's ``rqi`` bit when the PDU type is 0 (downlink PDU
+session information), and 0 for any other PDU type. Headers of 36 and 40
+bytes have no byte 42, so ``rqi`` has no effect on them. In release 2.0 of
+``upe8`` and in ``upe``, bit 6 is always 0. The bit changes no length, lies
+outside the checksummed bytes and leaves the UDP checksum at 0, so every
+other header byte, the latency and the throughput are the same in both
+states. A bearer with ``rqi`` at 0 gets the same header in both.
 
 Every packet of a slot that is sent carries the slot's current sequence
 number and identification, and then advances both by one (modulo 65,536) and
@@ -270,7 +286,10 @@ Bits    Field           Meaning
 55:50   dscp            outer DSCP
 56      seq_enable      S, send the sequence number
 57      pdu_enable      E, send the PDU session container
-62:58                   reserved, write 0
+58      rqi             RQI for PDU type 0, from ECO 1 of ``upe8``.
+                        Reserved, write 0, in release 2.0 of ``upe8``
+                        and in ``upe``
+62:59                   reserved, write 0
 63      valid           the slot holds a context
 ======= =============== ================================================
 
@@ -354,6 +373,7 @@ Address Name                Type Dom  Reset      Content
 0x024   ``PACKETS_DROPPED`` RO   core 0          snapshot: packets dropped at ingress
 0x028   ``REFILLS``         RO   core 0          snapshot: requests ordered, both kinds
 0x02C   ``STALL_CYCLES``    RO   core 0          snapshot: advancing cycles of bank-conflict stall
+0x030   ``REVISION``        RO   ring 1          design revision, from ECO 1 of ``upe8`` (see text)
 ======= =================== ==== ==== ========== ===================================================================
 
 ``CLK_SEL`` is reset only when both resets are asserted. The other ring
@@ -367,6 +387,15 @@ has no effect. A snapshot copies the four counters at one clk_core edge, so
 the four values belong to one instant. An event in the cycle of the copy is
 counted and appears in the next snapshot. The counters wrap and are cleared
 by a core reset.
+
+``REVISION`` reads 1 from ECO 1 of ``upe8``. It is a constant of the ring
+domain, so a read is answered with status 0 while the core is in reset too.
+In release 2.0 of ``upe8`` and in ``upe``, 0x030 is an unlisted address and
+is answered with status 3, which firmware takes as revision 0. ``ID`` is the
+same in both states, so ``REVISION`` is the register that tells them apart.
+The hand-off of ``upe8_eco1`` includes the firmware header
+``upe_revision.h``, which defines ``UPE_REVISION_OFFSET`` as 0x030 and
+``UPE_REVISION_VALUE`` as 1.
 
 An access to a core register while the ring node sees the core in reset is
 answered at once with status 1 (core in reset) and has no effect. An
@@ -445,6 +474,9 @@ Write of ``CLK_SEL`` during traffic                clk_core changes source witho
 Write of ``CLK_SEL`` during a switch               The mux settles on the last value written. ``CLK_STATUS`` shows the
                                                    source that is active.
 Ring access to a core register during core reset   Answered at once with status 1 (core in reset), no effect.
+Read of 0x030 (``REVISION``) during core reset     From ECO 1 of ``upe8``, status 0 and the value 1, because
+                                                   ``REVISION`` is a ring register. In release 2.0 of ``upe8``
+                                                   and in ``upe``, status 3.
 Ring access in the first ring cycle after release  Answered normally if the ring node no longer sees the core in reset,
                                                    otherwise with status 1. Either way it completes.
 Snapshot against counting                          Events at or before the copy edge are in the snapshot, later ones in

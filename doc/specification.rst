@@ -50,6 +50,11 @@ stalls. Its top module is written from ``upe``'s with only the module name
 and the default of ``NUM_BANKS`` changed, so every instance path is the
 same. Section 12 gives its size, outline and floorplan.
 
+ECO 1 of ``upe8`` (section 13) adds the reflective QoS indication to the
+header and a ``REVISION`` register. It is made on a copy of the frozen
+``upe8`` database, and it leaves ``upe`` and release 2.0 of ``upe8`` as they
+are.
+
 1.2 Size
 --------
 
@@ -98,7 +103,11 @@ core area             40,679.1 um2
 ===================== =========================
 
 After the freeze, every RTL change needs a reason from a sign-off report, a
-review finding or a failing test, and its commit names that reason.
+review finding or a failing test, and its commit names that reason. A
+change that is asked for after a release is made as an ECO. The released
+RTL and scripts then stay as they are, so that make still rebuilds the
+released database, and the change is a patch that make applies to a copy of
+the sources (section 13.3).
 
 2. Units
 ========
@@ -321,6 +330,17 @@ header registers are loaded only by a packet start and keep their values
 until the next one, so the merge reads the packet's code, outer length and
 slot from them on every beat.
 
+From ECO 1 of ``upe8``, the builder also carries the RQI of header byte 42
+(interface document, section 4.1) in two flip-flops. ``hdr6_rqi`` is
+loaded with static bit 58 when E (``upd_static[57]``) is 1 and the PDU type
+(``upd_static[49:46]``) is 0, and with 0 otherwise. ``hdr7_rqi`` follows it,
+and bit 6 of byte 42 is driven from ``hdr7_rqi``. Both flip-flops stand
+behind the clock gates of the other tunnel fields of their stage, so they
+load only on a packet start, like the PDU type and QFI. In release 2.0 of
+``upe8`` and in ``upe`` bit 6 of byte 42 is tied to 0 and static bit 58 is
+not used. The bit is outside the IPv4 header, so the checksum of cycles 5
+and 6 and the schedule of section 3.1 are the same in both states.
+
 The merge shifts the inner packet by *H* bytes. Output beat *k* holds the
 last *H* bytes of input beat *k-1* followed by the first ``128 - H`` bytes of
 input beat *k*, and the first output beat holds the header in place of the
@@ -441,6 +461,10 @@ power-on       clock mux handshake, ``CLK_SEL``, ingress and egress in-packet fl
 The ring node sees the core reset through a two-flop synchronizer into
 clk_ring. While it sees it, every access to a core register is answered at
 once with status 1, so no ring access waits on a domain in reset.
+``REVISION`` (0x030, from ECO 1 of ``upe8``) is a constant that the ring
+node decodes as a ring register, so it is read with status 0 while the core
+is in reset too. In release 2.0 of ``upe8`` and in ``upe`` the ring node
+does not decode 0x030 and answers it with status 3.
 
 7.5 Crossings
 -------------
@@ -617,7 +641,9 @@ Signal                      From to             Meaning
 
 The testbench is self-checking against the reference model in ``model/``. It
 is written from the interface document and this specification, not from the
-RTL. It has twelve runs, each in mode A unless named, with a watchdog.
+RTL. It has twelve runs, each in mode A unless named, with a watchdog. The
+patched bench of ECO 1 of ``upe8`` adds a thirteenth, ``rqi_revision``
+(section 13.4).
 
 ============================ =====================================================================
 Run                          Content
@@ -643,10 +669,14 @@ lengths                      inner lengths 1, 84, 85, 88, 89, 92, 93, 128, 129 a
 stalls                       one packet sequence of minimum-length packets for both levels,
                              bank-conflict stalls per 10,000 packets (section 12.4); not run by
                              sign-off
+rqi_revision                 ``upe8_eco1`` only: header byte 42 with and without the RQI,
+                             ``REVISION`` reads, also during a core reset, in both modes
+                             (section 13.4)
 ============================ =====================================================================
 
 Every traffic run prints ``FIGURE latency_cycles`` and fails if any packet's
 first-beat latency differs from 8 cycles while ``m_axis_tready`` was high.
+
 11.1 Ordering models
 --------------------
 
@@ -862,3 +892,121 @@ their own stalls (section 6), so neither is measured here, nor are other
 shares or numbers of hot bearers. Earlier figures from the random phase of
 the ``registers`` run drew their slots from a pool that grows with the bank
 count, so the two sizes saw different traffic, and they are not used.
+
+13. ECO 1 of upe8
+=================
+
+13.1 Change
+-----------
+
+ECO 1 is the first functional change of ``upe8`` after release 2.0. The
+changed design is called ``upe8_eco1``. Its top module and cell stay
+``upe8`` with the same ports, so the chip instantiates it unchanged, and
+every clock, mode, port prefix and budget is that of ``upe8``. ``upe`` and
+release 2.0 of ``upe8`` are not changed. The two parts of the change are
+listed below with both states. The interface document gives them in
+sections 4.1, 5.3 and 6.2.
+
+===================== ====================================== ================================
+Item                  From ECO 1 of ``upe8``                 Release 2.0 of ``upe8``, ``upe``
+===================== ====================================== ================================
+static word bit 58    ``rqi``                                reserved, write 0
+header byte 42, bit 6 ``rqi`` when E is 1 and the PDU type   0
+                      is 0, otherwise 0
+address 0x030         ``REVISION``, read-only, ring domain,  unlisted, status 3
+                      reads 1 with status 0, also during a
+                      core reset
+===================== ====================================== ================================
+
+Bits 62:59 of the static word stay reserved. Bit 7 (PPP) of byte 42 stays
+0, and bits 5:0 carry the QFI as before. A bearer with ``rqi`` at 0 gets
+the header of release 2.0, so both states look alike to a user that writes
+reserved bits as 0. Firmware tells them apart by reading ``REVISION``,
+because ``ID`` is the same in both.
+
+13.2 Unchanged behaviour
+------------------------
+
+The RQI takes a bit of the PDU session container that was always 0, so no
+length changes, and the container lies outside the IPv4 header. The outer
+lengths, the IPv4 header checksum (bytes 0 to 19), the zero UDP checksum,
+the first-beat latency of 8 cycles and the throughput of one beat and one
+packet start a cycle are the same in both states. The new header flip-flops stand in cycles 6 and 7 beside the
+fields of their stage, so the schedule of section 3.1 is unchanged.
+``REVISION`` adds a decode term and a constant to the ring node's read
+multiplexer and no state. Every other register behaves as in release 2.0.
+
+13.3 Sources and layout
+-----------------------
+
+The released RTL, reference model, testbench, constraints and flow scripts
+stay as they are, so ``make LEVEL=upe8`` still rebuilds release 2.0. The
+change is the patch ``eco/upe8_eco1.patch``, which touches
+``upe_header_build`` and ``upe_ring_node``, the reference model and the
+testbench. Make applies it with ``patch -p1`` to a copy of the sources in
+``build/upe8_eco1/src``, and the design description
+``designs/upe8_eco1.json`` names that copy.
+
+The layout is made on a copy of the ``upe8`` database after its ECO stage,
+held to release 2.0's digests, so the outline, pins, macros, clock tree and
+the placement of every cell that the change does not remove are kept. The
+patched RTL is synthesized by the released synthesis script. The registers and outputs
+whose fan-in differs are found by comparing the two netlists register by
+register, their cones are copied into the database and the gates left
+without a load are removed. Each new flip-flop takes a leaf of the clock
+gate that the resynthesized netlist puts it behind, and not of the
+flip-flops it happens to be placed among, and joins the scan chain that
+passes that leaf group. The chain listing is then written again from the
+database. The existing cells stay locked through every legalization and
+repair, and fill, reports and GDS are always made from the patched
+database. The sign-off configuration ``signoff/upe8_eco1.toml`` keeps
+``upe8``'s limits, lists every removed cell and added flip-flop with its
+reason in its ``[frozen]`` table, and bounds the cells added and removed,
+the existing cells moved (none) and the nets rerouted.
+
+13.4 Verification
+-----------------
+
+The ``rqi_revision`` run of the patched bench covers both parts of the
+change. The expected byte 42 is worked out in the bench from the static
+word, apart from the reference model, so that a fault shared by the model
+and the RTL still shows. The run checks the following cases in mode A.
+After a switch to mode B it reads ``REVISION`` and repeats the header cases
+and the read during a core reset.
+
+- ``REVISION`` after power-on, after a refused write (status 3), beside an
+  ``ID`` read and after a core reset ends.
+- ``REVISION`` during a core reset, followed by an ``OUTER_TTL`` read that
+  must answer status 1, which shows that the ring node still saw the core
+  in reset.
+- Containers of PDU type 0 (downlink) and 1 (uplink) with ``rqi`` 0 and 1,
+  PDU types 2 and 8 with ``rqi`` 1, and headers of 36 and 40 bytes with
+  ``rqi`` 1, in two rounds of opposite order.
+- A refill that changes ``rqi`` between two packets of one bearer, ordered
+  in the cycle after the first start, with the second packet accepted in the
+  cycle after the order, in both directions.
+- A packet with an empty pipeline before and after it, behind a packet of
+  another bearer with the other ``rqi``, for both values. A header
+  flip-flop that loaded only when a packet follows would give it the earlier
+  packet's RQI.
+
+``make bench-eco1`` runs it on the patched RTL, where it must end in
+``BENCH PASS``. ``make bench-eco1-test`` runs the same patched bench and
+model on the released RTL of ``upe8``, where the run must fail. The
+target passes only when the log holds the two ``REVISION`` lines below and
+a byte 42 line of the same form as the third, with bit 6 clear where it was
+expected set. The lines were taken from such a run, without the core cycle
+that ends each of them.
+
+::
+
+   BENCH FAIL REVISION read gave status 3 data 00000000 after power-on, expected status 0 and data 00000001
+   BENCH FAIL REVISION read gave status 3 data 00000000 during core reset in mode A, expected status 0 and data 00000001
+   BENCH FAIL byte 42 of slot 181 reads 0x18 where 0x58 was expected (downlink container, rqi 1, mode A, packet 1)
+
+On the released RTL the run reaches the bench's error limit in mode A, so
+its mode B cases run only on the patched RTL. The patched bench's
+``registers`` run no longer lists 0x030 among the unmapped addresses it
+expects status 3 from. Every other run must pass in both states. The bench
+check of the ``upe8_eco1`` sign-off runs the runs of its design description,
+``rqi_revision`` included, on the patched sources.

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. eco/README.rst : changes applied to the frozen layout
+.. eco/README.rst : changes carried after a freeze
 .. ===========================================================================
 
 ==========
@@ -9,25 +9,85 @@ ECO folder
 1. Use
 ======
 
-A change that is asked for after the freeze is kept here as a patch, and
-the frozen design's RTL and scripts stay as they are, so that ``make``
-still rebuilds the frozen database. The folder holds no patch yet.
+A change that is asked for after a level is frozen is kept here as a patch,
+while the frozen RTL, model, bench, constraints and scripts stay as they
+were released. ``make LEVEL=upe8`` therefore still rebuilds release 2.0's
+database to ``runs/layout-upe8.sha256``, and ``make`` rebuilds ``upe`` to
+release 1.1's digests. Each change is a design of its own, with a name of
+the form ``<level>_eco<N>``, its own design description, sign-off
+configuration, build folder and rows in ``runs/signoff.csv``. Its top
+module and cell keep the frozen level's name.
 
-2. Steps
-========
+The folder holds the make includes of the ECO flow and one patch per
+change.
 
-The ECO stage (``make eco``, ``flow/eco.tcl``) repairs whatever the routed
-database still misses on sign-off's parasitics. For a later change it is
-run on a copy of the frozen database, in a build folder of its own:
+============================ ==================================================
+File                         Content
+============================ ==================================================
+``sources.mk``               patched copy of ``rtl/``, ``model/`` and ``tb/`` in
+                             ``build/<design>/src`` (``make <design>-sources``)
+``bench.mk``                 the change's bench run on the patched and on the
+                             released RTL
+``layout.mk``                ECO stage, hand-off additions and picture
+``upe8_eco1.patch``          ECO 1 of ``upe8``: reflective QoS and ``REVISION``
+============================ ==================================================
 
-1. Copy ``build/upe/eco.odb`` and ``eco.def`` (or ``final.*``) to the new
-   folder.
-2. For a functional change, apply the RTL patch from this folder to a copy
-   of the sources, synthesize it, and bring the changed cones into the
-   copied database. For a metal-only change, make the edit on the copied
-   database.
-3. Run ``make eco ECO_INPUT=<copy without extension>`` with ``BUILD`` set
-   to the new folder, which times the copy as sign-off does, repairs hold,
-   setup and limits, and routes incrementally.
-4. Sign the result off with a configuration of its own that includes the
-   same limits and a ``[frozen]`` table.
+2. Carrying a change
+====================
+
+A change is carried in the steps below. ECO 1 of ``upe8`` serves as the
+example, and its figures stand in ``runs/upe8_eco1-01.rst``.
+
+1. Write the change against the frozen sources, RTL, reference model and
+   bench together, and save it as ``eco/<design>.patch`` for ``patch -p1``
+   from the project's root (``diff -ruN`` of two copies, without dates).
+   ``upe8_eco1.patch`` changes ``upe_header_build``, ``upe_ring_node``, the
+   model and the bench, which gains the ``rqi_revision`` run
+   (``tb/README.rst``, section 2.3).
+2. Add the design description (``designs/<design>.json``), which names the
+   patched copy under ``build/<design>/src``, and the design to
+   ``ECO_PATCHES`` in ``sources.mk``. In the ``Makefile``, the design gets
+   its description, its ``LEVEL_TOP`` (the frozen level) and its layout
+   record.
+3. Give the change a bench run that fails with its own lines on the released
+   RTL and passes on the patched RTL, and run both in CI (``bench.mk``,
+   ``make ci-eco``).
+4. Run the ECO stage, ``make LEVEL=<design> eco`` (``layout.mk``). It
+   copies ``build/<level>/eco.*`` after checking them against the level's
+   recorded digests, synthesizes the patched sources with the released
+   synthesis script, and compares the two netlists register by register
+   (``scripts/eco_cones.py``). The cones whose fan-in differs are copied
+   into the database and the gates left without a load are removed
+   (``flow/eco_patch.tcl``). Every start cell is locked while the new cells
+   are placed into the sites of the fill that gives way, and set back to
+   placed before anything is written. A new flip-flop takes the nearest leaf
+   of the clock gate that the synthesized netlist puts it behind and joins
+   the scan chain that passes that leaf. The changed nets are routed again,
+   antennas are checked and repaired, fill is placed, and the reports, GDS,
+   DEF and chain listing are written from the patched database. The stage
+   then times the layout in every mode and corner as the released ECO stage
+   does, and fails if an end still misses.
+5. Record the layout's digests (``runs/layout-<design>.sha256``) and check
+   that a rebuild from an empty folder gives them again
+   (``make LEVEL=<design> layout-checksum``).
+6. Sign the design off with ``signoff/<design>.toml``, which includes the
+   frozen level's limits and power configuration, names the patched
+   synthesized netlist and the ECO stage's DEF and GDS, and holds the
+   ``[frozen]`` table. That table starts at the start DEF, keeps ports,
+   pins, pin order, outline, placement and clock tree, and lists by name
+   each removed cell and each added flip-flop with its reason. The
+   configuration's own goals bound the cells added and removed, the start
+   cells moved (none) and the nets rerouted. Every fault's build and
+   command name the design's own build folder.
+7. Write the hand-off views (``make LEVEL=<design> handoff``). Their LEF
+   must equal the one that the frozen level handed off
+   (``make LEVEL=<design> handoff-lef-check``), and the firmware header of
+   the change joins the folder.
+
+3. Repair without a functional change
+=====================================
+
+The released ECO stage (``make eco``, ``flow/eco.tcl``) repairs what the
+routed database of a level still misses on sign-off's parasitics, and keeps
+the layout as it is when nothing misses. It stays as released and is not
+used for a functional change.
