@@ -539,8 +539,24 @@ CI_FUNCTION.upe    := lock,design,bench,coverage,mutants
 CI_FUNCTION.upe8   := lock,design,bench
 CI_EXTRA.upe       := netlist-checksum netlist-checksum-test
 
-.PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early $(addprefix ci-,$(CI_LEVELS))
-ci: ci-common $(addprefix ci-,$(CI_LEVELS))
+# ECO 1 of upe8 runs its change's bench run on the patched RTL, where it must
+# pass, and on the released RTL, where it must fail, then the function group
+# of its sign-off on the patched sources. Its layout starts from upe8's
+# routed database, which CI does not build.
+CI_FUNCTION.upe8_eco1 := lock,design,bench
+
+.PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early ci-eco ci-eco-level \
+        $(addprefix ci-,$(CI_LEVELS))
+ci: ci-common ci-eco $(addprefix ci-,$(CI_LEVELS))
+
+ci-eco:
+	$(MAKE) -j1 --no-print-directory LEVEL=upe8_eco1 ci-eco-level > $(BUILD)/ci-upe8_eco1.log 2>&1; \
+	status=$$?; cat $(BUILD)/ci-upe8_eco1.log; exit $$status
+
+ci-eco-level:
+	$(MAKE) upe8_eco1-sources
+	$(MAKE) bench-eco1 bench-eco1-test
+	$(MAKE) ci-function
 
 ci-common: switch-tables level-rtl-check bench-level-test bench-stalls bench-stalls-test
 
@@ -608,8 +624,10 @@ record: eco
 # against the recorded digests, and the hand-off views; the whole sign-off
 # under the release bars; then the own checks and the timing models against
 # that sign-off run. The own checks and the model check both always run.
+RELEASE_VIEW_CHECKS := layout-checksum handoff-views
+
 release-views: eco
-	$(MAKE) --no-print-directory layout-checksum handoff-views
+	$(MAKE) --no-print-directory $(RELEASE_VIEW_CHECKS)
 
 release-signoff:
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release
@@ -620,20 +638,21 @@ release-checks:
 	$(MAKE) --no-print-directory check-models SIGNOFF_REPORT=$(SIGNOFF_OUT)/release || status=1; \
 	exit $$status
 
-# Both levels from one make release. Every level builds at the pinned thread
-# count, so that upe comes out equal to release 1.1. Whole sign-offs run one
-# at a time, and the derivative's layout builds while the block signs off.
-# Each step keeps its log and exit status in build/release, and the release
-# fails if any step did.
-RELEASE_LEVELS := upe upe8
+# Every level from one make release. Each builds at the pinned thread count,
+# so that upe and upe8 come out equal to their recorded layouts, and the ECO
+# of upe8 builds from upe8's copy. Each step keeps its log and exit status in
+# build/release, and the release fails if any step did. At most two whole
+# sign-offs run side by side: upe and the ECO first, upe8 after upe.
+RELEASE_LEVELS := upe upe8 upe8_eco1
 RELEASE_STEPS  := views signoff checks
 RELEASE_LOGS   := $(BUILD)/release
 RELEASE_TARGETS := $(foreach level,$(RELEASE_LEVELS),$(foreach step,$(RELEASE_STEPS),release-$(step)-$(level)))
 
-# The block's model check runs beside the derivative's sign-off, so it takes
-# fewer sessions at a time to keep within memory.
-RELEASE_MODEL_THREADS.upe  := 4
-RELEASE_MODEL_THREADS.upe8 := 8
+# The block's model check runs beside another sign-off, so it takes fewer
+# sessions at a time to keep within memory.
+RELEASE_MODEL_THREADS.upe       := 4
+RELEASE_MODEL_THREADS.upe8      := 8
+RELEASE_MODEL_THREADS.upe8_eco1 := 8
 
 .PHONY: release-levels $(RELEASE_TARGETS)
 release:
@@ -648,22 +667,66 @@ release:
 	    echo "FAIL  $$target (build/release/$$target.log)"; status=1; \
 	  fi; \
 	done; \
-	grep -h "^SIGNOFF " $(RELEASE_LOGS)/release-signoff-*.log || true; \
+	grep -h "^SIGNOFF \|^RELEASE " $(RELEASE_LOGS)/release-signoff-*.log || true; \
 	exit $$status
 
 release-levels: $(foreach level,$(RELEASE_LEVELS),release-checks-$(level))
 
 release-views-upe8: release-views-upe
+release-views-upe8_eco1: release-views-upe8
 $(foreach level,$(RELEASE_LEVELS),release-signoff-$(level)): release-signoff-%: release-views-%
 release-signoff-upe8: release-signoff-upe
 $(foreach level,$(RELEASE_LEVELS),release-checks-$(level)): release-checks-%: release-signoff-%
 
+# A released level is signed off again only if an input of its sign-off or
+# of its own checks changed since its release: any project file but the
+# documents, the run records and the ECO's own files, or the level's rows of
+# runs/signoff.csv. Otherwise its layout, held to its digests by the views
+# step, is the released one and the release's verdicts stand.
+RELEASE_BASE.upe       := 48d0118
+RELEASE_BASE.upe8      := 48d0118
+RELEASE_BASE_NAME      := release 2.0
+RELEASE_NOT_INPUTS     := ':(exclude)doc' ':(exclude)runs' ':(exclude)README.rst' ':(exclude).ci' \
+                          ':(exclude)eco/README.rst' ':(exclude)eco/*.patch' ':(exclude)designs/*_eco*.json' \
+                          ':(exclude)signoff/*_eco*.toml'
+
+.PHONY: release-inputs
+release-inputs:
+	@mkdir -p $(RESULTS)
+	git diff --name-only $(RELEASE_BASE.$(LEVEL)) -- . $(RELEASE_NOT_INPUTS) > $(RESULTS)/release_inputs.txt
+	git show $(RELEASE_BASE.$(LEVEL)):runs/signoff.csv | grep '^$(LEVEL),' > $(RESULTS)/release_record.old
+	grep '^$(LEVEL),' runs/signoff.csv > $(RESULTS)/release_record.new
+	cmp -s $(RESULTS)/release_record.old $(RESULTS)/release_record.new \
+	  || echo "runs/signoff.csv ($(LEVEL) rows)" >> $(RESULTS)/release_inputs.txt
+	@if [ -s $(RESULTS)/release_inputs.txt ]; then \
+	  echo "RELEASE $(LEVEL): inputs changed since $(RELEASE_BASE_NAME) ($(RELEASE_BASE.$(LEVEL))), signed off again:"; \
+	  sed 's/^/  /' $(RESULTS)/release_inputs.txt; \
+	else \
+	  echo "RELEASE $(LEVEL): no input changed since $(RELEASE_BASE_NAME) ($(RELEASE_BASE.$(LEVEL))), the layout equals its digests and its verdicts stand"; \
+	fi
+
+# The steps of a released level that are not signed off again pass with the
+# line above. Every other level always runs them.
+release_again = $(if $(RELEASE_BASE.$(1)),test -s $(BUILD)/$(1)/release_inputs.txt,true)
+
+release-signoff-upe release-signoff-upe8: release-signoff-%: release-inputs-%
+.PHONY: $(addprefix release-inputs-,$(RELEASE_LEVELS))
+$(addprefix release-inputs-,$(RELEASE_LEVELS)): release-inputs-%:
+	@$(MAKE) --no-print-directory LEVEL=$* release-inputs > $(RELEASE_LOGS)/$@.log 2>&1 \
+	  || { cat $(RELEASE_LOGS)/$@.log; exit 1; }
+
 $(RELEASE_TARGETS):
 	@echo "$$(date +%H:%M:%S) start $@"
-	@$(MAKE) -j1 --no-print-directory LEVEL=$(lastword $(subst -, ,$@)) NUM_CORES=$(NUM_CORES) \
-	  MODEL_THREADS=$(RELEASE_MODEL_THREADS.$(lastword $(subst -, ,$@))) \
-	  $(subst -$(lastword $(subst -, ,$@)),,$@) > $(RELEASE_LOGS)/$@.log 2>&1; \
-	status=$$?; echo $$status > $(RELEASE_LOGS)/$@.status; \
+	@level=$(lastword $(subst -, ,$@)); step=$(subst -$(lastword $(subst -, ,$@)),,$@); \
+	if [ $$step != release-views ] && ! $(call release_again,$(lastword $(subst -, ,$@))); then \
+	  tail -1 $(RELEASE_LOGS)/release-inputs-$$level.log > $(RELEASE_LOGS)/$@.log; status=0; \
+	else \
+	  { if [ $$step = release-signoff ]; then cat $(RELEASE_LOGS)/release-inputs-$$level.log 2>/dev/null; fi; \
+	    $(MAKE) -j1 --no-print-directory LEVEL=$$level NUM_CORES=$(NUM_CORES) \
+	      MODEL_THREADS=$(RELEASE_MODEL_THREADS.$(lastword $(subst -, ,$@))) $$step; } > $(RELEASE_LOGS)/$@.log 2>&1; \
+	  status=$$?; \
+	fi; \
+	echo $$status > $(RELEASE_LOGS)/$@.status; \
 	echo "$$(date +%H:%M:%S) end $@, exit $$status"
 
 ifneq ($(LEVEL_TOP),$(LEVEL))
