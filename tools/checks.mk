@@ -12,6 +12,7 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
 RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESCRIPTION)"))["files"]))' 2>/dev/null)
 RTL_MODELS  := sim/asap7_cells.v sim/fakeram_256x64.v
+RTL_ROOT    := $(patsubst %rtl/,%,$(dir $(firstword $(RTL_SOURCES))))
 NET_MODELS   = $(CHECKS)/cells.v sim/fakeram_256x64.v
 
 .PHONY: scan-shift scan-shift-test reset-4state reset-4state-test clock-switch clock-switch-test
@@ -50,9 +51,10 @@ reset-4state-test:
 	@mkdir -p $(CHECKS)/tests
 	rm -rf $(CHECKS)/tests/reset_removed
 	mkdir -p $(CHECKS)/tests/reset_removed
-	cp -r rtl $(CHECKS)/tests/reset_removed/
+	cp -r $(RTL_ROOT)rtl $(CHECKS)/tests/reset_removed/
 	patch -s -p1 -d $(CHECKS)/tests/reset_removed < tests/cases/reset_removed.patch
-	! $(SIM) --top reset_tb $(RTL_MODELS) $(addprefix $(CHECKS)/tests/reset_removed/,$(RTL_SOURCES)) \
+	! $(SIM) --top reset_tb $(RTL_MODELS) \
+	  $(addprefix $(CHECKS)/tests/reset_removed/,$(patsubst $(RTL_ROOT)%,%,$(RTL_SOURCES))) \
 	  tests/reset_tb.sv > $(CHECKS)/tests/reset_removed.log 2>&1
 	grep "^FAIL  m_axis_tvalid unknown" $(CHECKS)/tests/reset_removed.log
 
