@@ -451,8 +451,11 @@ The findings are listed in the order in which they were raised.
        check.
      - medium
      - The reset check depends on the RTL that it reads, so the copy is made
-       again from the damaged source before the check runs.
-     - ``release-2.1``: fault ``reset_removed`` of ``upe8_eco1`` caught
+       again from the damaged source before the check runs. Its own test
+       (``make reset-4state-test``) patches the rtl folder that the
+       design's file list points into.
+     - ``make LEVEL=upe8_eco1 reset-4state-test``, ``release-2.1``: fault
+       ``reset_removed`` of ``upe8_eco1`` caught
    * - E8
      - The stall comparison of the two sizes confined the bearers to slots 0
        to 1,791, which fill the same 7 banks at both sizes, so it showed
