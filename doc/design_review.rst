@@ -21,7 +21,7 @@ derivative ``upe8`` against the released block added U1 to U5. A reading of
 the hand-off timing models against flat timing, port by port and clock pin
 by clock pin, and of the derivative's record and stall figures, added M1 to
 M7 for release 2.0. A reading of the plan for functional ECO 1 of ``upe8``
-(``upe8_eco1``) added E1 to E5, and its runs added E6 to E8 for release
+(``upe8_eco1``) added E1 to E5, and its runs added E6 to E9 for release
 2.1.
 
 2. Findings
@@ -467,3 +467,13 @@ The findings are listed in the order in which they were raised.
        10,000 packets over seeds 1 to 8 (specification, section 12.4).
      - ``make bench-stalls-table``, ``make bench-stalls`` and
        ``bench-stalls-test`` in CI
+   * - E9
+     - The ECO stage named its new flip-flops with plain brackets, while the
+       database escapes the brackets of every synthesized name. Sign-off's
+       extraction then wrote SPEF names that its timer could not find, and
+       the power check stopped.
+     - medium
+     - ``flow/eco_patch.tcl`` escapes the brackets of every name that it
+       creates, as the database's Verilog reader does.
+     - ``upe8_eco1-01`` (section 6), ``release-2.1`` (power check of
+       ``upe8_eco1``)

@@ -33,8 +33,15 @@ set new_registers {}
 set touched_nets {}
 set removed_cells {}
 
+# The database keeps the brackets of a synthesized name escaped, as its
+# Verilog reader does, so that DEF, SPEF and netlist name the same object.
+proc odb_name {name} {
+  regsub -all {\\?([][])} $name {\\\1} escaped
+  return $escaped
+}
+
 proc eco_net {name source} {
-  odb::dbNet_create $::block $name
+  odb::dbNet_create $::block [odb_name $name]
 }
 
 proc eco_master {name} {
@@ -64,14 +71,14 @@ proc eco_register {name master gate output} {
   if {![regsub {^DFF([HL])QN(x[0-9]+)} $master {SDF\1\2} twin]} {
     utl::error FLW 972 "No scan twin of $master."
   }
-  set inst [odb::dbInst_create $::block [eco_master $twin] $name]
+  set inst [odb::dbInst_create $::block [eco_master $twin] [odb_name $name]]
   eco_connect_pin $inst QN $output
   lappend ::new_insts $inst
   lappend ::new_registers [list $inst $gate]
 }
 
 proc eco_cell {name master pins} {
-  set inst [odb::dbInst_create $::block [eco_master $master] $name]
+  set inst [odb::dbInst_create $::block [eco_master $master] [odb_name $name]]
   foreach {pin net} $pins {
     eco_connect_pin $inst $pin $net
   }

@@ -135,26 +135,27 @@ corner, as the released ECO stage does (extraction and the open timer,
 ::
 
     mode     corner     setup in      hold in    setup out     hold out
-    func_a   slow         +37.91       +11.41       +36.57       +11.40
+    func_a   slow         +37.91       +11.41       +36.74       +11.40
     func_a   typ         +159.29        +5.76      +159.29        +5.74
-    func_a   fast        +227.90        +1.98      +227.22        +1.55
-    func_b   slow        +349.91       +11.41      +348.57       +11.40
+    func_a   fast        +227.90        +1.98      +227.04        +1.55
+    func_b   slow        +349.91       +11.41      +348.74       +11.40
     func_b   typ         +471.22        +5.76      +471.29        +5.74
-    func_b   fast        +539.90        +1.98      +539.22        +1.55
+    func_b   fast        +539.90        +1.98      +539.04        +1.55
     shift    slow        +522.23       +11.41      +522.21       +11.40
     shift    typ         +646.47        +5.76      +646.46        +5.74
     shift    fast        +713.98        +1.98      +713.97        +1.55
     after the ECO: 0 failing ends, 0 slew or capacitance violations
 
-Setup lost 1.3 ps in func_a at SS and hold 0.4 ps at FF. Nothing needed
+Setup lost 1.2 ps in func_a at SS and hold 0.4 ps at FF. Nothing needed
 repair. Skew, insertion and the port paths are read again by the whole
 sign-off and the own checks of release 2.1.
 
 5. Time
 =======
 
-The stage took 5 minutes 25 seconds at 8 threads from an empty folder, of
-which the change itself (cone comparison, patch, route, fill, GDS and chain
+The stage took 5 minutes 25 seconds at 8 threads from an empty folder in
+its first build (5 minutes 51 seconds for the build of section 6, beside
+other runs), of which the change itself (cone comparison, patch, route, fill, GDS and chain
 listing) took 45 seconds. The rest was synthesis (19 s) and the two timing
 readings (about 2 minutes each). The full layout of ``upe8`` on the same
 machine, from synthesis to its ECO stage, took 4 minutes 51 seconds, with
@@ -172,7 +173,27 @@ GDS, DEF, listing    16
 timing after         123
 ==================== ==========
 
-6. Not done here
+6. Names of the new flip-flops
+==============================
+
+The first layout of this run named the four new flip-flops as the
+synthesized netlist spells them, with plain brackets
+(``u_banks.ctx_static[58]$_DFF_P_``), while the database keeps the
+brackets of every synthesized name escaped, as its Verilog reader does
+(``u_banks.ctx_static\[57\]$_DFF_P_``). Sign-off's extraction then wrote
+SPEF names that its timer could not find in the netlist, and the power
+check of the record run stopped:
+
+::
+
+    error run: the parasitics do not fit the layout (net u_banks.ctx_static\[58\]$_DFF_P_ not found)
+
+``flow/eco_patch.tcl`` now escapes the brackets of every name that it
+creates. The layout above is the one built with that fix. Its route
+differs slightly from the first, which read +36.57 ps in func_a at SS,
+and the cells, places, fill and rerouted nets are the same.
+
+7. Not done here
 ================
 
 The equivalence of the ECO's netlist with the resynthesized one, the whole
