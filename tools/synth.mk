@@ -44,3 +44,22 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(LEVEL_ENV) gatesyn tools/eqcheck.tcl $(EQ_NETLIST) $$folder > $$folder/prepare.log 2>&1 && \
 	cd $$folder && eqcheck --config job.yaml > run.log 2>&1; \
 	status=$$?; grep -h "Verdict" $$folder/run.log; exit $$status
+
+# Registers whose next state differs between two synthesized netlists of one
+# top, proved by the equivalence checker and written one INSTANCE/D a line:
+# $(call netlist_difference,FROZEN,NEW,FOLDER) writes FOLDER/points.txt. A
+# point that rests on a register that only one netlist has is not compared
+# in full, so the list is a lower bound that the ECO's cone comparison adds
+# to.
+NETLIST_DIFF_TOOLS := tools/eqcheck_netlists.tcl tools/eqcheck_points.py
+
+define netlist_difference
+	@folder=$$(realpath -m $(3)) && \
+	rm -rf $$folder && mkdir -p $$folder && \
+	$(LEVEL_ENV) gatesyn tools/eqcheck_netlists.tcl $(1) $(2) $$folder \
+	  > $$folder/prepare.log 2>&1 || { tail -5 $$folder/prepare.log; exit 1; }; \
+	cd $$folder && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h "Verdict" run.log; \
+	case $$status in 0|1) ;; *) echo "equivalence checker ended with $$status"; exit 1 ;; esac
+	python3 tools/eqcheck_points.py $(3)/report.json $(3)/points.txt
+endef
