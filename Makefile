@@ -641,8 +641,9 @@ release-checks:
 # Every level from one make release. Each builds at the pinned thread count,
 # so that upe and upe8 come out equal to their recorded layouts, and the ECO
 # of upe8 builds from upe8's copy. Each step keeps its log and exit status in
-# build/release, and the release fails if any step did. At most two whole
-# sign-offs run side by side: upe and the ECO first, upe8 after upe.
+# build/release, and the release fails if any step did. The two levels
+# build side by side. At most two whole sign-offs run side by side: upe and
+# the ECO first, upe8 after upe.
 RELEASE_LEVELS := upe upe8 upe8_eco1
 RELEASE_STEPS  := views signoff checks
 RELEASE_LOGS   := $(BUILD)/release
@@ -672,7 +673,6 @@ release:
 
 release-levels: $(foreach level,$(RELEASE_LEVELS),release-checks-$(level))
 
-release-views-upe8: release-views-upe
 release-views-upe8_eco1: release-views-upe8
 $(foreach level,$(RELEASE_LEVELS),release-signoff-$(level)): release-signoff-%: release-views-%
 release-signoff-upe8: release-signoff-upe

@@ -6,7 +6,7 @@
 writes the router commands that copy the changed cones into the frozen
 layout's netlist.
 
-    eco_cones.py FROZEN.v NEW.v LAYOUT.v OUT_DIR LIBERTY...
+    eco_cones.py [--changed PREFIX,...] [--ends FILE] FROZEN.v NEW.v LAYOUT.v OUT_DIR LIBERTY...
 
 Registers, clock gates and macros cut the netlists. Their inputs and the
 output ports are the ends. An end whose function differs between FROZEN and
@@ -18,6 +18,14 @@ sign-off prove the result, this script only finds the cones.
 Each changed end's cone is copied from NEW, gate by gate, until it reaches a
 net whose function the layout already has, a cut point or a port. The
 layout's gates that then drive nothing are removed.
+
+Random values rarely meet a wide compare, such as a register address, so a
+change behind one can look like no change. The ends listed in the file of
+--ends (INSTANCE/PIN a line, found different by a proof) are changed too.
+Inside the instances named by --changed (those whose RTL the patch touches)
+gates are always copied rather than matched to a layout net by their
+values, since a net can agree with another on every random value and still
+differ.
 """
 
 import gzip
@@ -355,8 +363,21 @@ def ends(netlist):
 
 
 def main():
-    frozen_path, new_path, layout_path, out_dir = sys.argv[1:5]
-    cells = read_liberty(sys.argv[5:])
+    arguments = sys.argv[1:]
+    prefixes = ()
+    proved = []
+    while arguments and arguments[0] in ("--changed", "--ends"):
+        if arguments[0] == "--changed":
+            prefixes = tuple(prefix + "." for prefix in arguments[1].split(",") if prefix)
+        else:
+            with open(arguments[1]) as handle:
+                for line in handle:
+                    if line.strip():
+                        name, _, pin = line.strip().rpartition("/")
+                        proved.append((name, pin))
+        arguments = arguments[2:]
+    frozen_path, new_path, layout_path, out_dir = arguments[:4]
+    cells = read_liberty(arguments[4:])
     functions = {}
     for master, cell in cells.items():
         if cell["sequential"]:
@@ -389,6 +410,12 @@ def main():
             continue
         if key not in frozen_ends or new_values.get(net, 0) != frozen_values.get(frozen_ends[key], 0):
             changed.append(key)
+    # Ends that the proof found different
+    for key in proved:
+        if key not in new_ends:
+            raise SystemExit(f"proved end {key[0]}/{key[1]} is not in {new_path}")
+    by_proof = [key for key in proved if key not in changed]
+    changed = sorted(set(changed) | set(proved))
     removed = sorted(name for name in frozen.instances
                      if frozen.is_cut(name) and name not in new.instances)
     if removed:
@@ -456,7 +483,8 @@ def main():
                     queue.append(name)
             return copies[net]
         value = new_values.get(net, 0)
-        if master.startswith(("TIEHI", "TIELO")) or value not in available:
+        if master.startswith(("TIEHI", "TIELO")) or value not in available or \
+                (prefixes and name.startswith(prefixes)):
             output = f"eco1_{len(new_nets)}"
             copies[net] = output
             new_nets.append((output, net))
@@ -550,7 +578,7 @@ def main():
     with open(os.path.join(out_dir, "cones.txt"), "w") as report:
         report.write(f"frozen   {frozen_path}\nnew      {new_path}\nlayout   {layout_path}\n")
         report.write(f"ends compared        {len(new_ends)}\n")
-        report.write(f"ends changed         {len(changed)}\n")
+        report.write(f"ends changed         {len(changed)}, {len(by_proof)} of them by the proof alone\n")
         report.write(f"registers added      {len(added)}\n")
         report.write(f"cells copied         {len(new_cells)}\n")
         report.write(f"cells removed        {len(dead)}\n")

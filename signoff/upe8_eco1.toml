@@ -54,6 +54,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 #   u_merge._06668_       AO32 and
 #   u_merge._06669_       AO221 of the merge's byte 42 bit 6 (data_reg[86] of
 #                         entries 0 and 1), rebuilt from the resynthesized cone
+#   u_ring._3404_ to _3413_, _3724_ to _3727_
+#                         the ring node's read answer bit 0 and status bits
+#                         26 and 27, rebuilt with the REVISION decode
 #   u_header.hdr6_rqi     the new rqi pipeline flops of header stages 6 and 7
 #   u_header.hdr7_rqi
 #   u_update.upd_static[58], u_banks.ctx_static[58]
@@ -67,24 +70,35 @@ except = [
   "u_merge._06668_",
   "u_merge._06668__225",
   "u_merge._06669_",
+  "u_ring._3404_",
+  "u_ring._3405_",
+  "u_ring._3407_",
+  "u_ring._3408_",
+  "u_ring._3409_",
+  "u_ring._3412_",
+  "u_ring._3413_",
+  "u_ring._3724_",
+  "u_ring._3725_",
+  "u_ring._3726_",
+  "u_ring._3727_",
   "u_header.hdr6_rqi$_DFF_P_",
   "u_header.hdr7_rqi$_DFF_P_",
   "u_update.upd_static[58]$_DFF_P_",
   "u_banks.ctx_static[58]$_DFF_P_",
 ]
-reason = "functional ECO 1 (reflective QoS): four gates of the old byte 42 cone are removed and four new flip-flops join the clock tree; every other start cell keeps its place"
+reason = "functional ECO 1 (reflective QoS and REVISION): fifteen gates of the old byte 42 and ring answer cones are removed and four new flip-flops join the clock tree; every other start cell keeps its place"
 
-# Bounds of the ECO itself, from its first run (runs/upe8_eco1-01.rst): 13
-# cells of the copied cones and 4 flip-flops added, the 4 gates above
-# removed, no start cell moved, and the nets that lost their wires (61) with
-# those that the detailed router touched around them (101 in all).
+# Bounds of the ECO itself, from its run (runs/upe8_eco1-01.rst): 84 cells
+# of the copied cones and 4 flip-flops added, the 15 gates above removed, no
+# start cell moved, and the nets that lost their wires (193) with those that
+# the detailed router touched around them (261 in all).
 [[goal]]
 figure = "cells_added"
-max = 17
+max = 88
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 15
 
 [[goal]]
 figure = "cells_moved"
@@ -92,7 +106,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 101
+max = 261
 
 # ------------------------------------------------------------------------------
 # Macros
