@@ -21,8 +21,7 @@ derivative ``upe8`` against the released block added U1 to U5. A reading of
 the hand-off timing models against flat timing, port by port and clock pin
 by clock pin, and of the derivative's record and stall figures, added M1 to
 M7 for release 2.0. A reading of the plan for functional ECO 1 of ``upe8``
-(``upe8_eco1``) added E1 to E5, and its runs added E6 to E9 for release
-2.1.
+(``upe8_eco1``) added E1 to E5, and its runs added E6 to E10.
 
 2. Findings
 ===========
@@ -390,7 +389,7 @@ The findings are listed in the order in which they were raised.
        written. Fill, reports, GDS and DEF always come from the patched
        database. A goal of the configuration allows no moved start cell.
      - ``upe8_eco1-01``: ``frozen`` placement passes, ``cells_moved`` 0, and
-       the GDS digest differs from release 2.0's; ``release-2.1``
+       the GDS digest differs from release 2.0's; ``upe8_eco1-signoff-01``
    * - E2
      - The own checks and faults would judge release 2.0. The scan-shift
        check reads a chain listing that only placement writes, and the
@@ -399,19 +398,19 @@ The findings are listed in the order in which they were raised.
      - The ECO stage writes the chain listing again from the patched
        database (``flow/scan_listing.tcl``), and every fault, own check and
        model check of ``signoff/upe8_eco1.toml`` names ``build/upe8_eco1``.
-     - ``release-2.1``: six faults of ``upe8_eco1`` caught, scan shift with
+     - ``upe8_eco1-signoff-01``: six faults of ``upe8_eco1`` caught, scan shift with
        the new chain lengths
    * - E3
      - The incremental route is not confined to the changed nets. The router
        also touches neighbouring wires, so a bound taken from the changed
        nets alone fails, and a new long net gets no antenna repair.
      - medium
-     - Rerouted nets are bounded by the figure of the first run (101, of
-       which 61 lost their wires). The antenna check runs after the route,
+     - Rerouted nets are bounded by the figure of the ECO's run (261, of
+       which 193 lost their wires). The antenna check runs after the route,
        with repair and a second detailed route when it finds any, before
        fill. Skew, insertion and port paths are read again in each mode by
        the whole sign-off and the own checks.
-     - ``upe8_eco1-01``, ``release-2.1`` (``nets_rerouted`` goal, clock
+     - ``upe8_eco1-01``, ``upe8_eco1-signoff-01`` (``nets_rerouted`` goal, clock
        checks, model check)
    * - E4
      - ``REVISION`` at 0x030 breaks the registers run, which expects status 3
@@ -454,7 +453,7 @@ The findings are listed in the order in which they were raised.
        again from the damaged source before the check runs. Its own test
        (``make reset-4state-test``) patches the rtl folder that the
        design's file list points into.
-     - ``make LEVEL=upe8_eco1 reset-4state-test``, ``release-2.1``: fault
+     - ``make LEVEL=upe8_eco1 reset-4state-test``, ``upe8_eco1-signoff-01``: fault
        ``reset_removed`` of ``upe8_eco1`` caught
    * - E8
      - The stall comparison of the two sizes confined the bearers to slots 0
@@ -475,5 +474,19 @@ The findings are listed in the order in which they were raised.
      - medium
      - ``flow/eco_patch.tcl`` escapes the brackets of every name that it
        creates, as the database's Verilog reader does.
-     - ``upe8_eco1-01`` (section 6), ``release-2.1`` (power check of
+     - ``upe8_eco1-01`` (section 6), ``upe8_eco1-signoff-01`` (power check of
        ``upe8_eco1``)
+   * - E10
+     - The cone comparison found changed ends by random values alone, which
+       never met the ring node's compare of a 14-bit address and the node
+       number. The ``REVISION`` read path looked unchanged and was left out
+       of the layout, and a net that agrees with another on every random
+       value could be taken for it.
+     - high
+     - The equivalence checker proves which registers differ between the
+       frozen and the resynthesized netlist (``netlist_difference``,
+       ``tools/synth.mk``), and those are changed ends too. Inside the
+       instances whose RTL the patch touches, every gate of a cone is
+       copied rather than matched to a layout net by its values.
+     - ``upe8_eco1-01`` (section 6: ``equiv``, ``rtl`` and ``gatesim``
+       failed on the layout without it and pass on the layout with it)

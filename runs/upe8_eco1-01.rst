@@ -29,28 +29,35 @@ the same database, DEF, netlist and GDS (``runs/layout-upe8_eco1.sha256``):
 
 The picture (``make LEVEL=upe8_eco1 eco-picture``) shows the block with
 routing and fill hidden, the nets that lost their wires in yellow and the
-added cells in red. The header and merge cones lie at the centre of the
-band between the macro rows. The bank cone's multiplexer reaches the
-static SRAMs of both rows, which gives the long nets to the north-west and
-south.
+added cells in red. The ring node's cone lies in the north gap between the
+macro rows, beside the ring pins. The header and merge cones lie at the
+centre of the band between the rows. The bank cone's multiplexer reaches
+the static SRAMs of both rows, which gives the long nets to the north-west
+and south.
 
 2. Cone
 =======
 
 The patched sources were synthesized by the released script and compared
-with release 2.0's synthesized netlist register by register
-(``scripts/eco_cones.py``, 8,192 random patterns per end, 47,031 ends).
-Two ends changed and four registers are new:
+with release 2.0's synthesized netlist in two ways. The equivalence checker
+proved which registers' next states differ (``netlist_difference`` in
+``tools/synth.mk``, 24 s), and ``scripts/eco_cones.py`` compared every end
+with random values (8,192 patterns, 47,031 ends) and found the new
+registers and the ends that rest on them, which the proof does not compare
+in full:
 
 ::
 
     ends compared        47031
-    ends changed         2
+    ends changed         5, 3 of them by the proof alone
     registers added      4
-    cells copied         13
-    cells removed        4
+    cells copied         84
+    cells removed        15
     changed  u_merge.g_entry[0].g_data[2].data_reg[86]$_DFF_P_/D
     changed  u_merge.g_entry[1].g_data[2].data_reg[86]$_DFF_P_/D
+    changed  u_ring.answer_data_q[0]$_SDFF_PP0_/D
+    changed  u_ring.out_data_q[26]$_SDFF_PP0_/D
+    changed  u_ring.out_data_q[27]$_SDFF_PP0_/D
     added    u_header.hdr6_rqi$_DFF_P_/D
     added    u_header.hdr7_rqi$_DFF_P_/D
     added    u_update.upd_static[58]$_DFF_P_/D
@@ -63,14 +70,26 @@ propagated that constant into the merge's multiplexer
 cone is the merge's, not the header's output alone. Static bit 58 in the
 update and bank stages was in release 2.0's synthesized netlist, but the
 layout flow had swept it as dead while the bit was reserved, so both of
-its flip-flops and the bank multiplexer of the bit are copied as well.
+its flip-flops and the bank multiplexer of the bit are copied as well. The
+ring node's answer bit 0 and status bits 26 and 27 carry ``REVISION``:
+value 1 and status 0 where release 2.0 answers status 3.
+
+The random values alone found only the first two ends. They never met the
+ring node's compare of a 14-bit address and the node number, so the
+``REVISION`` read path looked unchanged, and the first layout of this run
+left it out. Sign-off's ``equiv``, ``rtl`` and ``gatesim`` checks failed on
+it (section 6). Since then the proof's registers are changed ends too, and
+inside ``u_header`` and ``u_ring``, whose RTL the patch touches, every gate
+of a cone is copied rather than matched to a layout net by its random
+values, since a net can agree with another on every random value and still
+differ.
 
 3. Cells and nets
 =================
 
 The cones were copied into the database (``flow/eco_patch.tcl``) with all
 174,864 start cells locked. Each new cell went to the centre of the cells
-it connects, 167 fill cells gave way around those places, and the new
+it connects, 503 fill cells gave way around those places, and the new
 cells were legalized into the freed sites. The start cells were set back
 to placed before anything was written.
 
@@ -80,16 +99,17 @@ Change               Count Cells
 flip-flops added     4     ``SDFHx1`` (scan twin of the synthesized
                            ``DFFHQNx1``): ``hdr6_rqi``, ``hdr7_rqi``,
                            ``upd_static[58]``, ``ctx_static[58]``
-gates added          13    4 ``INVx1``, 2 ``AO32x1``, 2 ``AO222x2``,
-                           ``AO221x1``, ``NAND2x1``, ``OR5x1``, ``OR3x1``
-                           (names ``eco1_*``)
-cells removed        4     ``u_header._2147__108`` and ``u_merge._06668__225``
-                           (``TIELOx1``), ``u_merge._06668_`` (``AO32x1``),
-                           ``u_merge._06669_`` (``AO221x1``)
+gates added          84    70 in ``u_ring``, 6 in ``u_header``, 5 in
+                           ``u_banks``, 2 in ``u_merge``, 1 in ``u_update``
+                           (names ``eco1_*``), 30 of them inverters
+cells removed        15    ``u_header._2147__108`` and ``u_merge._06668__225``
+                           (``TIELOx1``), ``u_merge._06668_`` and
+                           ``_06669_``, and 11 gates of the ring node's
+                           answer (``u_ring._3404_`` to ``_3413_``,
+                           ``_3724_`` to ``_3727_``)
 cells resized        0
 start cells moved    0
-fill removed         167
-fill placed          173   prefix ``ECO1_FILL_``
+fill removed         503
 ==================== ===== ==================================================
 
 Each new flip-flop took the leaf of its clock gate nearest to it and joined
@@ -107,23 +127,24 @@ The chain listing was written again from the patched database
 chain 20 from 710 to 713, with 22,332 in all against 22,328. The same
 script on release 2.0's database gives its listing exactly.
 
-61 nets lost their wires and were routed again with the global router in
+193 nets lost their wires and were routed again with the global router in
 incremental mode and the detailed router, which left no violation. The
 antenna check found no violation, so no repair or second route was
-needed. The frozen check of sign-off (``signoff run --only frozen,goals``)
-counts 101 nets whose wires differ from the start DEF, the 61 and those that
-the detailed router moved around them:
+needed. The frozen check of sign-off (``signoff run --only
+frozen,equiv,rtl,gatesim``) counts 261 nets whose wires differ from the
+start DEF, the 193 and those that the detailed router moved around them:
 
 ::
 
-    PASS  frozen       7 of 7 items passed, 130 s
-            note: placement: frozen.except allows 4 changes
+    PASS  equiv        6 of 6 items passed, 142 s
+    PASS  frozen       7 of 7 items passed, 162 s
+            note: placement: frozen.except allows 15 changes
             note: clock_tree: frozen.except allows 4 changes
-    cells_added 17, cells_removed 4, cells_resized 0, cells_moved 0, nets_rerouted 101
+    PASS  rtl          6 of 6 items passed, 163 s
+    PASS  gatesim      24 of 24 items passed, 384 s
+    cells_added 88, cells_removed 15, cells_resized 0, cells_moved 0, nets_rerouted 261
 
-These figures bound the goals of ``signoff/upe8_eco1.toml``, whose four
-items passed in the same run. The run's other goals, the limits' own, had
-no figures there, since it ran no bench and no layout check.
+These figures bound the goals of ``signoff/upe8_eco1.toml``.
 
 4. Timing
 =========
@@ -135,66 +156,81 @@ corner, as the released ECO stage does (extraction and the open timer,
 ::
 
     mode     corner     setup in      hold in    setup out     hold out
-    func_a   slow         +37.91       +11.41       +36.74       +11.40
-    func_a   typ         +159.29        +5.76      +159.29        +5.74
-    func_a   fast        +227.90        +1.98      +227.04        +1.55
-    func_b   slow        +349.91       +11.41      +348.74       +11.40
-    func_b   typ         +471.22        +5.76      +471.29        +5.74
-    func_b   fast        +539.90        +1.98      +539.04        +1.55
-    shift    slow        +522.23       +11.41      +522.21       +11.40
+    func_a   slow         +37.91       +11.41       +36.78       +11.44
+    func_a   typ         +159.29        +5.76      +159.28        +5.74
+    func_a   fast        +227.90        +1.98      +228.08        +1.75
+    func_b   slow        +349.91       +11.41      +348.78       +11.44
+    func_b   typ         +471.22        +5.76      +471.28        +5.74
+    func_b   fast        +539.90        +1.98      +540.08        +1.75
+    shift    slow        +522.23       +11.41      +522.20       +11.44
     shift    typ         +646.47        +5.76      +646.46        +5.74
-    shift    fast        +713.98        +1.98      +713.97        +1.55
+    shift    fast        +713.98        +1.98      +713.96        +1.75
     after the ECO: 0 failing ends, 0 slew or capacitance violations
 
-Setup lost 1.2 ps in func_a at SS and hold 0.4 ps at FF. Nothing needed
+Setup lost 1.1 ps in func_a at SS and hold 0.2 ps at FF. Nothing needed
 repair. Skew, insertion and the port paths are read again by the whole
-sign-off and the own checks of release 2.1.
+sign-off and the own checks.
 
 5. Time
 =======
 
-The stage took 5 minutes 25 seconds at 8 threads from an empty folder in
-its first build (5 minutes 51 seconds for the build of section 6, beside
-other runs), of which the change itself (cone comparison, patch, route, fill, GDS and chain
-listing) took 45 seconds. The rest was synthesis (19 s) and the two timing
-readings (about 2 minutes each). The full layout of ``upe8`` on the same
-machine, from synthesis to its ECO stage, took 4 minutes 51 seconds, with
-one timing reading.
+A build of the stage's layout from an empty folder took 4 minutes 8
+seconds at 8 threads, and the timing after it 2 minutes 16 seconds, 6
+minutes 24 seconds in all. The change itself (proof, cone comparison,
+patch, route, fill, GDS, DEF and chain listing) took 73 seconds of it. The
+full layout of ``upe8`` on the same machine, from synthesis to its ECO
+stage, took 4 minutes 51 seconds, with one timing reading.
 
 ==================== ==========
 Step                 Time (s)
 ==================== ==========
-sources and copy     11
-synthesis            19
-cone comparison      26
-timing before        117
-patch, route, fill   3
-GDS, DEF, listing    16
-timing after         123
+digests and copy     15
+synthesis            20
+proof                20
+cone comparison      27
+timing before        139
+patch, route, fill   6
+GDS, DEF, listing    20
+timing after         136
 ==================== ==========
 
-6. Names of the new flip-flops
+6. Earlier layouts of this run
 ==============================
 
-The first layout of this run named the four new flip-flops as the
-synthesized netlist spells them, with plain brackets
-(``u_banks.ctx_static[58]$_DFF_P_``), while the database keeps the
-brackets of every synthesized name escaped, as its Verilog reader does
-(``u_banks.ctx_static\[57\]$_DFF_P_``). Sign-off's extraction then wrote
-SPEF names that its timer could not find in the netlist, and the power
-check of the record run stopped:
+Two earlier layouts were built and set aside.
+
+The first named the four new flip-flops as the synthesized netlist spells
+them, with plain brackets (``u_banks.ctx_static[58]$_DFF_P_``), while the
+database keeps the brackets of every synthesized name escaped, as its
+Verilog reader does (``u_banks.ctx_static\[57\]$_DFF_P_``). Sign-off's
+extraction then wrote SPEF names that its timer could not find in the
+netlist, and the power check stopped:
 
 ::
 
     error run: the parasitics do not fit the layout (net u_banks.ctx_static\[58\]$_DFF_P_ not found)
 
 ``flow/eco_patch.tcl`` now escapes the brackets of every name that it
-creates. The layout above is the one built with that fix. Its route
-differs slightly from the first, which read +36.57 ps in func_a at SS,
-and the cells, places, fill and rerouted nets are the same.
+creates.
+
+The second lacked the ring node's ``REVISION`` path (section 2). Sign-off
+run on it with the checks other than the constraint audit, and three
+checks failed:
+
+::
+
+    FAIL  gatesim      23 of 24 items passed, 997 s
+            fail final/test=rqi_revision: fails from seed1, seed2, seed3, ones: BENCH FAIL REVISION read gave status 3 data 00000000 after power-on, ...
+    FAIL  equiv        5 of 6 items passed, 1001 s
+            fail registers: 3 of 22370 registers' next states differ from the synthesised netlist: u_ring.answer_data_q[0], u_ring.out_data_q[26], u_ring.out_data_q[27]
+    FAIL  rtl          5 of 6 items passed, 1366 s
+
+Its other checks passed (structure, grid, frozen, macros, crossings, lvs,
+parasitics, ir, drc). Both earlier layouts had 17 cells added, 4 removed and
+101 nets rerouted, and read +36.57 and +36.74 ps in func_a at SS.
 
 7. Not done here
 ================
 
-The equivalence of the ECO's netlist with the resynthesized one, the whole
-sign-off and the own checks on this layout are in ``release-2.1``.
+The whole sign-off and the own checks on this layout are recorded
+separately.
