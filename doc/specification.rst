@@ -952,8 +952,8 @@ held to release 2.0's digests, so the outline, pins, macros, clock tree and
 the placement of every cell that the change does not remove are kept. The
 patched RTL is synthesized by the released synthesis script. The registers and outputs
 whose fan-in differs are found by comparing the two netlists register by
-register, their cones are copied into the database and the gates left
-without a load are removed. Each new flip-flop takes a leaf of the clock
+register, by a proof and by random values, their cones are copied into the
+database and the gates left without a load are removed. Each new flip-flop takes a leaf of the clock
 gate that the resynthesized netlist puts it behind, and not of the
 flip-flops it happens to be placed among, and joins the scan chain that
 passes that leaf group. The chain listing is then written again from the

@@ -55,8 +55,13 @@ example, and its figures stand in ``runs/upe8_eco1-01.rst``.
 4. Run the ECO stage, ``make LEVEL=<design> eco`` (``layout.mk``). It
    copies ``build/<level>/eco.*`` after checking them against the level's
    recorded digests, synthesizes the patched sources with the released
-   synthesis script, and compares the two netlists register by register
-   (``scripts/eco_cones.py``). The cones whose fan-in differs are copied
+   synthesis script, and compares the two netlists register by register,
+   by a proof of the equivalence checker (``netlist_difference`` in
+   ``tools/synth.mk``) and by random values (``scripts/eco_cones.py``). The
+   proof is needed: random values never meet a wide compare such as a
+   register address, and the first layout of ECO 1 lacked its
+   ``REVISION`` path for that reason. Gates inside the instances whose RTL
+   the patch touches (``ECO_CHANGED`` in ``layout.mk``) are always copied. The cones whose fan-in differs are copied
    into the database and the gates left without a load are removed
    (``flow/eco_patch.tcl``). Every start cell is locked while the new cells
    are placed into the sites of the fill that gives way, and set back to
