@@ -21,7 +21,7 @@ derivative ``upe8`` against the released block added U1 to U5. A reading of
 the hand-off timing models against flat timing, port by port and clock pin
 by clock pin, and of the derivative's record and stall figures, added M1 to
 M7 for release 2.0. A reading of the plan for functional ECO 1 of ``upe8``
-(``upe8_eco1``) added E1 to E5, and its runs added E6 to E10.
+(``upe8_eco1``) added E1 to E5, and its runs added E6 to E12.
 
 2. Findings
 ===========
@@ -490,3 +490,21 @@ The findings are listed in the order in which they were raised.
        copied rather than matched to a layout net by its values.
      - ``upe8_eco1-01`` (section 6: ``equiv``, ``rtl`` and ``gatesim``
        failed on the layout without it and pass on the layout with it)
+   * - E11
+     - The block's abstract carries the implant shapes (LVTN, LVTP, SLVTN,
+       SLVTP) as obstructions, so it changes with every gate or fill of
+       another threshold voltage. The plan took the LEF to stay equal
+       because no pin or strap moves. Seven copied gates were SLVT and the
+       fill placer put SLVT fill into LVT gaps, and the LEF differed.
+     - medium
+     - Only LVT fill gives way, copied gates take their LVT versions and
+       new fill is LVT, so the implant shapes stay as released.
+     - ``make LEVEL=upe8_eco1 handoff-lef-check`` (equal to release 2.0's
+       LEF), ``upe8_eco1-01`` (section 6)
+   * - E12
+     - Copied gates read the ring number ports directly, where the rest of
+       the block reads them behind the ports' input buffers.
+     - low
+     - ``scripts/eco_cones.py`` connects a copied gate to the output of the
+       port's input buffer.
+     - ``electrical`` of ``upe8_eco1-signoff-01`` (port buffers)

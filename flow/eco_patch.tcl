@@ -77,7 +77,10 @@ proc eco_register {name master gate output} {
   lappend ::new_registers [list $inst $gate]
 }
 
+# New gates and fill take the rows' threshold voltage, so that the implant
+# shapes, and with them the block's abstract, stay as released.
 proc eco_cell {name master pins} {
+  regsub {_SL$} $master {_L} master
   set inst [odb::dbInst_create $::block [eco_master $master] [odb_name $name]]
   foreach {pin net} $pins {
     eco_connect_pin $inst $pin $net
@@ -173,7 +176,7 @@ foreach inst $new_insts {
   }
   lassign [dict get $target [$inst getName]] x y
   foreach other [$block getInsts] {
-    if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+    if {[[$other getMaster] getType] ne "CORE_SPACER" || ![string match *_L [[$other getMaster] getName]]} {
       continue
     }
     set box [$other getBBox]
@@ -356,6 +359,18 @@ if {$antennas > 0} {
 }
 
 filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
+
+# Only fill and gates of the rows' threshold voltage gave way, so the new
+# fill takes it too, whatever its neighbours.
+set refilled 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ECO1_FILL_* [$inst getName]] && [regsub {_SL$} $master_name {_L} row_master]} {
+    $inst swapMaster [eco_master $row_master]
+    incr refilled
+  }
+}
+puts "ECO: $refilled new fill cells take the rows' threshold voltage"
 global_connect
 check_placement
 

@@ -89,8 +89,13 @@ differ.
 
 The cones were copied into the database (``flow/eco_patch.tcl``) with all
 174,864 start cells locked. Each new cell went to the centre of the cells
-it connects, 503 fill cells gave way around those places, and the new
-cells were legalized into the freed sites. The start cells were set back
+it connects, 493 fill cells gave way around those places, and the new
+cells were legalized into the freed sites. Only fill of the rows' threshold
+voltage (LVT) gave way, the copied gates take their LVT versions (seven
+were SLVT in the synthesized netlist), and the new fill is LVT too, so
+that the implant shapes, which the block's abstract carries as
+obstructions, stay as released. A copied gate that reads an input port
+reads it behind the port's input buffer, as the rest of the block does. The start cells were set back
 to placed before anything was written.
 
 ==================== ===== ==================================================
@@ -109,7 +114,7 @@ cells removed        15    ``u_header._2147__108`` and ``u_merge._06668__225``
                            ``_3724_`` to ``_3727_``)
 cells resized        0
 start cells moved    0
-fill removed         503
+fill removed         493
 ==================== ===== ==================================================
 
 Each new flip-flop took the leaf of its clock gate nearest to it and joined
@@ -156,18 +161,18 @@ corner, as the released ECO stage does (extraction and the open timer,
 ::
 
     mode     corner     setup in      hold in    setup out     hold out
-    func_a   slow         +37.91       +11.41       +36.78       +11.44
-    func_a   typ         +159.29        +5.76      +159.28        +5.74
-    func_a   fast        +227.90        +1.98      +228.08        +1.75
-    func_b   slow        +349.91       +11.41      +348.78       +11.44
-    func_b   typ         +471.22        +5.76      +471.28        +5.74
-    func_b   fast        +539.90        +1.98      +540.08        +1.75
-    shift    slow        +522.23       +11.41      +522.20       +11.44
-    shift    typ         +646.47        +5.76      +646.46        +5.74
-    shift    fast        +713.98        +1.98      +713.96        +1.75
+    func_a   slow         +37.91       +11.41       +36.61       +11.41
+    func_a   typ         +159.29        +5.76      +159.62        +5.75
+    func_a   fast        +227.90        +1.98      +227.81        +1.65
+    func_b   slow        +349.91       +11.41      +348.61       +11.41
+    func_b   typ         +471.22        +5.76      +471.62        +5.75
+    func_b   fast        +539.90        +1.98      +539.81        +1.65
+    shift    slow        +522.23       +11.41      +522.21       +11.41
+    shift    typ         +646.47        +5.76      +646.46        +5.75
+    shift    fast        +713.98        +1.98      +713.96        +1.65
     after the ECO: 0 failing ends, 0 slew or capacitance violations
 
-Setup lost 1.1 ps in func_a at SS and hold 0.2 ps at FF. Nothing needed
+Setup lost 1.3 ps in func_a at SS and hold 0.3 ps at FF. Nothing needed
 repair. Skew, insertion and the port paths are read again by the whole
 sign-off and the own checks.
 
@@ -197,7 +202,7 @@ timing after         136
 6. Earlier layouts of this run
 ==============================
 
-Two earlier layouts were built and set aside.
+Three earlier layouts were built and set aside.
 
 The first named the four new flip-flops as the synthesized netlist spells
 them, with plain brackets (``u_banks.ctx_static[58]$_DFF_P_``), while the
@@ -226,8 +231,25 @@ checks failed:
     FAIL  rtl          5 of 6 items passed, 1366 s
 
 Its other checks passed (structure, grid, frozen, macros, crossings, lvs,
-parasitics, ir, drc). Both earlier layouts had 17 cells added, 4 removed and
+parasitics, ir, drc). Both these layouts had 17 cells added, 4 removed and
 101 nets rerouted, and read +36.57 and +36.74 ps in func_a at SS.
+
+The third had the ``REVISION`` path, and ``equiv``, ``rtl``, ``gatesim``
+and ``frozen`` passed on it. Its hand-off LEF differed from release 2.0's
+in the implant obstructions (LVTN, LVTP, SLVTN, SLVTP), since seven copied
+gates were SLVT and the fill placer had put SLVT fill into LVT gaps, and
+``make LEVEL=upe8_eco1 handoff-lef-check`` failed. Its whole sign-off,
+stopped after these lines, found two new ring gates on the ring number
+ports without the ports' input buffers:
+
+::
+
+    FAIL  electrical   18 of 19 items passed, 469 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: ring_node_id[0], ring_node_id[1]
+
+The stage now keeps the rows' threshold voltage and reads ports behind
+their buffers (section 3), and the hand-off LEF of the layout above equals
+release 2.0's.
 
 7. Not done here
 ================

@@ -466,8 +466,16 @@ def main():
             raise SystemExit(f"undriven net {net} in {new_path}")
         name, pin = driver
         if name == "":
-            copies[net] = net
-            return net
+            # an input port reaches the layout's logic through its buffer
+            buffers = [load for load in layout.loads.get(net, ())
+                       if load[0] not in ("", "=") and layout.instances[load[0]][0].startswith("BUF")]
+            if buffers:
+                buffer_master, buffer_pins = layout.instances[buffers[0][0]]
+                outputs = [buffer_pins[p] for p in cells[buffer_master]["outputs"] if p in buffer_pins]
+                copies[net] = outputs[0]
+            else:
+                copies[net] = net
+            return copies[net]
         master, pins = new.instances[name]
         if new.is_cut(name):
             if name in layout.instances:
