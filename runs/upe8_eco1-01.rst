@@ -179,24 +179,26 @@ sign-off and the own checks.
 5. Time
 =======
 
-A build of the stage's layout from an empty folder took 4 minutes 8
-seconds at 8 threads, and the timing after it 2 minutes 16 seconds, 6
-minutes 24 seconds in all. The change itself (proof, cone comparison,
-patch, route, fill, GDS, DEF and chain listing) took 73 seconds of it. The
-full layout of ``upe8`` on the same machine, from synthesis to its ECO
-stage, took 4 minutes 51 seconds, with one timing reading.
+A second build from an empty folder (``make BUILD=build2 LEVEL=upe8_eco1
+eco``, 8 threads) gave the same digests and chain listing. It ran beside
+the whole sign-off of this layout and took 7 minutes 40 seconds, of which
+the change itself (proof, cone comparison, patch, route, fill, GDS, DEF
+and chain listing) took 74 seconds and the two timing readings 5 minutes
+48 seconds. The full layout of ``upe8`` on the same machine, from
+synthesis to its ECO stage with one timing reading, took 4 minutes 51
+seconds on a machine without other work.
 
 ==================== ==========
 Step                 Time (s)
 ==================== ==========
-digests and copy     15
-synthesis            20
-proof                20
+digests and copy     13
+synthesis            25
+proof                23
 cone comparison      27
-timing before        139
-patch, route, fill   6
-GDS, DEF, listing    20
-timing after         136
+timing before        166
+patch, route, fill   7
+GDS, DEF, listing    17
+timing after         182
 ==================== ==========
 
 6. Earlier layouts of this run
