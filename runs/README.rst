@@ -50,6 +50,16 @@ upe8-signoff-01  whole sign-off     +37.9    0.0      +2.0      0        0   12,
 release-2.0      whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
 ================ ================== ======== ======== ========= ======== === ==========================
 
+ECO 1 of ``upe8`` (``upe8_eco1``) was made on a copy of release 2.0's
+database, read the same way.
+
+==================== ================== ======== ======== ========= ======== === ==========================
+Run                  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (cells + macros, um2)
+==================== ================== ======== ======== ========= ======== === ==========================
+upe8_eco1-01         ECO stage          +36.6    0.0      +1.6      \-       0   12,298 + 11,938
+upe8_eco1-signoff-01 whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
+==================== ================== ======== ======== ========= ======== === ==========================
+
 ``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.
 ``levels-01`` rebuilt the 7-bank layout with the scripts that take the
 level, equal to release 1.1's.

@@ -33,3 +33,20 @@ upe8,setup_slack_ns,0.037906
 upe8,synth_cells,53139
 upe8,timed_endpoints,142608
 upe8,wire_length_um,898374
+upe8_eco1,bench_backpressure_beats_per_cycle,0.8
+upe8_eco1,bench_egress_gbps,1024
+upe8_eco1,bench_latency_cycles,8
+upe8_eco1,cell_area_um2,12298.1
+upe8_eco1,core_area_um2,44565.7
+upe8_eco1,die_area_um2,45486.1
+upe8_eco1,excepted_endpoints,1998
+upe8_eco1,exceptions,26
+upe8_eco1,hold_slack_ns,0.001655
+upe8_eco1,latency_spread_cycles,0
+upe8_eco1,max_delays_ns,12.6
+upe8_eco1,period_ns,1
+upe8_eco1,power_mw,145.435
+upe8_eco1,setup_slack_ns,0.036611
+upe8_eco1,synth_cells,53147
+upe8_eco1,timed_endpoints,142632
+upe8_eco1,wire_length_um,900301

@@ -135,9 +135,11 @@ script on release 2.0's database gives its listing exactly.
 193 nets lost their wires and were routed again with the global router in
 incremental mode and the detailed router, which left no violation. The
 antenna check found no violation, so no repair or second route was
-needed. The frozen check of sign-off (``signoff run --only
-frozen,equiv,rtl,gatesim``) counts 261 nets whose wires differ from the
-start DEF, the 193 and those that the detailed router moved around them:
+needed. The frozen check of the whole sign-off (``upe8_eco1-signoff-01``)
+counts 249 nets whose wires differ from the start DEF, the 193 and those
+that the detailed router moved around them. On the third layout of
+section 6, which differed only in the threshold voltage of new gates and
+fill and in two port connections, it had counted 261, with these lines:
 
 ::
 
