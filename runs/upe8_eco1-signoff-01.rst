@@ -15,8 +15,8 @@ func_a, func_b and shift at SS, TT and FF, from 03:33 to 04:18 (45
 minutes). The run wrote the design's rows of ``runs/signoff.csv`` (17
 figures), so its own record check was not applicable, and it was not a
 release run, so the six faults of the own checks were not planted: sign-off
-plants them only under ``--release``. Release 2.1, which is to make that
-run from a clean checkout, has not been made.
+plants them only under ``--release``. Release 2.1 later made that run from
+a clean checkout, on the same layout (``runs/release-2.1.rst``).
 
 ::
 
