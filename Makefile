@@ -5,14 +5,29 @@
 # A level is the block (upe, release 1.x) or a derivative of it (upe8, the
 # same RTL at 8 banks). Each has its own design description, sign-off
 # configuration and build folder, with the router's work folder inside it,
-# so that levels build side by side: make LEVEL=upe8 place.
+# so that levels build side by side: make LEVEL=upe8 place. A design may
+# keep another level's top (LEVEL_TOP): ECO 1 of upe8 (upe8_eco1) and
+# revision B of upe8 (upe8b) are both cell upe8. LEVEL names the design, its
+# settings and its build folder, and LEVEL_TOP the cell.
 LEVEL     ?= upe
 DESCRIPTION.upe  := design.json
 DESCRIPTION.upe8 := designs/upe8.json
 DESCRIPTION.upe8_eco1 := designs/upe8_eco1.json
+DESCRIPTION.upe8b := designs/upe8b.json
 DESCRIPTION := $(or $(DESCRIPTION.$(LEVEL)),$(error unknown level $(LEVEL)))
 LEVEL_TOP.upe8_eco1 := upe8
+LEVEL_TOP.upe8b     := upe8
 LEVEL_TOP   := $(or $(LEVEL_TOP.$(LEVEL)),$(LEVEL))
+
+# A design that declares a frozen level is a functional ECO on that level's
+# database (eco/layout.mk). Every other design is built in full by the flow.
+ECO_FROM.upe8_eco1 := upe8
+ECO_FROM           := $(ECO_FROM.$(LEVEL))
+
+# The firmware revision of a design, where it has a REVISION register, is
+# the UPE_REVISION define of its bench in the design description.
+LEVEL_REVISION := $(shell python3 -c 'import json; d = json.load(open("$(DESCRIPTION)")); \
+                    print(" ".join(x.split("=")[1] for x in d["bench"]["defines"] if x.startswith("UPE_REVISION=")))')
 BUILD     := build
 RESULTS   := $(BUILD)/$(LEVEL)
 STAMPS    := $(RESULTS)/stamps
@@ -44,7 +59,7 @@ FLOW_WORK    := $(CURDIR)/$(RESULTS)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL_TOP)/base
 FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL_TOP) \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) LEVEL_TOP=$(LEVEL_TOP) \
                 WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) \
                 OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \
@@ -87,6 +102,7 @@ FLOORPLAN_INPUTS := $(BLOCK_NETLIST) $(SDC_SOURCES) tools/tools.mk flow/config.m
                     flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
                     flow/taps.tcl flow/clock_mux.tcl flow/pdn.tcl flow/bumps.tcl flow/save_stage.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/check_place.tcl
+GLOBAL_PLACE_INPUTS += $(if $(filter 1,$(shell sed -n 's/^export SPARE_CELLS *= *//p' flow/levels/$(LEVEL).mk 2>/dev/null)),flow/spares.tcl)
 PLACE_INPUTS := $(STAMPS)/global_place.sum
 CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/hold_cells.tcl
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.sum flow/global_route.tcl
@@ -239,7 +255,7 @@ endef
 eco: $(RESULTS)/eco.odb $(REPORTS)/eco_timing.rpt
 
 # A functional ECO of a frozen level has a stage of its own (eco/layout.mk).
-ifeq ($(LEVEL_TOP),$(LEVEL))
+ifeq ($(ECO_FROM),)
 $(RESULTS)/eco.odb: $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl flow/eco.tcl \
                     $(SDC_SOURCES)
 	rm -rf $(ECO_DIR)
@@ -420,6 +436,7 @@ netlist-checksum-test: $(SYNTH_NETLIST)
 LAYOUT_RECORD.upe  := runs/layout.sha256
 LAYOUT_RECORD.upe8 := runs/layout-upe8.sha256
 LAYOUT_RECORD.upe8_eco1 := runs/layout-upe8_eco1.sha256
+LAYOUT_RECORD.upe8b     := runs/layout-upe8b.sha256
 LAYOUT_RECORD      := $(LAYOUT_RECORD.$(LEVEL))
 
 layout-checksum: $(RESULTS)/eco.odb
@@ -605,6 +622,9 @@ include flow/check_models.mk
 include flow/docs.mk
 
 $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
+ifneq ($(LEVEL_REVISION),)
+$(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_revision.h
+endif
 
 #------------------------------------------------------------------------------
 # Release
@@ -729,7 +749,7 @@ $(RELEASE_TARGETS):
 	echo $$status > $(RELEASE_LOGS)/$@.status; \
 	echo "$$(date +%H:%M:%S) end $@, exit $$status"
 
-ifneq ($(LEVEL_TOP),$(LEVEL))
+ifneq ($(ECO_FROM),)
 include eco/layout.mk
 endif
 

@@ -33,7 +33,7 @@
     "files": ["build/upe8_eco1/src/model/upe_model.sv", "build/upe8_eco1/src/tb/upe_tb.sv"],
     "inc": [],
     "data": [],
-    "defines": ["UPE_TOP=upe8", "UPE_BANKS=8"],
+    "defines": ["UPE_TOP=upe8", "UPE_BANKS=8", "UPE_REVISION=1"],
     "timescale": "1ns/1ps",
     "seconds": 3,
     "plusargs": [

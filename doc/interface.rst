@@ -1,5 +1,6 @@
 .. ===========================================================================
-.. interface.rst : ports, words, registers and ring frames of upe
+.. interface.rst : ports, words, registers and ring frames of upe, upe8 and
+..                 their revisions (upe8_eco1, upe8b)
 .. ===========================================================================
 
 ====================================

@@ -2,14 +2,15 @@
 # config.mk  Layout flow settings of a level
 #==============================================================================
 
-# LEVEL comes from the top-level Makefile and names the top module. Settings
-# that differ between levels (outline, bump phase) stand in levels/LEVEL.mk.
+# LEVEL comes from the top-level Makefile and names the design, LEVEL_TOP
+# its top module where the two differ. Settings that differ between designs
+# (outline, bump phase, spare cells) stand in levels/LEVEL.mk.
 ifeq ($(strip $(LEVEL)),)
 $(error LEVEL is not set)
 endif
 
-export DESIGN_NAME     = $(LEVEL)
-export DESIGN_NICKNAME = $(LEVEL)
+export DESIGN_NAME     = $(or $(LEVEL_TOP),$(LEVEL))
+export DESIGN_NICKNAME = $(DESIGN_NAME)
 export PLATFORM        = asap7
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -83,7 +84,13 @@ export POST_PDN_TCL          = $(FLOW_DIR)/bumps.tcl
 export PLACE_DENSITY         = 0.60
 export SCAN_CHAINS           = 32
 
+# A design with spare cells places them ahead of the stitch, which then
+# takes the spare flip-flops into the chains.
+ifeq ($(SPARE_CELLS),1)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+else
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+endif
 
 #------------------------------------------------------------------------------
 # Clock tree

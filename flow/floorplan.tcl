@@ -2,6 +2,15 @@
 # floorplan.tcl  Die and core sized from the netlist
 #==============================================================================
 
+# The revision tie cells are kept ahead of the dead-logic removal and the
+# tie repair of this stage, which would take the eight unloaded ones and
+# rename the others. Only revision B of upe8 has them.
+set revision_ties [get_cells -quiet u_ring.u_revision.u_tie_*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
+puts "Floorplan: [llength $revision_ties] revision tie cells kept"
+
 # A fixed outline, once given as DIE_AREA and CORE_AREA, is kept as it is.
 if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {
   puts "Floorplan: fixed outline, die $::env(DIE_AREA), core $::env(CORE_AREA)"

@@ -91,8 +91,9 @@ reason = "functional ECO 1 (reflective QoS and REVISION): fifteen gates of the o
 # Bounds of the ECO itself, from its run (runs/upe8_eco1-01.rst): 84 cells
 # of the copied cones and 4 flip-flops added, the 15 gates above removed, no
 # start cell moved, and the nets that lost their wires (193) with those that
-# the detailed router touched around them, 261 in the trial layout before
-# the threshold voltage was kept and 249 in the layout signed off.
+# the detailed router touched around them, 249 in the layout signed off and
+# rebuilt equal (the trial layout before the threshold voltage was kept
+# rerouted 261).
 [[goal]]
 figure = "cells_added"
 max = 88
@@ -107,7 +108,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 261
+max = 249
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -50,3 +50,17 @@ module AO22x2_ASAP7_75t_L (Y, A1, A2, B1, B2);
 
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
+
+// ---------------------------------------------------------------------------
+// Tie cells (revision bits of upe8b)
+// ---------------------------------------------------------------------------
+
+module TIEHIx1_ASAP7_75t_L (H);
+  output H;
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (L);
+  output L;
+  assign L = 1'b0;
+endmodule
