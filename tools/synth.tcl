@@ -76,6 +76,15 @@ set_layout_estimate -figures {latency 0}
 set_dont_touch [get_cells u_clock_mux]
 set_dont_touch [get_cells *u_icg]
 
+# The revision tie cells stay under their names, loaded or not, so that a
+# metal-only change finds both cells of each pair. Only revision B of upe8
+# has them, and the pattern matches no cell in upe or upe8.
+set revision_ties [get_cells -quiet -hierarchical *u_tie_*]
+if {[llength $revision_ties] > 0} {
+    set_dont_touch $revision_ties
+}
+puts "synth.tcl: [llength $revision_ties] revision tie cells kept"
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
