@@ -55,11 +55,14 @@ SDC_SOURCES   := $(sort $(BLOCK_SDC) $(wildcard constraints/*.sdc constraints/*.
 # Stock flow
 #------------------------------------------------------------------------------
 
+# The flow reads the design's settings, or for an ECO those of its frozen
+# level, whose database it works on.
+FLOW_LEVEL   := $(or $(ECO_FROM),$(LEVEL))
 FLOW_WORK    := $(CURDIR)/$(RESULTS)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL_TOP)/base
 FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) LEVEL_TOP=$(LEVEL_TOP) \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(FLOW_LEVEL) LEVEL_TOP=$(LEVEL_TOP) \
                 WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) \
                 OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \

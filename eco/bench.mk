@@ -48,3 +48,56 @@ bench-eco1-test: $(BENCH_ECO1_SOURCE)/.patched
 	  $(BENCH_ECO1_TEST_LOG)
 	grep -E '^BENCH FAIL byte 42 of slot [0-9a-f]{3} reads 0x[0-3][0-9a-f] where 0x[4-7][0-9a-f] was expected \(downlink container, rqi 1, mode A, packet [0-9]+\) ' \
 	  $(BENCH_ECO1_TEST_LOG)
+
+#==============================================================================
+# Revision B (upe8b)
+#==============================================================================
+
+# The revision B bench and model expect the REVISION value of designs/upe8b.json.
+# They run rqi_revision on the upe8b sources, where it must pass, and on the
+# RTL of upe8_eco1, where REVISION reads 1 and the run must fail.
+BENCH_UPE8B_DESCRIPTION := designs/upe8b.json
+BENCH_UPE8B_DIR         := $(BUILD)/upe8b/bench
+BENCH_UPE8B_RUN         := +test=rqi_revision
+BENCH_UPE8B_MODELS      := sim/asap7_cells.v sim/fakeram_256x64.v
+BENCH_UPE8B_RTL         := $(shell python3 -c 'import json; d = json.load(open("$(BENCH_UPE8B_DESCRIPTION)")); \
+                             print(" ".join(d["files"]))' 2>/dev/null)
+BENCH_UPE8B_BENCH       := $(shell python3 -c 'import json; d = json.load(open("$(BENCH_UPE8B_DESCRIPTION)")); \
+                             print(" ".join(d["bench"]["files"]))' 2>/dev/null)
+BENCH_UPE8B_DEFINES     := $(shell python3 -c 'import json; d = json.load(open("$(BENCH_UPE8B_DESCRIPTION)")); \
+                             print(" ".join("+define+" + x for x in d["bench"]["defines"]))' 2>/dev/null)
+BENCH_UPE8B_ECO1_RTL    := $(shell python3 -c 'import json; d = json.load(open("designs/upe8_eco1.json")); \
+                             print(" ".join(d["files"]))' 2>/dev/null)
+
+# run RTL LOG
+define upe8b_run
+$(SIM_BASE) --top upe_tb $(BENCH_UPE8B_DEFINES) $(BENCH_UPE8B_MODELS) $(1) $(BENCH_UPE8B_BENCH) \
+  $(BENCH_UPE8B_RUN) > $(2) 2>&1
+endef
+
+.PHONY: bench-upe8b bench-upe8b-test
+
+bench-upe8b: $(BUILD)/upe8b/src/.patched
+	@mkdir -p $(BENCH_UPE8B_DIR)
+	test -n "$(BENCH_UPE8B_RTL)" -a -n "$(BENCH_UPE8B_BENCH)"
+	echo "$(BENCH_UPE8B_DEFINES)" | grep -q -- '+define+UPE_REVISION=2'
+	$(call upe8b_run,$(BENCH_UPE8B_RTL),$(BENCH_UPE8B_DIR)/upe8b.log)
+	grep -x 'BENCH PASS' $(BENCH_UPE8B_DIR)/upe8b.log
+
+# The only failures allowed are the REVISION reads, which must show 1 where 2
+# was expected after power-on and during a core reset in both modes.
+BENCH_UPE8B_TEST_LOG := $(BENCH_UPE8B_DIR)/eco1_rtl.log
+
+bench-upe8b-test: $(BUILD)/upe8b/src/.patched $(BUILD)/upe8_eco1/src/.patched
+	@mkdir -p $(BENCH_UPE8B_DIR)
+	test -n "$(BENCH_UPE8B_ECO1_RTL)" -a -n "$(BENCH_UPE8B_BENCH)"
+	$(call upe8b_run,$(BENCH_UPE8B_ECO1_RTL),$(BENCH_UPE8B_TEST_LOG))
+	! grep -x 'BENCH PASS' $(BENCH_UPE8B_TEST_LOG)
+	grep -E '^BENCH FAIL ([0-9]+ errors|too many errors)$$' $(BENCH_UPE8B_TEST_LOG)
+	grep '^BENCH FAIL REVISION read gave status 0 data 00000001 after power-on, expected status 0 and data 00000002 ' \
+	  $(BENCH_UPE8B_TEST_LOG)
+	grep '^BENCH FAIL REVISION read gave status 0 data 00000001 during core reset in mode A, expected status 0 and data 00000002 ' \
+	  $(BENCH_UPE8B_TEST_LOG)
+	grep '^BENCH FAIL REVISION read gave status 0 data 00000001 during core reset in mode B, expected status 0 and data 00000002 ' \
+	  $(BENCH_UPE8B_TEST_LOG)
+	! grep '^BENCH FAIL ' $(BENCH_UPE8B_TEST_LOG) | grep -v -E '^BENCH FAIL (REVISION read gave status 0 data 00000001 |[0-9]+ errors$$)'

@@ -1,3 +1,16 @@
+diff -ruN a/model/upe_model.sv b/model/upe_model.sv
+--- a/model/upe_model.sv
++++ b/model/upe_model.sv
+@@ -30,7 +30,8 @@
+   localparam bit [15:0] REG_REVISION        = 16'h030;
+ 
+   localparam bit [31:0] ID_BASE             = 32'h5550_4500;
+-  localparam bit [31:0] REVISION_VALUE      = 32'd1;
++  // from the design description, so the package does not compile without it
++  localparam bit [31:0] REVISION_VALUE      = `UPE_REVISION;
+   localparam bit [7:0]  TTL_RESET           = 8'd64;
+   localparam bit [31:0] UDP_PORTS_RESET     = 32'h0868_0868;
+ 
 diff -ruN a/rtl/upe_revision_ties.sv b/rtl/upe_revision_ties.sv
 --- a/rtl/upe_revision_ties.sv
 +++ b/rtl/upe_revision_ties.sv
@@ -97,3 +110,47 @@ diff -ruN a/rtl/upe_ring_node.sv b/rtl/upe_ring_node.sv
    upe_ring_core u_core (
      .clk                    (clk),
      .rst                    (rst),
+diff -ruN a/tb/upe_tb.sv b/tb/upe_tb.sv
+--- a/tb/upe_tb.sv
++++ b/tb/upe_tb.sv
+@@ -46,10 +46,12 @@
+   // Device under test
+   // ==========================================================================
+ 
+-  // UPE_TOP and UPE_BANKS come from the level's design description. The bench
+-  // does not compile without them, so it never tests a top that it guessed.
+-  localparam int       LEVEL_BANKS = `UPE_BANKS;
+-  localparam bit [1:0] NODE_ID     = 2'd1;
++  // UPE_TOP, UPE_BANKS and UPE_REVISION come from the level's design
++  // description. The bench does not compile without them, so it never tests a
++  // top that it guessed.
++  localparam int        LEVEL_BANKS    = `UPE_BANKS;
++  localparam bit [31:0] LEVEL_REVISION = `UPE_REVISION;
++  localparam bit [1:0]  NODE_ID        = 2'd1;
+ 
+   // Both resets start high and fall in power_on() 10 ps after time zero, ahead
+   // of every clock edge, so that the asynchronous resets see an edge whatever
+@@ -2482,9 +2484,9 @@
+     bit [1:0]  status;
+     bit [31:0] data;
+     read_register(REG_REVISION, status, data);
+-    if (status != STATUS_DONE || data !== REVISION_VALUE)
++    if (status != STATUS_DONE || data !== LEVEL_REVISION)
+       fail($sformatf("REVISION read gave status %0d data %08h %s, expected status 0 and data %08h", status, data,
+-                     when, REVISION_VALUE));
++                     when, LEVEL_REVISION));
+   endtask
+ 
+   // The core register read behind the REVISION read shows that the core was
+@@ -2501,9 +2503,9 @@
+     ring_wait(tag_ttl, answered);
+     if (!ring_answered[tag_revision])
+       fail($sformatf("REVISION read during core reset in %s not answered", mode_name()));
+-    else if (ring_status[tag_revision] != STATUS_DONE || ring_answer[tag_revision] !== REVISION_VALUE)
++    else if (ring_status[tag_revision] != STATUS_DONE || ring_answer[tag_revision] !== LEVEL_REVISION)
+       fail($sformatf("REVISION read gave status %0d data %08h during core reset in %s, expected status 0 and data %08h",
+-                     ring_status[tag_revision], ring_answer[tag_revision], mode_name(), REVISION_VALUE));
++                     ring_status[tag_revision], ring_answer[tag_revision], mode_name(), LEVEL_REVISION));
+     if (!answered || ring_status[tag_ttl] != STATUS_IN_RESET)
+       fail($sformatf("OUTER_TTL read beside REVISION gave status %0d, so the core was not seen in reset",
+                      ring_status[tag_ttl]));
