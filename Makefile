@@ -346,6 +346,16 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 	  RUN_LOG_NAME_STEM=picture_$* OPENROAD_EXE=$(OPENROAD) \
 	  PICTURE_DEF=$(CURDIR)/$(RESULTS)/$*.def PICTURE_FILE=$(CURDIR)/$@
 
+# The layout after the ECO stage with the spare clusters (full ones in one
+# colour, gate-only ones in another) and the revision ties marked
+$(RESULTS)/spares.png: $(RESULTS)/eco.odb flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_picture.tcl \
+	  RUN_LOG_NAME_STEM=spare_picture OPENROAD_EXE=$(OPENROAD) \
+	  PICTURE_DEF=$(CURDIR)/$(RESULTS)/eco.def PICTURE_FILE=$(CURDIR)/$@
+
+.PHONY: spare-picture
+spare-picture: $(RESULTS)/spares.png
+
 #------------------------------------------------------------------------------
 # Floorplan and scan targets
 #------------------------------------------------------------------------------
@@ -486,15 +496,21 @@ CLOCK_MODES   := func_a func_b shift
 
 include tools/checks.mk
 include tb/level.mk
+-include flow/spare_check.mk
 
 define judge
 grep -E '^(Mode|FIGURE|PASS|FAIL)' $(1).log > $(1).txt; cat $(1).txt; grep -q '^PASS' $(1).txt
 endef
 
-own-checks: scan-shift reset-4state clock-switch clock-tree slvt
+# Revision B adds the spare check (flow/spare_check.mk).
+OWN_CHECKS.upe8b      := spare-check
+OWN_CHECKS_TEST.upe8b := spare-check-test
+
+own-checks: scan-shift reset-4state clock-switch clock-tree slvt $(OWN_CHECKS.$(LEVEL))
 
 # Each check must fail once on a bad input of its own.
-own-checks-test: scan-shift-test reset-4state-test clock-switch-test clock-tree-test slvt-test
+own-checks-test: scan-shift-test reset-4state-test clock-switch-test clock-tree-test slvt-test \
+                 $(OWN_CHECKS_TEST.$(LEVEL))
 
 # Zero-delay models of the cells that the netlist uses
 $(CHECKS)/cells.v: $(CHECK_NETLIST) scripts/cell_models.tcl
@@ -565,9 +581,25 @@ CI_EXTRA.upe       := netlist-checksum netlist-checksum-test
 # routed database, which CI does not build.
 CI_FUNCTION.upe8_eco1 := lock,design,bench
 
+# Revision B runs its REVISION bench run on its own sources, where it must
+# pass, and on ECO 1's RTL, where it must fail, then its function group and
+# its flow to global placement with the spare cells, their equivalence and
+# the early sign-off.
+CI_FUNCTION.upe8b := lock,design,bench
+
 .PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early ci-eco ci-eco-level \
         $(addprefix ci-,$(CI_LEVELS))
-ci: ci-common ci-eco $(addprefix ci-,$(CI_LEVELS))
+ci: ci-common ci-eco ci-upe8b $(addprefix ci-,$(CI_LEVELS))
+
+.PHONY: ci-upe8b ci-upe8b-level
+ci-upe8b:
+	$(MAKE) -j1 --no-print-directory LEVEL=upe8b ci-upe8b-level > $(BUILD)/ci-upe8b.log 2>&1; \
+	status=$$?; cat $(BUILD)/ci-upe8b.log; exit $$status
+
+ci-upe8b-level:
+	$(MAKE) upe8b-sources upe8_eco1-sources
+	$(MAKE) bench-upe8b bench-upe8b-test
+	$(MAKE) ci-function ci-flow ci-equivalence ci-early power-sources-check
 
 ci-eco:
 	$(MAKE) -j1 --no-print-directory LEVEL=upe8_eco1 ci-eco-level > $(BUILD)/ci-upe8_eco1.log 2>&1; \
@@ -625,6 +657,35 @@ include flow/check_models.mk
 include flow/docs.mk
 
 $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
+
+# Revision B is a drop-in for upe8: the pins of its LEF, shapes and order,
+# must be those of upe8's. The check must fail on a copy with one pin shape
+# moved.
+LEF_PINS_FROM.upe8b := upe8
+LEF_PINS_FROM       := $(LEF_PINS_FROM.$(LEVEL))
+LEF_PINS_WORK       := $(RESULTS)/lef_pins
+lef_pins = awk '/^  PIN / { pin = $$2 } pin != "" { print } pin != "" && $$1 == "END" && $$2 == pin { pin = "" }' $(1) > $(2)
+
+ifneq ($(LEF_PINS_FROM),)
+RELEASE_VIEW_CHECKS += handoff-lef-pins
+
+$(BUILD)/$(LEF_PINS_FROM)/handoff/$(LEVEL_TOP).lef:
+	$(MAKE) --no-print-directory LEVEL=$(LEF_PINS_FROM) NUM_CORES=$(NUM_CORES) $@
+
+.PHONY: handoff-lef-pins handoff-lef-pins-test
+handoff-lef-pins: $(HANDOFF_DIR)/$(LEVEL_TOP).lef $(BUILD)/$(LEF_PINS_FROM)/handoff/$(LEVEL_TOP).lef
+	@mkdir -p $(LEF_PINS_WORK)
+	$(call lef_pins,$(BUILD)/$(LEF_PINS_FROM)/handoff/$(LEVEL_TOP).lef,$(LEF_PINS_WORK)/$(LEF_PINS_FROM).pins)
+	$(call lef_pins,$(HANDOFF_DIR)/$(LEVEL_TOP).lef,$(LEF_PINS_WORK)/$(LEVEL).pins)
+	test $$(grep -c '^  PIN ' $(LEF_PINS_WORK)/$(LEVEL).pins) -gt 0
+	cmp $(LEF_PINS_WORK)/$(LEF_PINS_FROM).pins $(LEF_PINS_WORK)/$(LEVEL).pins
+	@echo "PASS  $$(grep -c '^  PIN ' $(LEF_PINS_WORK)/$(LEVEL).pins) pins of $(LEVEL) equal those of $(LEF_PINS_FROM)"
+
+handoff-lef-pins-test: handoff-lef-pins
+	awk '!done && /^ *RECT / { $$2 = $$2 + 0.054; done = 1 } { print }' $(LEF_PINS_WORK)/$(LEVEL).pins \
+	  > $(LEF_PINS_WORK)/moved.pins
+	! cmp $(LEF_PINS_WORK)/$(LEF_PINS_FROM).pins $(LEF_PINS_WORK)/moved.pins
+endif
 ifneq ($(LEVEL_REVISION),)
 $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_revision.h
 endif
@@ -667,7 +728,7 @@ release-checks:
 # build/release, and the release fails if any step did. The two levels
 # build side by side. At most two whole sign-offs run side by side: upe and
 # the ECO first, upe8 after upe.
-RELEASE_LEVELS := upe upe8 upe8_eco1
+RELEASE_LEVELS := upe upe8 upe8_eco1 upe8b
 RELEASE_STEPS  := views signoff checks
 RELEASE_LOGS   := $(BUILD)/release
 RELEASE_TARGETS := $(foreach level,$(RELEASE_LEVELS),$(foreach step,$(RELEASE_STEPS),release-$(step)-$(level)))
@@ -677,6 +738,7 @@ RELEASE_TARGETS := $(foreach level,$(RELEASE_LEVELS),$(foreach step,$(RELEASE_ST
 RELEASE_MODEL_THREADS.upe       := 4
 RELEASE_MODEL_THREADS.upe8      := 8
 RELEASE_MODEL_THREADS.upe8_eco1 := 8
+RELEASE_MODEL_THREADS.upe8b     := 8
 
 .PHONY: release-levels $(RELEASE_TARGETS)
 release:
@@ -696,9 +758,14 @@ release:
 
 release-levels: $(foreach level,$(RELEASE_LEVELS),release-checks-$(level))
 
-release-views-upe8_eco1: release-views-upe8
+# ECO 1's views come first and build upe8's database themselves, as from an
+# empty build folder, before upe8's views check and hand it off. Revision B
+# compares its pins with upe8's layout and LEF.
+release-views-upe8: release-views-upe8_eco1
+release-views-upe8b: release-views-upe8
 $(foreach level,$(RELEASE_LEVELS),release-signoff-$(level)): release-signoff-%: release-views-%
 release-signoff-upe8: release-signoff-upe
+release-signoff-upe8b: release-signoff-upe8_eco1
 $(foreach level,$(RELEASE_LEVELS),release-checks-$(level)): release-checks-%: release-signoff-%
 
 # A released level is signed off again only if an input of its sign-off or
@@ -706,12 +773,15 @@ $(foreach level,$(RELEASE_LEVELS),release-checks-$(level)): release-checks-%: re
 # documents, the run records and the ECO's own files, or the level's rows of
 # runs/signoff.csv. Otherwise its layout, held to its digests by the views
 # step, is the released one and the release's verdicts stand.
-RELEASE_BASE.upe       := 48d0118
-RELEASE_BASE.upe8      := 48d0118
-RELEASE_BASE_NAME      := release 2.0
+RELEASE_BASE.upe       := 7ab9d76
+RELEASE_BASE.upe8      := 7ab9d76
+RELEASE_BASE_NAME      := release 2.1
 RELEASE_NOT_INPUTS     := ':(exclude)doc' ':(exclude)runs' ':(exclude)README.rst' ':(exclude).ci' \
                           ':(exclude)eco/README.rst' ':(exclude)eco/*.patch' ':(exclude)designs/*_eco*.json' \
-                          ':(exclude)signoff/*_eco*.toml'
+                          ':(exclude)signoff/*_eco*.toml' ':(exclude)designs/upe8b.json' \
+                          ':(exclude)signoff/upe8b.toml' ':(exclude)flow/levels/upe8b.mk' \
+                          ':(exclude)flow/spares.tcl' ':(exclude)flow/spare_check.mk' \
+                          ':(exclude)scripts/spare_check.py' ':(exclude)tests/cases/spare_*'
 
 .PHONY: release-inputs
 release-inputs:
