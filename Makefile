@@ -496,7 +496,7 @@ CLOCK_MODES   := func_a func_b shift
 
 include tools/checks.mk
 include tb/level.mk
--include flow/spare_check.mk
+include flow/spare_check.mk
 
 define judge
 grep -E '^(Mode|FIGURE|PASS|FAIL)' $(1).log > $(1).txt; cat $(1).txt; grep -q '^PASS' $(1).txt

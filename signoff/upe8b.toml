@@ -180,6 +180,14 @@ needs   = ["build/upe8b/eco.def"]
 release = true
 
 [[fault]]
+name    = "spare_removed"
+build   = "LEVEL=upe8b sh tests/faults/plant.sh spare_removed"
+command = "make LEVEL=upe8b spare-check"
+says    = "FAIL  reach  band:"
+needs   = ["build/upe8b/eco.def", "build/upe8b/scan_chains.txt"]
+release = true
+
+[[fault]]
 name    = "no_ingress_hold"
 build   = "tclsh tests/faults/drop_ingress_hold.tcl build/upe8b/handoff/upe8_func_a_ss.lib"
 command = "make LEVEL=upe8b check-models MODEL_MODES=func_a MODEL_CORNERS=ss SIGNOFF_REPORT=none"

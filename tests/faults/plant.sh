@@ -59,12 +59,16 @@ case ${1:-} in
     layout=$(make_value CHECK_DEF)
     damage "$layout" -f tests/cases/slvt_swap.awk "$layout"
     ;;
+  spare_removed)
+    layout=$(make_value CHECK_DEF)
+    damage "$layout" -f tests/cases/spare_removed.awk "$layout" "$layout"
+    ;;
   hold_arcs_removed)
     model=$(make_value HANDOFF_DIR)/$(make_value LEVEL)_func_a_fast.lib
     damage "$model" -f tests/faults/hold_arcs_removed.awk "$model"
     ;;
   *)
-    echo "usage: plant.sh broken_chain|reset_removed|no_handshake|clock_unhooked|slvt_swap|hold_arcs_removed" >&2
+    echo "usage: plant.sh broken_chain|reset_removed|no_handshake|clock_unhooked|slvt_swap|spare_removed|hold_arcs_removed" >&2
     exit 1
     ;;
 esac
