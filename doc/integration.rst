@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst : integration notes of the upe and upe8 blocks
+.. integration.rst : integration notes of the upe and upe8 blocks and revisions
 .. ===========================================================================
 
 ============================
@@ -682,3 +682,77 @@ slots                      2,048 in 8 banks in ``upe8``, as first asked for. 1,7
                            trial synthesis, where packets of a slot in bank 7 or above
                            are dropped.
 ========================== ==============================================================
+
+10. Revision B of upe8
+======================
+
+10.1 Drop-in
+------------
+
+Revision B (``upe8b``) replaces ``upe8`` in the chip without a change
+around it. Its cell is ``upe8``, with the same ports, outline, pin shapes,
+pin order, macro places and bump phase. Sign-off compares the ports, pins,
+pin order and outline with ``upe8``'s layout (``[frozen]`` of
+``signoff/upe8b.toml``), and ``make LEVEL=upe8b handoff-lef-pins`` holds
+every pin of its hand-off LEF to ``upe8``'s. The rest of the LEF differs,
+because the obstructions carry the implant shapes of the cells and fill
+below, which a new placement moves. Its function is ECO 1's, and
+``REVISION`` reads 2 (interface document, section 6.2), which the hand-off's
+``upe_revision.h`` gives.
+
+10.2 Spare cells
+----------------
+
+Spare cells stand in clusters whose instance names begin with ``spare_``:
+``spare_f<NN>_<cell>`` in full clusters and ``spare_g<NN>_<cell>`` in
+gate-only ones, where ``<cell>`` is one of the names below. Every cell is
+LVT. The table gives the kinds and counts.
+
+=========== ========================= ============= ===========
+Name        Cell                      Full cluster  Gate-only
+=========== ========================= ============= ===========
+inv0, inv1  INVx1                     2             2
+buf         BUFx2                     1             1
+nand2       NAND2x1                   1             1
+nor2        NOR2x1                    1             1
+and2        AND2x2                    1             1
+or2         OR2x2                     1             1
+xor2        XOR2x2                    1             1
+aoi22       AOI22x1                   1             1
+oai22       OAI22x1                   1             1
+flop0,      SDFHx1 (two upsized to    2             0
+flop1       SDFHx2 by repair)
+tie         TIELOx1                   1             1
+=========== ========================= ============= ===========
+
+There are 84 full and 14 gate-only clusters, 1,246 cells in all. Full
+clusters stand on a grid of about 19 by 18 um over the band between the
+SRAM rows (72) and of 21 by 14 um over the north-middle gap (6), and one
+stands in each of the six gaps between bank pairs. A gate-only cluster
+stands at the middle of each gap between bank pairs and of each of the
+eight bank channels. Every logic cell of the band and the north-middle gap
+lies within 15 um of a full cluster, and every cell of a channel or gap
+within 25 um of a gate-only cluster and 45 um of a full one (specification,
+section 14).
+
+The tie of a cluster holds every gate input and each flip-flop's data
+input, and the outputs are unconnected. A fix disconnects the inputs it
+needs from the tie in metal and connects them to its signals. The spare
+flip-flops are on the ungated ``clk_core`` tree, with their scan enable on
+the ``scan_en`` tree, and are stitched into the ``clk_core`` chains. A fix
+in the clk_ring domain can take one only by moving its clock to the ring
+tree and its scan connection into the ring chain in metal.
+
+10.3 Revision ties
+------------------
+
+Bits 7:0 of ``REVISION`` come from sixteen tie cells in the ring node,
+``u_ring.u_revision.u_tie_hi_<k>`` (TIEHIx1) and
+``u_ring.u_revision.u_tie_lo_<k>`` (TIELOx1) for bit *k*. At value 2 the net
+of bit 1 is on ``u_tie_hi_1`` and the nets of bits 0 and 2 to 7 on their
+``u_tie_lo``, and the other eight cells drive nothing. A metal-only change
+sets a value by moving each changed bit's net from the output pin of one
+tie of its pair to the other. A later revision that reads 3, for example,
+moves the net of bit 0 from ``u_tie_lo_0`` to ``u_tie_hi_0``. The spare
+check counts the sixteen cells by name and checks that each bit's load is
+on the tie that the value asks for.

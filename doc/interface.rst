@@ -33,7 +33,9 @@ ECO 1 of ``upe8`` adds one header bit and one register. The design after
 this change is called ``upe8_eco1``, and its top module, ports and ``ID``
 value are those of ``upe8``. Where the two states differ, this document
 gives both: from ECO 1 of ``upe8``, and in release 2.0 of ``upe8`` and in
-``upe``, which are not changed by the ECO.
+``upe``, which are not changed by the ECO. Revision B of ``upe8``
+(``upe8b``) has ECO 1's function, and differs from ``upe8_eco1`` at the
+ports and registers only in the value of ``REVISION`` (section 6.2).
 
 2. Ports
 ========
@@ -374,7 +376,7 @@ Address Name                Type Dom  Reset      Content
 0x024   ``PACKETS_DROPPED`` RO   core 0          snapshot: packets dropped at ingress
 0x028   ``REFILLS``         RO   core 0          snapshot: requests ordered, both kinds
 0x02C   ``STALL_CYCLES``    RO   core 0          snapshot: advancing cycles of bank-conflict stall
-0x030   ``REVISION``        RO   ring 1          design revision, from ECO 1 of ``upe8`` (see text)
+0x030   ``REVISION``        RO   ring 1 or 2     design revision, from ECO 1 of ``upe8`` (see text)
 ======= =================== ==== ==== ========== ===================================================================
 
 ``CLK_SEL`` is reset only when both resets are asserted. The other ring
@@ -389,14 +391,28 @@ the four values belong to one instant. An event in the cycle of the copy is
 counted and appears in the next snapshot. The counters wrap and are cleared
 by a core reset.
 
-``REVISION`` reads 1 from ECO 1 of ``upe8``. It is a constant of the ring
-domain, so a read is answered with status 0 while the core is in reset too.
-In release 2.0 of ``upe8`` and in ``upe``, 0x030 is an unlisted address and
-is answered with status 3, which firmware takes as revision 0. ``ID`` is the
-same in both states, so ``REVISION`` is the register that tells them apart.
-The hand-off of ``upe8_eco1`` includes the firmware header
-``upe_revision.h``, which defines ``UPE_REVISION_OFFSET`` as 0x030 and
-``UPE_REVISION_VALUE`` as 1.
+``REVISION`` is a constant of the ring domain, so a read is answered with
+status 0 while the core is in reset too. Its value in each design is given
+below. In release 2.0 of ``upe8`` and in ``upe``, 0x030 is an unlisted
+address and is answered with status 3, which firmware takes as revision 0.
+``ID`` is the same in every design of 8 banks, so ``REVISION`` is the
+register that tells them apart.
+
+=============== ============= ==============================================
+Design          ``REVISION``  Read of 0x030
+=============== ============= ==============================================
+``upe``         0             status 3
+``upe8``        0             status 3 (release 2.0)
+``upe8_eco1``   1             status 0, data 0x00000001
+``upe8b``       2             status 0, data 0x00000002
+=============== ============= ==============================================
+
+In ``upe8b`` bits 7:0 come from tie cells that a change of the metal
+layers alone can reconnect, so a later metal-only revision of it reads
+another value, and bits 31:8 read 0. The hand-off of each design with the
+register includes the firmware header ``upe_revision.h``, which defines
+``UPE_REVISION_OFFSET`` as 0x030 and ``UPE_REVISION_VALUE`` as the value
+above.
 
 An access to a core register while the ring node sees the core in reset is
 answered at once with status 1 (core in reset) and has no effect. An
@@ -475,7 +491,7 @@ Write of ``CLK_SEL`` during traffic                clk_core changes source witho
 Write of ``CLK_SEL`` during a switch               The mux settles on the last value written. ``CLK_STATUS`` shows the
                                                    source that is active.
 Ring access to a core register during core reset   Answered at once with status 1 (core in reset), no effect.
-Read of 0x030 (``REVISION``) during core reset     From ECO 1 of ``upe8``, status 0 and the value 1, because
+Read of 0x030 (``REVISION``) during core reset     From ECO 1 of ``upe8``, status 0 and the value (1, or 2 in ``upe8b``), because
                                                    ``REVISION`` is a ring register. In release 2.0 of ``upe8``
                                                    and in ``upe``, status 3.
 Ring access in the first ring cycle after release  Answered normally if the ring node no longer sees the core in reset,

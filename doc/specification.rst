@@ -1010,3 +1010,191 @@ its mode B cases run only on the patched RTL. The patched bench's
 expects status 3 from. Every other run must pass in both states. The bench
 check of the ``upe8_eco1`` sign-off runs the runs of its design description,
 ``rqi_revision`` included, on the patched sources.
+
+14. Revision B of upe8
+======================
+
+14.1 Purpose
+------------
+
+Revision B (``upe8b``) is a full new build of ``upe8`` with ECO 1's
+function, spare cells over the standard-cell area and a ``REVISION`` value
+that a change of the metal layers alone can set. Later fixes of a few gates
+can then be made in metal on revision B's frozen database. The top module
+and cell stay ``upe8`` with the same ports, outline, pins, pin order, macro
+places and bump phase, so revision B replaces ``upe8`` in the chip without a
+change around it. Every clock, mode, port prefix, limit and budget is that
+of ``upe8``. ``upe``, ``upe8`` and ``upe8_eco1`` are not changed.
+
+14.2 REVISION
+-------------
+
+``REVISION`` (0x030, ring domain, read-only, status 0 also during a core
+reset) reads as follows in each design.
+
+=============== ======== ===================================================
+Design          Value    Source of bits 7:0
+=============== ======== ===================================================
+``upe``         none     unlisted address, status 3
+``upe8``        none     unlisted address, status 3 (release 2.0)
+``upe8_eco1``   1        constant of the ring node's read multiplexer
+``upe8b``       2        tie cells of ``upe_revision_ties``
+=============== ======== ===================================================
+
+In revision B, bits 31:8 read 0. Each of bits 7:0 has one high and one low
+tie cell in the ring node, ``u_ring.u_revision.u_tie_hi_<k>`` (TIEHIx1) and
+``u_ring.u_revision.u_tie_lo_<k>`` (TIELOx1) for bit *k*. The bit's net is
+on the tie that the value asks for, so at value 2 the net of bit 1 is on
+``u_tie_hi_1`` and the nets of the other bits on their ``u_tie_lo``, and the
+other eight cells drive nothing. A metal-only change sets a bit by moving
+its net from one tie of the pair to the other. Synthesis keeps all sixteen
+cells under their names (``set_dont_touch`` on ``*u_tie_*``) and treats
+their outputs as unknown, so the read multiplexer keeps a gate input for
+each bit. The floorplan step marks them ``dont_touch`` ahead of its
+dead-logic removal and tie repair. Neither pattern matches a cell of
+``upe`` or ``upe8``, whose netlists and layouts are unchanged.
+
+The bench takes the expected value from the ``UPE_REVISION`` define of the
+design description (2 in ``designs/upe8b.json``), and so does the reference
+model. Coverage excludes ``upe_revision_ties``, whose outputs are constants
+that no input can toggle.
+
+14.3 Spare cells
+----------------
+
+Spare cells are grouped in clusters whose instance names begin with
+``spare_`` (``spare_f<NN>_<cell>`` in full clusters, ``spare_g<NN>_<cell>`` in
+gate-only clusters). Every cell is LVT. A full cluster holds a mix from
+which a small fix can be built without a cell from elsewhere. A gate-only
+cluster holds the same cells without the flip-flops.
+
+=============== ============================================== ===== =========
+Cluster         Cells                                          Count Area
+=============== ============================================== ===== =========
+full            INVx1 x 2, BUFx2, NAND2x1, NOR2x1, AND2x2,     13    1.73 um2
+                OR2x2, XOR2x2, AOI22x1, OAI22x1, SDFHx1 x 2,
+                TIELOx1
+gate-only       the same without the two SDFHx1                11    1.00 um2
+=============== ============================================== ===== =========
+
+The cluster's tie holds every input of its gates and the data input of each
+flip-flop. Each spare flip-flop's scan enable is connected when the cell is
+created, to the leaf of the ``scan_en`` tree that the nearest scan
+flip-flop uses, because the scan swap that connects every other flip-flop
+runs before the spares exist. Its scan input is left to the stitch, which
+takes it into a ``clk_core`` chain by location, so it shifts like every
+other flip-flop. Its clock is the ungated ``clk_core`` net of the clock
+mux, so the spare flip-flops are sinks of the tree's skew and insertion.
+The gates, the ties and each cluster's tie net are ``dont_touch``, so
+repair neither removes, resizes nor buffers them. The flip-flops are left
+free for the tree builder, so repair may give one another drive of SDFH.
+
+The clusters are created after global placement and before the scan stitch
+(``flow/spares.tcl``) at the points below, and detailed placement legalizes
+them with the other cells. The regions are found from the SRAM places: a
+space of under 10 um between two SRAMs of a row is a bank channel, one of
+10 to 20 um a gap between bank pairs (or beside the header's address table),
+the 41 um space of the north row the north-middle gap, and the area between
+the two rows the band.
+
+========================= ============================================== =========
+Region                    Points                                         Clusters
+========================= ============================================== =========
+band, 231.2 x 108.7 um    full, 12 x 6 grid, pitch 19.26 x 18.12 um      72
+north-middle gap, 41 x    full, 2 x 3 grid, pitch 20.53 x 14.00 um       6
+42 um
+six gaps between bank     gate-only at the middle, full 5 um further     6 and 6
+pairs, 12 x 42 um         from the band
+eight bank channels,      gate-only at the middle                        8
+8 x 42 um
+========================= ============================================== =========
+
+In all, 84 full and 14 gate-only clusters hold 1,246 cells (168 flip-flops)
+and 160 um2.
+
+14.4 Reach
+----------
+
+Distances are Euclidean, from a logic cell's centre to the centre of the
+nearest cluster, which is the mean of its cells' centres. The bounds are as
+follows, checked on the routed layout by the spare check.
+
+================================================ ========================
+Cells                                            Bound
+================================================ ========================
+logic cells of the band and the north-middle gap 15 um to a full cluster
+cells in a bank channel or a gap between pairs   25 um to a gate-only
+                                                 cluster, 45 um to a full
+                                                 one
+================================================ ========================
+
+On a grid of pitch *a* by *b*, no point is further than the half-diagonal
+sqrt((*a*/2)^2 + (*b*/2)^2) from a grid point. Each grid takes the fewest
+columns and rows whose half-diagonal is at most 13.5 um, which leaves 1.5
+um for legalization and cell size: 13.2 um in the band (11 x 6 gives 13.9
+um and 12 x 5 gives 14.5 um) and 12.4 um in the north-middle gap.
+
+The channels and gaps are 42 um deep, the SRAM height, and in ``upe8`` their
+cells lie along the whole depth: SRAM port multiplexers, hold buffers and
+clock buffers sit up to 42 um from the band in seven of the eight
+channels. A gate-only cluster at a channel's mouth would then be about 42
+um from the deepest cells. The channels have room, since about 150 of
+their 168 um2 is fill in six of the eight channels of ``upe8`` and 73 um2 in
+the fullest. A gate-only cluster therefore stands at the middle of each
+channel and of each gap, at most about 21 um from every cell of it, and
+the full cluster of a gap stands 5 um deeper, within about 35 um of the
+deepest cells of the channels on either side. The deep cells of the
+channels would be 44 to 51 um from the nearest point of the band grid, so
+the gaps' full clusters, not the band grid, meet the 45 um bound there.
+
+14.5 Budget
+-----------
+
+The spares add 1,246 cells and 160 um2, 1.9 % of the placed standard cells
+of revision B. The plan's estimate of about 70 clusters (1.5 %) left the
+channels and gaps to the band grid, which the reach figures above do not
+allow. Their 168 flip-flops add 0.8 % to the 22,017 sinks of the
+``clk_core`` tree. Spare gates sit off every path, so timing moves only by
+placement, and the hold repair of the spare flip-flops' scan inputs adds
+hold buffers like any other scan hop. The figures of the built layout are
+in the run record ``runs/upe8b-01.rst`` and the release record.
+
+14.6 Sources and build
+----------------------
+
+The released RTL, model, testbench and constraints stay as they are. Make
+applies ``eco/upe8_eco1.patch`` and then ``eco/upe8b.patch`` to a copy of the
+sources in ``build/upe8b/src``, and ``designs/upe8b.json`` names that copy.
+The second patch adds ``upe_revision_ties`` and its instance in the ring
+node, and makes the bench and the model read ``UPE_REVISION``.
+
+A design's kind is decided by whether it declares a frozen level. ECO 1
+does (``upe8``), and its layout is made by its own ECO stage on a copy of
+``upe8``'s database. Revision B does not, and is built in full by the flow:
+synthesis of the patched sources, ``upe8``'s floorplan scripts on
+``upe8``'s outline (``flow/levels/upe8b.mk`` includes ``upe8.mk`` and adds
+``SPARE_CELLS``), placement with the spares, tree, routing, the released
+ECO stage and the GDS. The flow gets the design's name for its settings
+and build folder and the top ``upe8`` as ``DESIGN_NAME``.
+
+14.7 Verification
+-----------------
+
+The bench's ``rqi_revision`` run reads 2 from ``REVISION`` after power-on,
+after a refused write, beside an ``ID`` read, after a core reset and during
+one in both modes. ``make bench-upe8b`` runs it on revision B's sources,
+where it must pass, and ``make bench-upe8b-test`` runs the same bench and
+model on ECO 1's RTL, where it must fail with ``REVISION`` lines reading 1
+where 2 was expected. The whole sign-off of ``signoff/upe8b.toml`` runs
+every check in the three modes at SS, TT and FF. Its ``[frozen]`` table
+compares ports, pin shapes, pin order and outline with ``upe8``'s layout
+after its ECO stage. The scan shift check covers the chains that hold
+spares, and the clock tree check counts the spare flip-flops among the
+sinks. The spare check (``make LEVEL=upe8b spare-check``) counts the spare
+cells by kind, checks each spare flip-flop's scan enable, scan input and
+clock, counts the sixteen revision ties with each bit's load on the tie
+that the value asks for, and gives the reach figures against the bounds.
+``make LEVEL=upe8b spare-check-test`` shows it failing on a layout without
+one full cluster, without one revision tie and with a spare flip-flop's
+scan enable on its tie. ``make LEVEL=upe8b handoff-lef-pins`` holds the
+pins of the hand-off LEF to those of ``upe8``'s.
