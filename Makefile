@@ -411,19 +411,20 @@ level-rtl-check:
 # The drop sources of the level's sign-off configuration are written from
 # the bump places of its floorplan (flow/bumps.tcl). The check fails when the
 # committed file differs, and must fail on a file with one point moved.
+# The file is the top's (upe8b shares upe8's outline, bumps and file).
 POWER_SOURCES := signoff/$(LEVEL_TOP).power.toml
 
 power-sources: $(RESULTS)/floorplan.odb
-	python3 scripts/power_sources.py $(LEVEL) $(RESULTS)/power_sources.toml $(POWER_SOURCES)
+	python3 scripts/power_sources.py $(LEVEL_TOP) $(RESULTS)/power_sources.toml $(POWER_SOURCES)
 
 power-sources-check: $(RESULTS)/floorplan.odb
-	python3 scripts/power_sources.py $(LEVEL) $(RESULTS)/power_sources.toml $(POWER_SOURCES) --check
+	python3 scripts/power_sources.py $(LEVEL_TOP) $(RESULTS)/power_sources.toml $(POWER_SOURCES) --check
 
 power-sources-test: $(RESULTS)/floorplan.odb
 	@mkdir -p $(RESULTS)/tests
 	awk '!done && /^  \["M9"/ { sub(/, [0-9.]+\]/, ", 0.000]"); done = 1 } { print }' \
 	  $(POWER_SOURCES) > $(RESULTS)/tests/moved_source.toml
-	! python3 scripts/power_sources.py $(LEVEL) $(RESULTS)/power_sources.toml \
+	! python3 scripts/power_sources.py $(LEVEL_TOP) $(RESULTS)/power_sources.toml \
 	  $(RESULTS)/tests/moved_source.toml --check > $(RESULTS)/tests/moved_source.log 2>&1
 	grep "differs from the bump places" $(RESULTS)/tests/moved_source.log
 
