@@ -21,7 +21,10 @@ derivative ``upe8`` against the released block added U1 to U5. A reading of
 the hand-off timing models against flat timing, port by port and clock pin
 by clock pin, and of the derivative's record and stall figures, added M1 to
 M7 for release 2.0. A reading of the plan for functional ECO 1 of ``upe8``
-(``upe8_eco1``) added E1 to E5, and its runs added E6 to E12.
+(``upe8_eco1``) added E1 to E5, and its runs added E6 to E12. A reading
+of release 2.1 added F1 to F3, a reading of the plan for revision B of
+``upe8`` (``upe8b``) added B1 to B5, and the runs of revision B added B6 to
+B13.
 
 2. Findings
 ===========
@@ -508,3 +511,163 @@ The findings are listed in the order in which they were raised.
      - ``scripts/eco_cones.py`` connects a copied gate to the output of the
        port's input buffer.
      - ``electrical`` of ``upe8_eco1-signoff-01`` (port buffers)
+   * - F1
+     - ``make LEVEL=upe8_eco1 signoff`` in a fresh clone with an empty
+       ``build/`` stopped at once: no rule made ``build/upe8/eco.odb``, the
+       frozen level's database, which only ``make release`` built first.
+     - high
+     - ``eco/layout.mk`` builds the frozen level's database and synthesized
+       netlist by a nested make when they are missing, and the copy is
+       taken only after they match the frozen level's digests.
+     - ``upe8_eco1-signoff-02`` (from an empty ``build/``), ``release-3.0``
+       (ECO 1's views build ``upe8`` before ``upe8``'s own step)
+   * - F2
+     - The ``nets_rerouted`` goal of ``signoff/upe8_eco1.toml`` kept the
+       trial layout's 261, while the signed-off layout, which rebuilds
+       equal, reroutes 249.
+     - low
+     - The goal is 249, the figure of the signed-off layout.
+     - ``upe8_eco1-signoff-02``, ``release-3.0`` (``goals`` of
+       ``upe8_eco1``)
+   * - F3
+     - The banner of the interface document named ``upe`` alone.
+     - low
+     - The banner names every design that the document describes.
+     - reading of ``doc/interface.rst``
+   * - B1
+     - The spares are created after the scan swap, which alone connects a
+       flip-flop's scan enable. A spare flip-flop with every input tied
+       would load its data input at every shift edge, and every later stage
+       of its chain would read a constant.
+     - high
+     - The cluster's tie holds the gates' inputs and the flip-flops' data
+       inputs only. Each spare flip-flop's scan enable goes to ``scan_en``
+       when it is created, and its scan input is left to the stitch.
+     - scan shift check of ``upe8b`` (32 chains, 168 spare flip-flops on 21
+       of them), spare check (``spare scan enable``, ``spare scan input``)
+       and ``spare-check-test`` (a spare flip-flop's scan enable on its
+       tie fails), ``upe8b-signoff-01``, ``release-3.0``
+   * - B2
+     - A design whose name differed from its top was taken for an ECO, so a
+       full build ``upe8b`` with top ``upe8`` had no ECO stage and no frozen
+       level, and the flow read ``flow/levels/upe8.mk`` instead of
+       ``upe8b``'s.
+     - medium
+     - A design's kind is decided by whether it is declared an ECO of a
+       frozen level (``ECO_FROM``). Synthesis and the flow get the design's
+       name (settings, build folder) apart from its top (``DESIGN_NAME``),
+       and the firmware revision header is written for every design with
+       ``REVISION``.
+     - ``upe8b-01`` (full build through the ECO stage), ``upe``, ``upe8``
+       and ``upe8_eco1`` rebuilt to their digests in ``upe8b-01`` and
+       ``release-3.0``, ``upe``'s netlist checksum in CI
+   * - B3
+     - The macro rows reach both core edges and the bank channels hold cells
+       up to 42 um from the band, so one reach bound of 15 um with no
+       cluster in the channels could not hold.
+     - medium
+     - Distances are Euclidean. Gate-only clusters stand in the channels
+       and gaps, full ones in the gaps, and the bounds are 15 um to a full
+       cluster in the band and the north-middle gap, 25 um to a gate-only
+       and 45 um to a full cluster in the channels and gaps (specification,
+       section 14.4).
+     - spare check's reach figures on the routed layout (``upe8b-01``,
+       ``release-3.0``), ``spare-check-test`` (a cluster removed fails)
+   * - B4
+     - Eight of the sixteen revision ties drive nothing at value 2, and
+       synthesis and the floorplan step's dead-logic removal and tie repair
+       would sweep or rename them with no check failing.
+     - medium
+     - Fixed instance names, ``set_dont_touch`` in synthesis and
+       ``dont_touch`` ahead of the floorplan step's removal, by patterns
+       that match nothing in ``upe`` or ``upe8``. The spare check counts the
+       sixteen ties by name with each bit's net on one tie of its pair.
+     - spare check of ``upe8b`` (``ties 16 of 16, value 2``),
+       ``spare-check-test`` (a revision tie removed fails), ``upe``'s
+       netlist checksum in CI, ``upe8`` rebuilt to its digests
+   * - B5
+     - The tie wrapper holds no procedure or branch, and each of its bits is
+       constant, so toggle coverage would score it 0 %.
+     - low
+     - Coverage excludes ``upe_revision_ties`` with a written reason
+       (``signoff/upe8b.toml``).
+     - ``coverage`` of ``upe8b`` in ``upe8b-signoff-01`` and
+       ``release-3.0``
+   * - B6
+     - The channels and gaps cannot all be met from their mouths: the
+       deepest cells of seven channels sit 42 um from the band, and a
+       gate-only cluster at the mouth would be about 42 um from them.
+     - medium
+     - The gate-only cluster of a channel or a gap stands at its middle, and
+       the full cluster of a gap 5 um further from the band. This takes 84
+       full and 14 gate-only clusters, 1.9 % of the placed cells where the
+       plan estimated about 1.5 % (specification, section 14.5).
+     - spare check of ``upe8b-01``: channel 21.1 of 25 um to a gate-only
+       and 32.1 of 45 um to a full cluster
+   * - B7
+     - At spare creation ``scan_en`` is already a buffer tree, so a spare
+       flip-flop's scan enable on the port net would add a long unbuffered
+       load.
+     - low
+     - A spare flip-flop's scan enable takes the leaf of the ``scan_en``
+       tree that its nearest scan flip-flop uses.
+     - spare check (scan enable reaches ``scan_en``), scan shift check,
+       ``electrical`` of ``upe8b-signoff-01``
+   * - B8
+     - Repair may resize a spare flip-flop, since the flip-flops are left
+       free for the tree builder, so a spare's kind may differ from the
+       plan's ``SDFHx1``.
+     - low
+     - Accepted and listed: two spare flip-flops are ``SDFHx2`` in
+       ``upe8b-01``. The spare check counts any SDFH drive as a spare
+       flip-flop. A metal-only fix that needs the exact drive must read the
+       layout.
+     - spare check of ``upe8b-01`` (``SDFHx1 166, SDFHx2 2``); open
+       weakness
+   * - B9
+     - After the kind change the flow was given the ECO's name as its level
+       and read ``flow/levels/upe8_eco1.mk``, which does not exist, so the
+       first empty-build run of ``upe8_eco1`` stopped at its timing read.
+     - medium
+     - The flow gets the frozen level's settings for an ECO
+       (``FLOW_LEVEL``).
+     - ``upe8_eco1-signoff-02`` (first attempt failed, second passed),
+       ``release-3.0``
+   * - B10
+     - The ``registers`` run of the bench does not read 0x030, and the
+       reference model's ``REVISION`` is not compared with the design
+       during a run; only the ``REVISION`` runs read the register.
+     - low
+     - Not changed; listed as an open weakness. The ``upe8b`` bench run
+       (``make bench-upe8b``) reads 0x030 after power-on and during core
+       resets in both modes and fails on ECO 1's RTL.
+     - ``bench-upe8b``, ``bench-upe8b-test`` in CI; open weakness
+   * - B11
+     - The block's abstract carries the implant shapes as obstructions, and
+       the spare clusters add LVT implant where ``upe8`` had other cells or
+       fill, so ``upe8b``'s LEF differs from ``upe8``'s outside its pins.
+     - low
+     - Accepted: the pins, the metal obstructions and the outline are equal;
+       only the LVTN, LVTP, SLVTN and SLVTP shapes differ. The integration
+       notes say so.
+     - ``make LEVEL=upe8b handoff-lef-pins`` (2,728 pins equal) and its
+       failing test, ``upe8b-01`` (section on the LEF)
+   * - B12
+     - The drop-source check of ``upe8b`` wrote its bump places under a
+       header naming ``upe8b`` and compared them with
+       ``signoff/upe8.power.toml``, whose header names ``upe8``, so CI
+       failed on equal bump places.
+     - low
+     - The check names the design's top, whose file it compares.
+     - ``power-sources-check`` of ``upe8b`` in CI, ``power-sources-test``
+       (a moved point fails)
+   * - B13
+     - The spare check reads the routed DEF for the spares' kinds, ties,
+       scan and clock connections and reach. It does not look at the spare
+       gates' outputs, so a spare gate that repair had connected into a
+       path would not fail it.
+     - low
+     - Not changed; listed. ``flow/spares.tcl`` leaves every gate output
+       unconnected and marks the gates ``dont_touch``, and ``equiv`` and
+       ``structure`` of the sign-off pass with no entry for spares.
+     - ``upe8b-signoff-01``, ``release-3.0``; open weakness

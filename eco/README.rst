@@ -30,7 +30,23 @@ File                         Content
                              released RTL
 ``layout.mk``                ECO stage, hand-off additions and picture
 ``upe8_eco1.patch``          ECO 1 of ``upe8``: reflective QoS and ``REVISION``
+``upe8b.patch``              revision B of ``upe8``, on top of ECO 1: the
+                             revision tie wrapper ``upe_revision_ties`` in the
+                             ring node (``REVISION`` 2), and the bench and
+                             model reading the expected value from the
+                             design description
 ============================ ==================================================
+
+A design is an ECO when the ``Makefile`` declares the frozen level that it
+starts from (``ECO_FROM.<design>``, ``upe8`` for ``upe8_eco1``). Its layout
+is then made by the ECO stage of ``layout.mk`` on a copy of that level's
+database. Revision B (``upe8b``) applies both patches in order
+(``PATCHES.upe8b`` in ``sources.mk``) but declares no frozen level, so it
+is built in full by the flow, from synthesis of the patched copy to the
+released ECO stage, with its own settings (``flow/levels/upe8b.mk``: the
+outline and bump phase of ``upe8`` and the spare cells). Synthesis and the
+flow take the design's name for its settings and build folder and its top
+(``LEVEL_TOP``, ``upe8``) for the cell.
 
 2. Carrying a change
 ====================
@@ -52,9 +68,11 @@ example, and its figures stand in ``runs/upe8_eco1-01.rst``.
 3. Give the change a bench run that fails with its own lines on the released
    RTL and passes on the patched RTL, and run both in CI (``bench.mk``,
    ``make ci-eco``).
-4. Run the ECO stage, ``make LEVEL=<design> eco`` (``layout.mk``). It
-   copies ``build/<level>/eco.*`` after checking them against the level's
-   recorded digests, synthesizes the patched sources with the released
+4. Run the ECO stage, ``make LEVEL=<design> eco`` (``layout.mk``). When
+   the frozen level's database or synthesized netlist is missing, as in an
+   empty ``build/``, it builds them first by a nested ``make
+   LEVEL=<level> eco`` and ``synth``. It copies ``build/<level>/eco.*``
+   after checking them against the level's recorded digests, synthesizes the patched sources with the released
    synthesis script, and compares the two netlists register by register,
    by a proof of the equivalence checker (``netlist_difference`` in
    ``tools/synth.mk``) and by random values (``scripts/eco_cones.py``). The

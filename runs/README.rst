@@ -61,6 +61,22 @@ Run                  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC
 upe8_eco1-01         ECO stage          +36.6    0.0      +1.6      \-       0   12,298 + 11,938
 upe8_eco1-signoff-01 whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
 release-2.1          whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
+upe8_eco1-signoff-02 whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
+==================== ================== ======== ======== ========= ======== === ==========================
+
+``upe8_eco1-signoff-02`` built ``upe8`` and the ECO from an empty build
+folder and signed it off; its first attempt stopped at the ECO's timing
+read. Its layout's digests equal ``upe8_eco1-01``'s, so its figures are
+that layout's.
+
+Revision B of ``upe8`` (``upe8b``: ECO 1's function, spare cells and
+revision ties) is a full build on ``upe8``'s outline, read the same way.
+
+==================== ================== ======== ======== ========= ======== === ==========================
+Run                  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (cells + macros, um2)
+==================== ================== ======== ======== ========= ======== === ==========================
+upe8b-01             ECO after GDS      +27.3    0.0      +0.2      \-       \-  12,488 + 11,938
+upe8b-signoff-01     whole sign-off     +27.3    0.0      +0.2      0        0   12,488 + 11,938
 ==================== ================== ======== ======== ========= ======== === ==========================
 
 ``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.

@@ -50,3 +50,20 @@ upe8_eco1,setup_slack_ns,0.036611
 upe8_eco1,synth_cells,53147
 upe8_eco1,timed_endpoints,142632
 upe8_eco1,wire_length_um,900301
+upe8b,bench_backpressure_beats_per_cycle,0.8
+upe8b,bench_egress_gbps,1024
+upe8b,bench_latency_cycles,8
+upe8b,cell_area_um2,12487.8
+upe8b,core_area_um2,44565.7
+upe8b,die_area_um2,45486.1
+upe8b,excepted_endpoints,1998
+upe8b,exceptions,26
+upe8b,hold_slack_ns,0.000173
+upe8b,latency_spread_cycles,0
+upe8b,max_delays_ns,12.6
+upe8b,period_ns,1
+upe8b,power_mw,146.275
+upe8b,setup_slack_ns,0.027298
+upe8b,synth_cells,53130
+upe8b,timed_endpoints,143136
+upe8b,wire_length_um,896907
