@@ -668,8 +668,6 @@ LEF_PINS_WORK       := $(RESULTS)/lef_pins
 lef_pins = awk '/^  PIN / { pin = $$2 } pin != "" { print } pin != "" && $$1 == "END" && $$2 == pin { pin = "" }' $(1) > $(2)
 
 ifneq ($(LEF_PINS_FROM),)
-RELEASE_VIEW_CHECKS += handoff-lef-pins
-
 $(BUILD)/$(LEF_PINS_FROM)/handoff/$(LEVEL_TOP).lef:
 	$(MAKE) --no-print-directory LEVEL=$(LEF_PINS_FROM) NUM_CORES=$(NUM_CORES) $@
 
@@ -709,7 +707,8 @@ record: eco
 # against the recorded digests, and the hand-off views; the whole sign-off
 # under the release bars; then the own checks and the timing models against
 # that sign-off run. The own checks and the model check both always run.
-RELEASE_VIEW_CHECKS := layout-checksum handoff-views
+# A design with a LEF to match (upe8b) checks its pins there too.
+RELEASE_VIEW_CHECKS := layout-checksum handoff-views $(if $(LEF_PINS_FROM),handoff-lef-pins)
 
 release-views: eco
 	$(MAKE) --no-print-directory $(RELEASE_VIEW_CHECKS)

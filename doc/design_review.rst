@@ -24,7 +24,7 @@ M7 for release 2.0. A reading of the plan for functional ECO 1 of ``upe8``
 (``upe8_eco1``) added E1 to E5, and its runs added E6 to E12. A reading
 of release 2.1 added F1 to F3, a reading of the plan for revision B of
 ``upe8`` (``upe8b``) added B1 to B5, and the runs of revision B added B6 to
-B13.
+B14.
 
 2. Findings
 ===========
@@ -671,3 +671,14 @@ The findings are listed in the order in which they were raised.
        unconnected and marks the gates ``dont_touch``, and ``equiv`` and
        ``structure`` of the sign-off pass with no entry for spares.
      - ``upe8b-signoff-01``, ``release-3.0``; open weakness
+   * - B14
+     - The release's views step of ``upe8b`` was to hold its LEF's pins to
+       ``upe8``'s, but the ``Makefile`` set the step's list of checks after
+       adding the pin check to it, so release 3.0 ran the views step
+       without it.
+     - medium
+     - The list names the pin check for every design with a LEF to match.
+       Release 3.0's views were checked after the run with ``make
+       LEVEL=upe8b handoff-lef-pins`` on its own build.
+     - ``release-3.0`` (section on the abstract); the next release's views
+       step
