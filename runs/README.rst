@@ -36,6 +36,7 @@ release-1.1 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 +
 levels-01   ECO, both levels   +32.9    0.0      +2.0      0        0   11,476 + 10,534
 release-2.0 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
 release-2.1 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
+release-3.0 whole sign-off     +32.9    0.0      +2.0      0        0   11,476 + 10,534
 =========== ================== ======== ======== ========= ======== === ==========================
 
 The derivative ``upe8`` (8 banks, 17 SRAMs) has runs of its own, read the
@@ -50,6 +51,7 @@ upe8-route-01    ECO after GDS      +37.9    0.0      +2.0      0        0   12,
 upe8-signoff-01  whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
 release-2.0      whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
 release-2.1      whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
+release-3.0      whole sign-off     +37.9    0.0      +2.0      0        0   12,291 + 11,938
 ================ ================== ======== ======== ========= ======== === ==========================
 
 ECO 1 of ``upe8`` (``upe8_eco1``) was made on a copy of release 2.0's
@@ -62,6 +64,7 @@ upe8_eco1-01         ECO stage          +36.6    0.0      +1.6      \-       0  
 upe8_eco1-signoff-01 whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
 release-2.1          whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
 upe8_eco1-signoff-02 whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
+release-3.0          whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
 ==================== ================== ======== ======== ========= ======== === ==========================
 
 ``upe8_eco1-signoff-02`` built ``upe8`` and the ECO from an empty build
@@ -77,6 +80,7 @@ Run                  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC
 ==================== ================== ======== ======== ========= ======== === ==========================
 upe8b-01             ECO after GDS      +27.3    0.0      +0.2      \-       \-  12,488 + 11,938
 upe8b-signoff-01     whole sign-off     +27.3    0.0      +0.2      0        0   12,488 + 11,938
+release-3.0          whole sign-off     +27.3    0.0      +0.2      0        0   12,488 + 11,938
 ==================== ================== ======== ======== ========= ======== === ==========================
 
 ``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.

@@ -26,6 +26,20 @@ again from an empty ``build/`` at a later commit with the same inputs of
 the layout, and its digests equal those of this run (``release-3.0``), so
 the picture and the excerpts read from that build are this layout's.
 
+.. image:: upe8b-01.png
+   :width: 600
+
+The picture (``make LEVEL=upe8b spare-picture``, ``flow/spare_picture.tcl``,
+on release 3.0's build of this layout, reduced as the other pictures of
+this folder) shows the block with routing and fill hidden, the cells of the
+full clusters in magenta and those of the gate-only clusters in yellow. The
+full clusters stand on the 12 by 6 grid of the band, the 2 by 3 grid of the
+north-middle gap and one in each gap between bank pairs, a little deeper
+than that gap's gate-only cluster; the gate-only clusters stand at the
+middles of the eight bank channels and the six gaps. The sixteen revision
+ties, marked in a third colour, are too small to see at this scale beside
+the ring node in the north-middle gap.
+
 2. Placement and tree
 =====================
 
@@ -92,7 +106,8 @@ more sinks.
 ==============
 
 The spare check (``make LEVEL=upe8b spare-check``, ``scripts/spare_check.py``)
-on the routed DEF:
+on the routed DEF, condensed from its report in the run and, figure by
+figure the same, from its report on release 3.0's build of this layout:
 
 ::
 
@@ -108,7 +123,10 @@ on the routed DEF:
                     channels 21.1 of 25 to gate-only and 32.1 of 45 to full,
                     gaps between pairs 21.3 of 25 and 18.9 of 45
 
-(The lines are condensed from the check's report.) Repair gave two spare
+The worst cells were ``u_banks.u_bank[7].g_entry[6].data_q[35]`` in the
+band, ``u_ring._3447_`` in the north-middle gap, the SRAM clock buffers
+``clkbuf_sram_8_09227`` and ``clkbuf_sram_9_09228`` in the channels, and
+``u_banks._25073_`` and ``input377`` in the gaps. Repair gave two spare
 flip-flops the drive ``SDFHx2``, which the plan allows, since the
 flip-flops are left to the tree builder. Its failing inputs
 (``make LEVEL=upe8b spare-check-test``) each failed with their own line:
