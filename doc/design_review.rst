@@ -519,8 +519,9 @@ The findings are listed in the order in which they were raised.
      - ``eco/layout.mk`` builds the frozen level's database and synthesized
        netlist by a nested make when they are missing, and the copy is
        taken only after they match the frozen level's digests.
-     - ``upe8_eco1-signoff-02`` (from an empty ``build/``), ``release-3.0``
-       (ECO 1's views build ``upe8`` before ``upe8``'s own step)
+     - ``upe8_eco1-signoff-02`` and ``upe8_eco1-signoff-03`` (from an empty
+       ``build/``), ``release-3.0`` (ECO 1's views build ``upe8`` before
+       ``upe8``'s own step)
    * - F2
      - The ``nets_rerouted`` goal of ``signoff/upe8_eco1.toml`` kept the
        trial layout's 261, while the signed-off layout, which rebuilds

@@ -65,11 +65,12 @@ upe8_eco1-signoff-01 whole sign-off     +36.6    0.0      +1.7      0        0  
 release-2.1          whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
 upe8_eco1-signoff-02 whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
 release-3.0          whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
+upe8_eco1-signoff-03 whole sign-off     +36.6    0.0      +1.7      0        0   12,298 + 11,938
 ==================== ================== ======== ======== ========= ======== === ==========================
 
-``upe8_eco1-signoff-02`` built ``upe8`` and the ECO from an empty build
-folder and signed it off; its first attempt stopped at the ECO's timing
-read. Its layout's digests equal ``upe8_eco1-01``'s, so its figures are
+``upe8_eco1-signoff-02`` and ``-03`` built ``upe8`` and the ECO from an
+empty build folder and signed it off; the first attempt of ``-02`` stopped
+at the ECO's timing read. Its layout's digests equal ``upe8_eco1-01``'s, so its figures are
 that layout's.
 
 Revision B of ``upe8`` (``upe8b``: ECO 1's function, spare cells and

@@ -75,7 +75,8 @@ All four layouts came out equal to their recorded ones:
 ``upe8``'s synthesized netlist and database itself (``make LEVEL=upe8
 NUM_CORES=8 eco``, nested) and held them to ``upe8``'s digests before it
 took its copy, as a new user's ``make LEVEL=upe8_eco1 signoff`` does
-(``upe8_eco1-signoff-02``). The inputs of ``upe`` and ``upe8`` had changed
+(``upe8_eco1-signoff-02``, and ``upe8_eco1-signoff-03`` after this run:
+exit 0 in 59 minutes from an empty ``build/``, ``SIGNOFF PASS upe8_eco1``). The inputs of ``upe`` and ``upe8`` had changed
 since release 2.1 (``make release-inputs``: the make files, the bench's
 cell models, the floorplan and synthesis scripts and the fault planter), so
 both were signed off again.
