@@ -7,9 +7,10 @@
 # design's build folder: ECO 1 (upe8_eco1) has its own patch, and revision B
 # (upe8b) has ECO 1's and its own on top. The copy is made again whenever a
 # patch or a released source changes.
-ECO_PATCHES     := upe8_eco1 upe8b
+ECO_PATCHES     := upe8_eco1 upe8b upe8b1
 PATCHES.upe8_eco1 := upe8_eco1
 PATCHES.upe8b     := upe8_eco1 upe8b
+PATCHES.upe8b1    := upe8_eco1 upe8b upe8b1
 ECO_FROZEN_TREE := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 
 define eco_copy
