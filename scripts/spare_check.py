@@ -46,6 +46,10 @@ PAIR_GAP_WIDTH = 20.0
 
 MAX_LINES = 10
 
+# Columns of the mapping table, found by name in its header line
+MAPPING_COLUMNS = ("role", "instance", "master", "pin", "net")
+UNCONNECTED     = "-"
+
 
 #------------------------------------------------------------------------------
 # Cell library
@@ -205,6 +209,47 @@ def read_port(layout, text):
 
 
 #------------------------------------------------------------------------------
+# Mapping
+#------------------------------------------------------------------------------
+
+# The metal-only ECO writes one row for every signal pin of each spare that
+# it uses, and one for each revision tie pin that it moves.
+def read_mapping(path, report):
+    name = os.path.basename(path)
+    mapping = {}
+    columns = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split("\t")]
+            if columns is None:
+                absent = [column for column in MAPPING_COLUMNS if column not in fields]
+                if absent:
+                    report.fail("spare mapping", f"{name} header has no column {' '.join(absent)}")
+                    return mapping
+                columns = {column: fields.index(column) for column in MAPPING_COLUMNS}
+                width = len(fields)
+                continue
+            if len(fields) != width:
+                report.fail("spare mapping", f"{name} line {number} has {len(fields)} fields, not {width}")
+                continue
+            row = {column: fields[index] for column, index in columns.items()}
+            entry = mapping.setdefault(row["instance"], {"master": row["master"], "pins": {}})
+            if row["master"] != entry["master"]:
+                report.fail("spare mapping", f"{name} line {number} gives {row['instance']} master "
+                                             f"{row['master']}, an earlier line {entry['master']}")
+            if row["pin"] in entry["pins"]:
+                report.fail("spare mapping", f"{name} line {number} repeats {row['instance']} {row['pin']}")
+                continue
+            entry["pins"][row["pin"]] = row["net"]
+    if columns is None:
+        report.fail("spare mapping", f"{name} has no header line")
+    return mapping
+
+
+#------------------------------------------------------------------------------
 # Netlist queries
 #------------------------------------------------------------------------------
 
@@ -231,6 +276,20 @@ class Design:
     def loads(self, net, exclude=None):
         return [(i, p) for i, p in self.layout.nets.get(net, [])
                 if (i, p) != exclude and self.direction(i, p) != "OUTPUT"]
+
+    # Net of a pin, or None where the pin has no net or is alone on it
+    def connection(self, instance, pin):
+        net = self.layout.pin_net[instance].get(pin)
+        if net is None or len(self.layout.nets.get(net, [])) <= 1:
+            return None
+        return net
+
+    def signal_pins(self, instance):
+        master = self.masters.get(self.master(instance))
+        if master is None:
+            return {}
+        return {pin: direction for pin, direction in master["pins"].items()
+                if direction in ("INPUT", "OUTPUT")}
 
     def centre(self, instance):
         master_name, location = self.layout.components[instance]
@@ -420,16 +479,16 @@ def check_clusters(design, spares, report):
     return clusters
 
 
-def check_ties(design, clusters, report):
+def check_ties(design, clusters, used, report):
     for cluster, cells in sorted(clusters.items()):
-        if "tie" not in cells:
+        if "tie" not in cells or cells["tie"] in used:
             continue
         tie_net = design.layout.pin_net[cells["tie"]].get("L")
         if tie_net is None:
             report.fail("spare tie", f"{cells['tie']} drives no net")
             continue
         for cell, name in sorted(cells.items()):
-            if cell == "tie":
+            if cell == "tie" or name in used:
                 continue
             master = design.masters.get(design.master(name))
             if master is None:
@@ -443,6 +502,56 @@ def check_ties(design, clusters, report):
                 if net != tie_net:
                     report.fail("spare tie", f"{name} {pin} is on {net or 'no net'}, "
                                              f"not on {tie_net} of {cells['tie']}")
+
+
+# The flip-flops' QN carry the chain, so only the gates are held here.
+def check_outputs(design, clusters, used, report):
+    for cluster, cells in sorted(clusters.items()):
+        for cell, name in sorted(cells.items()):
+            if cell == "tie" or cell in FLOPS or name in used:
+                continue
+            for pin, direction in sorted(design.signal_pins(name).items()):
+                if direction != "OUTPUT":
+                    continue
+                net = design.connection(name, pin)
+                if net is not None:
+                    others = len(design.layout.nets[net]) - 1
+                    report.fail("spare output", f"{name} {pin} is on {net} with {others} other "
+                                                f"{'pin' if others == 1 else 'pins'}, not unconnected")
+
+
+def check_mapping(design, mapping, spares, report):
+    used = set()
+    for instance, entry in sorted(mapping.items()):
+        if instance not in design.layout.components:
+            report.fail("spare mapping", f"{instance} not in the layout")
+            continue
+        master = design.master(instance)
+        if entry["master"] not in (master, short_master(master)):
+            report.fail("spare mapping", f"{instance} is {master}, not {entry['master']}")
+        pins = design.signal_pins(instance)
+        spare = instance in spares
+        if spare:
+            used.add(instance)
+            for pin in sorted(pins):
+                if pin not in entry["pins"]:
+                    report.fail("spare mapping", f"{instance} {pin} is not in the mapping")
+        for pin, want in sorted(entry["pins"].items()):
+            if pin not in pins:
+                report.fail("spare mapping", f"{instance} has no signal pin {pin}")
+                continue
+            # A freed input floats, which no fix intends.
+            if want == UNCONNECTED and spare and pins[pin] == "INPUT":
+                report.fail("spare mapping", f"{instance} {pin} is an input left unconnected by the mapping")
+            if want == UNCONNECTED:
+                net = design.connection(instance, pin)
+                if net is not None:
+                    report.fail("spare mapping", f"{instance} {pin} is on {net}, not unconnected")
+                continue
+            net = design.layout.pin_net[instance].get(pin)
+            if net != want:
+                report.fail("spare mapping", f"{instance} {pin} is on {net or 'no net'}, not on {want}")
+    return used
 
 
 def describe(design, source):
@@ -548,16 +657,23 @@ REGION_LABEL = {
 }
 
 
-def check_reach(design, clusters, regions, logic, bounds, report):
+# The bounds hold over the cluster places. With a mapping, a second figure
+# counts only the clusters that have no used cell, so that it shows how far
+# a complete cluster is left for the next fix.
+def check_reach(design, clusters, regions, logic, bounds, used, report):
     full = []
     gate_only = []
+    intact = {"full": [], "gate_only": []}
     for cluster, cells in clusters.items():
         points = [design.centre(name) for name in cells.values()
                   if design.layout.components[name][1] is not None]
         if not points:
             continue
         centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        (full if cluster.startswith("spare_f") else gate_only).append(centre)
+        kind = "full" if cluster.startswith("spare_f") else "gate_only"
+        (full if kind == "full" else gate_only).append(centre)
+        if used is not None and not any(name in used for name in cells.values()):
+            intact[kind].append(centre)
 
     by_region = defaultdict(list)
     outside = []
@@ -598,6 +714,13 @@ def check_reach(design, clusters, regions, logic, bounds, report):
             if over:
                 report.fail("reach", f"{REGION_LABEL[region]}: {over} logic cells over {bound:.1f} um "
                                      f"from a {label} cluster, worst {worst:.1f} um at {worst_name}")
+            if used is None:
+                continue
+            if not intact[kind]:
+                print(f"FIGURE reach_{region}_{kind}_unused_um none")
+                continue
+            worst, worst_name = max((nearest(point, intact[kind]), name) for name, point in cells)
+            print(f"FIGURE reach_{region}_{kind}_unused_um {worst:.1f} at {worst_name}")
 
 
 def main():
@@ -608,6 +731,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, repeated")
     parser.add_argument("--macro", default="fakeram_256x64")
     parser.add_argument("--clock-root", default="u_clock_mux.u_select")
+    parser.add_argument("--mapping", help="used spares and moved revision tie pins of a metal-only ECO")
     parser.add_argument("--band", type=float, default=15.0,
                         help="reach to a full cluster in the band and the north-middle gap (um)")
     parser.add_argument("--gate", type=float, default=25.0,
@@ -624,7 +748,8 @@ def main():
         print(f"FAIL  revision tie  expected value '{options.revision}' is not a number")
         print("FAIL  spare check could not run")
         return 1
-    missing = [path for path in [options.layout, options.chains] + options.lef if not os.path.isfile(path)]
+    inputs = [options.layout, options.chains] + options.lef + ([options.mapping] if options.mapping else [])
+    missing = [path for path in inputs if not os.path.isfile(path)]
     if missing or not options.lef:
         for path in missing:
             print(f"FAIL  input  {path} not found")
@@ -675,20 +800,37 @@ def main():
         report.fail("spare cluster", "no full cluster")
     print(f"FIGURE spare_clusters_full {len(full)}")
     print(f"FIGURE spare_clusters_gate_only {len(gate_only)}")
+
+    # Used spares
+    used = set()
+    if options.mapping:
+        mapping = read_mapping(options.mapping, report)
+        used = check_mapping(design, mapping, set(spares), report)
+        if not used:
+            report.fail("spare mapping", f"{os.path.basename(options.mapping)} names no spare cell")
+        print(f"FIGURE spare_used {len(used)} checked against {os.path.basename(options.mapping)}, "
+              f"{len(mapping) - len(used)} other cells with moved pins")
+
+    # Counts by kind
     by_cell = defaultdict(int)
+    unused_by_cell = defaultdict(int)
     for name in spares:
-        by_cell[short_master(design.master(name))] += 1
-    for cell in dict.fromkeys(CLUSTER_CELLS.values()):
-        print(f"FIGURE spare_cells_{cell} {by_cell.pop(cell, 0)}")
-    for cell, count in sorted(by_cell.items()):
-        print(f"FIGURE spare_cells_{cell} {count}")
-    print(f"FIGURE spare_cells {len(spares)}")
+        cell = short_master(design.master(name))
+        by_cell[cell] += 1
+        if name not in used:
+            unused_by_cell[cell] += 1
+    others = sorted(set(by_cell) - set(CLUSTER_CELLS.values()))
+    for cell in list(dict.fromkeys(CLUSTER_CELLS.values())) + others:
+        print(f"FIGURE spare_cells_{cell} {by_cell[cell]} unused {unused_by_cell[cell]}")
+    unused = len(spares) - len(used)
+    print(f"FIGURE spare_cells {len(spares)} unused {unused}")
     share = 100.0 * len(spares) / placed_cells if placed_cells else 0.0
     print(f"FIGURE spare_cells_pct {share:.2f} of {placed_cells} standard cells, "
           f"fill, tap, decap and macros not counted")
 
-    # Ties and flip-flops
-    check_ties(design, clusters, report)
+    # Ties, outputs and flip-flops
+    check_ties(design, clusters, used, report)
+    check_outputs(design, clusters, used, report)
     chains = read_chains(options.chains, report)
     flops, on_chains = check_flops(design, clusters, chains, options.clock_root, report)
     print(f"FIGURE spare_flops {len(flops)}")
@@ -707,7 +849,7 @@ def main():
         report.fail("reach", problem)
     else:
         logic = [name for name in kinds["logic"] if layout.components[name][1] is not None]
-        check_reach(design, clusters, regions, logic, options, report)
+        check_reach(design, clusters, regions, logic, options, used if options.mapping else None, report)
 
     report.print_faults()
     if report.count():
@@ -715,6 +857,7 @@ def main():
         print(f"FAIL  spare check  {faults} {'fault' if faults == 1 else 'faults'}")
         return 1
     print(f"PASS  {len(spares)} spare cells in {len(full)} full and {len(gate_only)} gate-only clusters, "
+          f"{len(used)} used as mapped, {unused} unused with outputs free and inputs tied, "
           f"revision {int(bits, 2)}, reach within {options.band:.0f}, {options.gate:.0f} "
           f"and {options.far:.0f} um")
     return 0
