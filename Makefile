@@ -14,21 +14,31 @@ DESCRIPTION.upe  := design.json
 DESCRIPTION.upe8 := designs/upe8.json
 DESCRIPTION.upe8_eco1 := designs/upe8_eco1.json
 DESCRIPTION.upe8b := designs/upe8b.json
+DESCRIPTION.upe8b1 := designs/upe8b1.json
 DESCRIPTION := $(or $(DESCRIPTION.$(LEVEL)),$(error unknown level $(LEVEL)))
 LEVEL_TOP.upe8_eco1 := upe8
 LEVEL_TOP.upe8b     := upe8
+LEVEL_TOP.upe8b1    := upe8
 LEVEL_TOP   := $(or $(LEVEL_TOP.$(LEVEL)),$(LEVEL))
 
-# A design that declares a frozen level is a functional ECO on that level's
-# database (eco/layout.mk). Every other design is built in full by the flow.
+# A design that declares a frozen level is an ECO on that level's database:
+# a functional ECO with new cells (eco/layout.mk), or a metal-only ECO that
+# reconnects spare cells and keeps every base layer (eco/metal.mk). Every
+# other design is built in full by the flow.
 ECO_FROM.upe8_eco1 := upe8
+ECO_FROM.upe8b1    := upe8b
 ECO_FROM           := $(ECO_FROM.$(LEVEL))
+ECO_KIND.upe8b1    := metal
+ECO_KIND           := $(or $(ECO_KIND.$(LEVEL)),functional)
 
 # The firmware revision of a design, where it has a REVISION register, is
 # the UPE_REVISION define of its bench in the design description.
 LEVEL_REVISION := $(shell python3 -c 'import json; d = json.load(open("$(DESCRIPTION)")); \
                     print(" ".join(x.split("=")[1] for x in d["bench"]["defines"] if x.startswith("UPE_REVISION=")))')
 BUILD     := build
+
+# The spare check of a metal-only ECO reads the mapping that its stage wrote
+SPARE_MAPPING.upe8b1 := $(BUILD)/upe8b1/eco_metal/mapping.tsv
 RESULTS   := $(BUILD)/$(LEVEL)
 STAMPS    := $(RESULTS)/stamps
 REPORTS   := $(RESULTS)/reports
@@ -451,6 +461,7 @@ LAYOUT_RECORD.upe  := runs/layout.sha256
 LAYOUT_RECORD.upe8 := runs/layout-upe8.sha256
 LAYOUT_RECORD.upe8_eco1 := runs/layout-upe8_eco1.sha256
 LAYOUT_RECORD.upe8b     := runs/layout-upe8b.sha256
+LAYOUT_RECORD.upe8b1    := runs/layout-upe8b1.sha256
 LAYOUT_RECORD      := $(LAYOUT_RECORD.$(LEVEL))
 
 layout-checksum: $(RESULTS)/eco.odb
@@ -488,6 +499,11 @@ drop-estimate: $(RESULTS)/place.odb $(POWER_SOURCES) flow/drop_estimate.tcl
 # The checks run on the last netlist and layout of the flow. Each writes its
 # figures to $(CHECKS)/NAME.txt, and fails unless it prints a PASS line.
 CHECKS        := $(RESULTS)/checks
+# A metal-only ECO's checks read its own layout, never an earlier stage's
+ifeq ($(ECO_KIND),metal)
+CHECK_NETLIST ?= $(RESULTS)/eco.v
+CHECK_DEF     ?= $(RESULTS)/eco.def
+endif
 CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/eco.v $(RESULTS)/final.v) $(RESULTS)/place.v)
 CHECK_DEF     ?= $(firstword $(wildcard $(RESULTS)/eco.def $(RESULTS)/final.def) $(RESULTS)/place.def)
 CLOCK_DESIGN  ?= $(CHECK_DEF)
@@ -503,9 +519,12 @@ define judge
 grep -E '^(Mode|FIGURE|PASS|FAIL)' $(1).log > $(1).txt; cat $(1).txt; grep -q '^PASS' $(1).txt
 endef
 
-# Revision B adds the spare check (flow/spare_check.mk).
-OWN_CHECKS.upe8b      := spare-check
-OWN_CHECKS_TEST.upe8b := spare-check-test
+# Revision B adds the spare check (flow/spare_check.mk), and revision B1
+# checks its used spares against the mapping of its ECO stage.
+OWN_CHECKS.upe8b       := spare-check
+OWN_CHECKS_TEST.upe8b  := spare-check-test
+OWN_CHECKS.upe8b1      := spare-check
+OWN_CHECKS_TEST.upe8b1 := spare-check-test
 
 own-checks: scan-shift reset-4state clock-switch clock-tree slvt $(OWN_CHECKS.$(LEVEL))
 
@@ -588,9 +607,25 @@ CI_FUNCTION.upe8_eco1 := lock,design,bench
 # the early sign-off.
 CI_FUNCTION.upe8b := lock,design,bench
 
+# Revision B1 runs its SOURCE_SPREAD bench run on its own sources, where it
+# must pass, and on revision B's RTL, where it must fail, then its function
+# group. Its layout starts from revision B's routed database, which CI does
+# not build.
+CI_FUNCTION.upe8b1 := lock,design,bench
+
 .PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early ci-eco ci-eco-level \
         $(addprefix ci-,$(CI_LEVELS))
-ci: ci-common ci-eco ci-upe8b $(addprefix ci-,$(CI_LEVELS))
+ci: ci-common ci-eco ci-upe8b ci-upe8b1 $(addprefix ci-,$(CI_LEVELS))
+
+.PHONY: ci-upe8b1 ci-upe8b1-level
+ci-upe8b1:
+	$(MAKE) -j1 --no-print-directory LEVEL=upe8b1 ci-upe8b1-level > $(BUILD)/ci-upe8b1.log 2>&1; \
+	status=$$?; cat $(BUILD)/ci-upe8b1.log; exit $$status
+
+ci-upe8b1-level:
+	$(MAKE) upe8b1-sources upe8b-sources
+	$(MAKE) bench-upe8b1 bench-upe8b1-test
+	$(MAKE) ci-function
 
 .PHONY: ci-upe8b ci-upe8b-level
 ci-upe8b:
@@ -662,7 +697,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
 # Revision B is a drop-in for upe8: the pins of its LEF, shapes and order,
 # must be those of upe8's. The check must fail on a copy with one pin shape
 # moved.
-LEF_PINS_FROM.upe8b := upe8
+LEF_PINS_FROM.upe8b  := upe8
+LEF_PINS_FROM.upe8b1 := upe8
 LEF_PINS_FROM       := $(LEF_PINS_FROM.$(LEVEL))
 LEF_PINS_WORK       := $(RESULTS)/lef_pins
 lef_pins = awk '/^  PIN / { pin = $$2 } pin != "" { print } pin != "" && $$1 == "END" && $$2 == pin { pin = "" }' $(1) > $(2)
@@ -726,9 +762,9 @@ release-checks:
 # so that upe and upe8 come out equal to their recorded layouts, and the ECO
 # of upe8 builds from upe8's copy. Each step keeps its log and exit status in
 # build/release, and the release fails if any step did. The two levels
-# build side by side. At most two whole sign-offs run side by side: upe and
-# the ECO first, upe8 after upe.
-RELEASE_LEVELS := upe upe8 upe8_eco1 upe8b
+# build side by side. At most two whole sign-offs run side by side: upe,
+# upe8 and revision B1 in turn, beside ECO 1 and then revision B.
+RELEASE_LEVELS := upe upe8 upe8_eco1 upe8b upe8b1
 RELEASE_STEPS  := views signoff checks
 RELEASE_LOGS   := $(BUILD)/release
 RELEASE_TARGETS := $(foreach level,$(RELEASE_LEVELS),$(foreach step,$(RELEASE_STEPS),release-$(step)-$(level)))
@@ -739,6 +775,7 @@ RELEASE_MODEL_THREADS.upe       := 4
 RELEASE_MODEL_THREADS.upe8      := 8
 RELEASE_MODEL_THREADS.upe8_eco1 := 8
 RELEASE_MODEL_THREADS.upe8b     := 8
+RELEASE_MODEL_THREADS.upe8b1    := 8
 
 .PHONY: release-levels $(RELEASE_TARGETS)
 release:
@@ -759,13 +796,17 @@ release:
 release-levels: $(foreach level,$(RELEASE_LEVELS),release-checks-$(level))
 
 # ECO 1's views come first and build upe8's database themselves, as from an
-# empty build folder, before upe8's views check and hand it off. Revision B
-# compares its pins with upe8's layout and LEF.
+# empty build folder, before upe8's views check and hand it off. Revision B1
+# then builds revision B's database by its own nested make, also as from an
+# empty build folder, and compares its pins with upe8's LEF, before revision
+# B's views check that database and compare its pins too.
 release-views-upe8: release-views-upe8_eco1
-release-views-upe8b: release-views-upe8
+release-views-upe8b1: release-views-upe8
+release-views-upe8b: release-views-upe8b1
 $(foreach level,$(RELEASE_LEVELS),release-signoff-$(level)): release-signoff-%: release-views-%
 release-signoff-upe8: release-signoff-upe
 release-signoff-upe8b: release-signoff-upe8_eco1
+release-signoff-upe8b1: release-signoff-upe8
 $(foreach level,$(RELEASE_LEVELS),release-checks-$(level)): release-checks-%: release-signoff-%
 
 # A released level is signed off again only if an input of its sign-off or
@@ -822,8 +863,26 @@ $(RELEASE_TARGETS):
 	echo $$status > $(RELEASE_LOGS)/$@.status; \
 	echo "$$(date +%H:%M:%S) end $@, exit $$status"
 
-ifneq ($(ECO_FROM),)
+ifeq ($(ECO_KIND),metal)
+include eco/metal.mk
+else ifneq ($(ECO_FROM),)
 include eco/layout.mk
+endif
+
+# A sign-off whose frozen table starts at another level's layout builds that
+# layout first where it is missing, held to the level's digests, as from an
+# empty build folder. Revision B is compared with upe8.
+FROZEN_FROM.upe8b := upe8
+FROZEN_FROM       := $(FROZEN_FROM.$(LEVEL))
+ifneq ($(FROZEN_FROM),)
+$(BUILD)/$(FROZEN_FROM)/eco.def:
+	$(MAKE) --no-print-directory LEVEL=$(FROZEN_FROM) NUM_CORES=$(NUM_CORES) eco
+
+.PHONY: frozen-start
+frozen-start: $(BUILD)/$(FROZEN_FROM)/eco.def $(LAYOUT_RECORD.$(FROZEN_FROM))
+	python3 scripts/layout_digest.py --check $(LAYOUT_RECORD.$(FROZEN_FROM))
+
+signoff record release-signoff: frozen-start
 endif
 
 #------------------------------------------------------------------------------
