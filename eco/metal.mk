@@ -71,6 +71,22 @@ $(RESULTS)/eco.odb: $(RESULTS)/start.odb flow/eco_metal.tcl flow/eco_metal_route
 	cmp $(RESULTS)/start_scan_chains.txt $(RESULTS)/scan_chains.txt
 	for kind in gds v sdc def odb; do mv $(RESULTS)/eco.$$kind.new $(RESULTS)/eco.$$kind; done
 
+# The worst paths through the merge pins that the change moved, before and
+# after it, with the worst setup path and hold end of the block, in func_a
+# at SS and FF
+ECO_PATH_READS := $(foreach side,input output,$(foreach corner,slow fast,$(ECO_DIR)/paths_$(side)_func_a_$(corner).rpt))
+
+$(ECO_DIR)/paths_%.rpt: $(RESULTS)/eco.odb $(REPORTS)/eco_timing.rpt flow/eco_metal_paths.tcl
+	side=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | rev | cut -d_ -f1 | rev); \
+	$(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco_metal_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$* \
+	  ECO_TIMING_DB=$(CURDIR)/$(ECO_DIR)/$${side}_timing.odb ECO_SPEF=$(CURDIR)/$(ECO_DIR)/$${side}.spef \
+	  ECO_SDC=$(CURDIR)/constraints/upe_func_a.sdc ECO_MODE=func_a ECO_CORNER=$$corner \
+	  ECO_REPORT=$(CURDIR)/$(ECO_DIR)/paths_$*.tsv ECO_CHANGES=$(CURDIR)/$(ECO_METAL_DIR)/changes.tsv \
+	  ECO_PATHS=$(CURDIR)/$@ > $(ECO_DIR)/paths_$*.log 2>&1 || { tail -20 $(ECO_DIR)/paths_$*.log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATH_READS)
+
 # The mapping table that the spare check reads
 $(ECO_METAL_DIR)/mapping.tsv: $(RESULTS)/eco.odb
 	test -s $@

@@ -379,20 +379,17 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
 }
 
-# REVISION: the bit's net moves from its low tie to its high tie, whose own
-# net has no load
+# REVISION: the bit's net moves from its low tie to its high tie, and the
+# low tie takes the high tie's unloaded net, so that each tie of the pair
+# still drives a net, as in revision B
 set low [find_inst "u_ring.u_revision.u_tie_lo_$revision_bit"]
 set high [find_inst "u_ring.u_revision.u_tie_hi_$revision_bit"]
 set revision_net [pin_net $low L]
 set spare_net [pin_net $high H]
-if {$revision_net eq "NULL" || ($spare_net ne "NULL" && [llength [$spare_net getITerms]] > 1)} {
+if {$revision_net eq "NULL" || $spare_net eq "NULL" || [llength [$spare_net getITerms]] > 1} {
   utl::error FLW 988 "REVISION bit $revision_bit is not on its low tie."
 }
-set iterm [$low findITerm L]
-record remove $revision_net $iterm
-with_touch [list $low $revision_net] {
-  $iterm disconnect
-}
+move_pin $low L $spare_net
 move_pin $high H $revision_net
 
 #------------------------------------------------------------------------------

@@ -156,7 +156,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $route_pins $name]} {
+  if {![dict exists $route_pins $name] || [llength [dict get $route_pins $name]] < 2} {
     hold_wire $net $net ""
     $net setSpecial
     continue

@@ -378,14 +378,19 @@ def command_splice(arguments):
 
 
 def held_statements(lines, nets, name, defined):
+    """Wires and vias on M6 and above, and wires on M1."""
     _, statements = split_wiring(net_text(lines, nets, name))
-    return sorted(statement for statement in statements
-                  if Element(statement, defined).highest() >= level(HELD_FROM))
+    held = []
+    for statement in statements:
+        element = Element(statement, defined)
+        if element.highest() >= level(HELD_FROM) or (element.kind != "via" and element.layer == "M1"):
+            held.append(statement)
+    return sorted(held)
 
 
 def command_held(arguments):
-    """Every net keeps its statements on M6 and above, and every net that
-    is not changed keeps all of its text."""
+    """Every net keeps its wires on M1 and its statements on M6 and above,
+    and every net that is not changed keeps all of its text."""
     start_lines, start_nets = read_def(arguments.start)
     final_lines, final_nets = read_def(arguments.final)
     defined = via_layers(start_lines)
@@ -399,7 +404,7 @@ def command_held(arguments):
         if name in changed:
             if held_statements(start_lines, start_nets, name, defined) != \
                held_statements(final_lines, final_nets, name, defined):
-                print(f"FAIL  net {name} changed on {HELD_FROM} or above")
+                print(f"FAIL  net {name} changed on M1 or on {HELD_FROM} and above")
                 errors += 1
         elif net_text(start_lines, start_nets, name) != net_text(final_lines, final_nets, name):
             print(f"FAIL  net {name} changed but is not in the change table")
@@ -411,7 +416,7 @@ def command_held(arguments):
     if errors:
         print(f"FAIL  {errors} nets break the held layers")
         sys.exit(1)
-    print(f"PASS  {len(start_nets)} nets hold their wiring on {HELD_FROM} and above, "
+    print(f"PASS  {len(start_nets)} nets hold their wires on M1 and their wiring on {HELD_FROM} and above, "
           f"{len(start_nets) - len(changed & set(start_nets))} of them all of it")
 
 

@@ -50,7 +50,79 @@ gds   = "build/upe8b1/eco.gds"
 start  = "build/upe8b1/start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-reason = "revision B1 changes the masks V1 to V4 and M2 to M5 of revision B alone"
+
+# The layer item of M1 counts the VIA12 cuts that land on M1 pins, and every
+# pin that joins or leaves a net gains or loses such a cut, which changes V1
+# as the specification allows. Listed are the 60 nets whose VIA12 cuts
+# differ in place from revision B's in run upe8b1-01 (a cut that stays in
+# place while its pin changes net is no change of the layer). They are nets
+# of the change table that flow/eco_metal.tcl writes
+# (build/upe8b1/eco_metal/changes.tsv), and their wires on M1 and their
+# wiring on M6 and above are held net by net by the ECO stage's own check
+# (scripts/eco_wires.py held), which fails the stage otherwise.
+except = [
+  "_1559_",
+  "_1561_",
+  "_1562_",
+  "_1563_",
+  "_1564_",
+  "_1565_",
+  "_1566_",
+  "eco_spread_and_0",
+  "eco_spread_and_1",
+  "eco_spread_and_2",
+  "eco_spread_and_3",
+  "eco_spread_and_4",
+  "eco_spread_and_5",
+  "eco_spread_and_6",
+  "eco_spread_and_7",
+  "eco_spread_n_far",
+  "eco_spread_n_near",
+  "eco_spread_next",
+  "eco_spread_next_n",
+  "eco_spread_nor_0",
+  "eco_spread_nor_1",
+  "eco_spread_nor_2",
+  "eco_spread_nor_3",
+  "eco_spread_nor_4",
+  "eco_spread_nor_5",
+  "eco_spread_nor_6",
+  "eco_spread_nor_7",
+  "eco_spread_q",
+  "eco_udp_source_0",
+  "eco_udp_source_1",
+  "eco_udp_source_2",
+  "eco_udp_source_3",
+  "eco_udp_source_4",
+  "eco_udp_source_5",
+  "eco_udp_source_6",
+  "eco_udp_source_7",
+  "net8564",
+  "spare_f18_low",
+  "spare_f19_low",
+  "spare_f30_flop0_qn",
+  "spare_f30_low",
+  "spare_f31_low",
+  "spare_f32_low",
+  "spare_f42_low",
+  "spare_f43_low",
+  "spare_f44_low",
+  "spare_f45_low",
+  "spare_f46_low",
+  "spare_f56_low",
+  "spare_f58_low",
+  "spare_f68_low",
+  "spare_f69_low",
+  "spare_f70_low",
+  "u_header._0243_",
+  "u_header._0244_",
+  "u_header._0245_",
+  "u_header._0246_",
+  "u_header._0247_",
+  "u_header._0248_",
+  "u_ring._1833_",
+]
+reason = "revision B1 changes the masks V1 to V4 and M2 to M5 of revision B alone; the 60 listed nets land new VIA12 cuts on the pins that join them, or lose those of the pins that leave them"
 
 # No cell is added, removed, resized or moved, and no net is rerouted but
 # those whose connections the mapping changes (flow/eco_metal.tcl, which
