@@ -24,7 +24,9 @@ M7 for release 2.0. A reading of the plan for functional ECO 1 of ``upe8``
 (``upe8_eco1``) added E1 to E5, and its runs added E6 to E12. A reading
 of release 2.1 added F1 to F3, a reading of the plan for revision B of
 ``upe8`` (``upe8b``) added B1 to B5, and the runs of revision B added B6 to
-B14.
+B14. A reading of the plan for revision B1 (``upe8b1``), a metal-only change
+on revision B, added S1 to S3, a reading of release 3.0 added G1 to G3, and
+the runs of revision B1 added K1 to K9.
 
 2. Findings
 ===========
@@ -642,7 +644,8 @@ The findings are listed in the order in which they were raised.
      - Not changed; listed as an open weakness. The ``upe8b`` bench run
        (``make bench-upe8b``) reads 0x030 after power-on and during core
        resets in both modes and fails on ECO 1's RTL.
-     - ``bench-upe8b``, ``bench-upe8b-test`` in CI; open weakness
+     - ``bench-upe8b``, ``bench-upe8b-test`` in CI; open in ``upe8b``,
+       closed in ``upe8b1`` (G3)
    * - B11
      - The block's abstract carries the implant shapes as obstructions, and
        the spare clusters add LVT implant where ``upe8`` had other cells or
@@ -671,7 +674,8 @@ The findings are listed in the order in which they were raised.
      - Not changed; listed. ``flow/spares.tcl`` leaves every gate output
        unconnected and marks the gates ``dont_touch``, and ``equiv`` and
        ``structure`` of the sign-off pass with no entry for spares.
-     - ``upe8b-signoff-01``, ``release-3.0``; open weakness
+     - ``upe8b-signoff-01``, ``release-3.0``; closed by the spare check of
+       this release (G3)
    * - B14
      - The release's views step of ``upe8b`` was to hold its LEF's pins to
        ``upe8``'s, but the ``Makefile`` set the step's list of checks after
@@ -683,3 +687,155 @@ The findings are listed in the order in which they were raised.
        LEVEL=upe8b handoff-lef-pins`` on its own build.
      - ``release-3.0`` (section on the abstract); the next release's views
        step
+   * - S1
+     - For six of the eight port bits the register's QN drives one inverter
+       whose output feeds both the register's own hold gate and the merge's
+       byte-21 gate, so an XOR on that inverter's output would sit inside the
+       hold loop and the register would toggle every cycle with
+       ``SOURCE_SPREAD`` and slot bit ``i`` at 1.
+     - high
+     - The ECO stage traces each bit from ``config_udp_source[i]`` to the
+       inverter output that reaches the merge and moves only the merge
+       gate's pins (A2 and A3 of its AO32) to the XOR2's output; the hold
+       gate and the scan input stay (specification, section 15.4).
+     - ``source_spread`` run (each of slot bits 0 to 7, back to back and
+       with gaps, ``UDP_PORTS`` read after traffic), ``equiv`` of
+       ``upe8b1`` (the ECO netlist against the resynthesized patched RTL)
+   * - S2
+     - Nets that the mapping changes already run on M6 and M7, so routing a
+       changed net again whole on M2 to M5 would remove those shapes and
+       break the held layers.
+     - high
+     - Wire on M6 and above is never cut or routed. A changed net with such
+       wire keeps all of its remaining wire and gets only a new branch; the
+       cut of a branch that led to a pin that left the net stops at the held
+       layer. The stage's own check fails if any net changes on M1 or on M6
+       and above, or if a net outside the change table changes at all.
+     - ``upe8b1-01`` (held check: 66,919 nets, every one outside the table
+       unchanged), ``frozen`` of ``upe8b1`` (layers M6 to M9 and V5 to V9:
+       0 changes)
+   * - S3
+     - Freezing "M1 and its vias" would freeze V1, which every reconnection
+       changes, since each new pin is reached through a VIA12.
+     - low
+     - The held layers are named in the ``[frozen]`` table (M1, M6 to M9, V5
+       to V9), and the documents say that V1 to V4 and M2 to M5 change. See
+       K2 for how the sign-off counts VIA12.
+     - ``frozen`` of ``upe8b1``
+   * - G1
+     - ``make LEVEL=upe8b signoff`` from an empty ``build/`` stopped at
+       ``frozen``, because only ``make release`` built ``upe8``'s DEF first.
+     - medium
+     - A design whose frozen table starts at another level's layout builds
+       that layout by a nested make when it is missing and holds it to the
+       level's digests (``frozen-start`` in the ``Makefile``); ``upe8b1``'s
+       ECO stage builds ``upe8b``'s database the same way.
+     - ``upe8b-signoff-02`` (``make LEVEL=upe8b signoff`` from an empty
+       ``build/``), ``release-3.1`` (``upe8b1``'s views step built
+       ``upe8b`` by its nested make)
+   * - G2
+     - Revision B keeps only +0.17 ps of hold at FF, and the metal change
+       must not take it below 0.
+     - medium
+     - The ECO stage times the layout before and after in each mode and
+       corner and fails on any failing end.
+     - ``upe8b1-01``: worst hold at FF +0.17 ps before and +0.18 ps after,
+       worst setup at SS +27.30 ps before and +26.28 ps after
+   * - G3
+     - The open weaknesses B10 (the ``registers`` run does not read
+       ``REVISION``) and B13 (the spare check does not read the spare gates'
+       outputs) were to be closed with this change.
+     - low
+     - The patched bench's ``registers`` run reads 0x030 as a read-only
+       register. The spare check requires every unused spare gate's output
+       to be unconnected and its inputs on its cluster's tie, and checks
+       every used spare against the ECO's mapping table.
+     - ``registers`` run of ``upe8b1``, ``spare-check`` and
+       ``spare-check-test`` (an unused output connected, a wrong mapping
+       row and a revision tie removed each fail with their own line)
+   * - K1
+     - Unbuffered, the ``SOURCE_SPREAD`` flip-flop's QN reached the eight
+       NOR2s at 620 ps and a NOR2 its XOR2 at up to 390 ps at SS, against the
+       320 ps slew limit.
+     - medium
+     - Ten unused spare ``BUFx2`` mend them in metal: two in series on the
+       flip-flop's QN towards the NOR2s and one behind each NOR2. The
+       mapping uses 30 spares where the plan estimated about 21.
+     - ``upe8b1-01`` (0 slew or capacitance misses after the ECO),
+       ``electrical`` of ``upe8b1``
+   * - K2
+     - The sign-off's layer item of M1 counts a VIA12, whose lower layer is
+       M1, as an M1 change, so the 60 new and removed VIA12 cuts of the
+       changed nets failed ``frozen`` although no M1 wire changed.
+     - medium
+     - The 60 nets whose VIA12 cuts differ in place from revision B's are
+       listed under ``except`` of the ``[frozen]`` table with the reason (a
+       cut that stays in place while its pin changes net is no change of
+       the layer, and the sign-off refuses a name that matches no change).
+       Their M1 wires and their wiring on M6 and above are held net by net
+       by the ECO stage's own check, which fails the stage otherwise; every
+       other net keeps M1.
+     - ``upe8b1-01`` (first ``frozen`` read failed on ``layer/M1``, own
+       held check), ``frozen`` of ``upe8b1``
+   * - K3
+     - Moving ``REVISION`` bit 0 left the low tie with no net at all, and
+       the sign-off counted it as a removed cell (``cells_removed`` 1).
+     - low
+     - The low tie takes the high tie's unloaded net, so that each tie of
+       the pair drives a net, as in revision B.
+     - ``goals`` of ``upe8b1`` (``cells_removed`` 0), spare check
+       (``revision_value 3``)
+   * - K4
+     - Held wiring shuts pins in: the old wires of a cluster's tie run over
+       the spares that leave it, and the router would not enter an anchor
+       pin under its own net's held wire.
+     - medium
+     - A changed net with no wire on a held layer (57 of the 66 routed
+       nets, among them every tie and every new net) is routed again whole
+       on M2 to M5. Only the nine nets with wire on M6 or above keep their
+       wire and take a branch from their old pin nearest the new one. This
+       departs from the plan's "every changed net keeps its shapes" only on
+       layers that the change may alter.
+     - ``upe8b1-01`` (route, held check, read-back)
+   * - K5
+     - Where a branch to a pin that left its net ran over M6, the held part
+       (an M6 segment and its via stack) now leads nowhere.
+     - low
+     - Accepted: five port nets keep such an unloaded stub, with a short M5
+       landing on its via for minimum area. The router's read-back lists
+       80 dead ends on these nets and no other fault.
+     - ``upe8b1-01`` (read-back: 80 dead ends, 1 overlap of a net with
+       itself, no short or spacing fault)
+   * - K6
+     - The bench allows twelve runs, and ``upe8b1`` needs the new
+       ``source_spread`` run beside the twelve of revision B.
+     - low
+     - The design description names ``rqi_source_spread``, the
+       ``rqi_revision`` run followed by ``source_spread`` in one simulation.
+     - ``bench``, ``coverage`` and ``mutants`` of ``upe8b1``
+   * - K7
+     - The sign-off reads the patched copy in ``build/upe8b1/src`` without
+       making it, so a run started before the copy was made again read the
+       old bench and failed with ``unknown run rqi_source_spread``.
+     - low
+     - Every make target that signs off or runs the bench makes the copy
+       first; runs started by hand must do the same.
+     - ``upe8b1-01`` (first function read failed, second passed)
+   * - K8
+     - The first cut of the wires counted any wire within half a width as
+       touching, so it both left loops of dead wire and cut ties that still
+       served other spares (16 tie nets open after the first splice).
+     - medium
+     - Wires and vias meet only at exact points, as the router writes them,
+       and the stage reads the spliced layout back and stops on any open,
+       short or spacing fault.
+     - ``upe8b1-01`` (the failed attempts are recorded)
+   * - K9
+     - In the scratch session the held wires on pins that left their net
+       count as shorts, so the route's own violation count cannot judge the
+       layout.
+     - low
+     - Only the violations that touch a new branch are judged in the
+       scratch session; the spliced layout is read back whole and the
+       sign-off's DRC and LVS judge the GDS.
+     - ``upe8b1-01``, ``drc`` and ``lvs`` of ``upe8b1``

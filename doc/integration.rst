@@ -756,3 +756,88 @@ tie of its pair to the other. A later revision that reads 3, for example,
 moves the net of bit 0 from ``u_tie_lo_0`` to ``u_tie_hi_0``. The spare
 check counts the sixteen cells by name and checks that each bit's load is
 on the tie that the value asks for.
+
+11. Revision B1 of upe8
+=======================
+
+11.1 Drop-in
+------------
+
+Revision B1 (``upe8b1``) replaces ``upe8`` or ``upe8b`` in the chip without
+a change around it. Its cell is ``upe8``, with the same ports, outline, pin
+shapes, pin order, macro places and bump phase. It is a change of revision
+B's metal layers alone, so its cells, their places, the clock tree, the
+scan chains and the power grid are those of revision B. Sign-off keeps the
+ports, pins, pin order, outline, placement, base layers and clock tree of
+revision B's layout (``[frozen]`` of ``signoff/upe8b1.toml``), and
+``make LEVEL=upe8b1 handoff-lef-pins`` holds every pin of its hand-off LEF to
+``upe8``'s. Its function is revision B's with the control bit
+``SOURCE_SPREAD`` added (interface document, sections 4.1 and 6.2), and
+``REVISION`` reads 3, which the hand-off's ``upe_revision.h`` gives. Its
+clock insertion and skew (266.0 and 45.4 ps), power (146.28 mW) and drop are
+revision B's in run ``upe8b1-01``, and its timing models are checked in the
+release that hands it off.
+
+11.2 Firmware
+-------------
+
+Firmware that writes bit 8 of ``OUTER_TTL`` as 0 sees the same block in
+revision B1 as in revision B. To spread the UDP source port over the
+bearers, firmware writes bit 8 as 1 together with the TTL. Bit 8 reads 0,
+so firmware keeps its own copy of it and writes the bit again with every
+write of ``OUTER_TTL``, because a write with bit 8 at 0 clears it. A core
+reset also clears it, with the other core registers. ``ID`` is the same in
+every design of 8 banks, and a ``REVISION`` value of 3 identifies revision
+B1.
+
+11.3 Masks
+----------
+
+Revision B1 is made on revision B's frozen database, and every
+reconnection lands on a pin through V1 with new wire on M2 to M5 only. The
+masks of revision B1 against revision B are given below.
+
+============================== ====================================
+Layers                         Against revision B
+============================== ====================================
+every base layer               unchanged
+M1                             unchanged
+V1 to V4, M2 to M5             changed
+V5 to V9, M6 to M9             unchanged
+============================== ====================================
+
+Sign-off holds the unchanged metal and via layers by name in its
+``[frozen]`` table (specification, section 15).
+
+11.4 Spare cells left
+---------------------
+
+Revision B1 uses 30 spare cells (specification, section 15.4), and 1,216
+of the 1,246 spare cells of revision B are left. The counts by kind are
+given below, as read by the spare check from the layout and the mapping
+table in run ``upe8b1-01``.
+
+==================== ============ ============== ==============
+Cell                 Revision B   Used by B1     Left
+==================== ============ ============== ==============
+INVx1                196          2              194
+BUFx2                98           10             88
+NAND2x1              98           0              98
+NOR2x1               98           8              90
+AND2x2               98           0              98
+OR2x2                98           0              98
+XOR2x2               98           8              90
+AOI22x1              98           1              97
+OAI22x1              98           0              98
+SDFHx1, SDFHx2       168          1              167
+TIELOx1              98           0              98
+total                1,246        30             1,216
+==================== ============ ============== ==============
+
+The clusters stay where they are, so the reach figures of revision B hold
+for the cluster places (band 13.2 of 15 um, channels 21.1 of 25 um). Counted
+over the 68 full clusters that hold no used cell, the farthest band cell lies
+39.7 um from a full cluster, which the spare check gives without a bound.
+Every unused spare keeps its inputs on its
+cluster's tie and its output unconnected, as in revision B. The used SDFHx1
+stays on the ungated ``clk_core`` tree and in its scan chain.

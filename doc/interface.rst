@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. interface.rst : ports, words, registers and ring frames of upe, upe8 and
-..                 their revisions (upe8_eco1, upe8b)
+..                 their revisions (upe8_eco1, upe8b, upe8b1)
 .. ===========================================================================
 
 ====================================
@@ -36,6 +36,9 @@ gives both: from ECO 1 of ``upe8``, and in release 2.0 of ``upe8`` and in
 ``upe``, which are not changed by the ECO. Revision B of ``upe8``
 (``upe8b``) has ECO 1's function, and differs from ``upe8_eco1`` at the
 ports and registers only in the value of ``REVISION`` (section 6.2).
+Revision B1 of ``upe8`` (``upe8b1``) adds to revision B the control bit
+``SOURCE_SPREAD`` in ``OUTER_TTL``, which changes byte 21 of the outer
+header (sections 4.1 and 6.2), and reads 3 from ``REVISION``.
 
 2. Ports
 ========
@@ -176,7 +179,8 @@ Offset Size H      Content
 10     2    all    header checksum
 12     4    all    source address, from the address pair
 16     4    all    destination address, from the address pair
-20     2    all    UDP source port, register ``UDP_PORTS``
+20     2    all    UDP source port, register ``UDP_PORTS``. Byte 21 may carry the slot
+                   in revision B1 of ``upe8`` (see below)
 22     2    all    UDP destination port, register ``UDP_PORTS``
 24     2    all    UDP length ``H - 20 + L``
 26     2    all    UDP checksum, 0
@@ -207,6 +211,15 @@ bytes have no byte 42, so ``rqi`` has no effect on them. In release 2.0 of
 outside the checksummed bytes and leaves the UDP checksum at 0, so every
 other header byte, the latency and the throughput are the same in both
 states. A bearer with ``rqi`` at 0 gets the same header in both.
+
+In revision B1 of ``upe8``, when ``SOURCE_SPREAD`` (bit 8 of ``OUTER_TTL``)
+is 1, byte 21, which holds bits 7:0 of the UDP source port, is bits 23:16
+of ``UDP_PORTS`` XOR bits 7:0 of the packet's slot (its index in the bank).
+Byte 20 is bits 31:24 of ``UDP_PORTS`` as written. When the bit is 0, and
+in every other design, both bytes are as written. The port lies outside the
+checksummed bytes and the UDP checksum stays 0, so the lengths, every other
+header byte, the latency and the throughput are the same with the bit at 0
+and at 1.
 
 Every packet of a slot that is sent carries the slot's current sequence
 number and identification, and then advances both by one (modulo 65,536) and
@@ -369,14 +382,15 @@ Address Name                Type Dom  Reset      Content
 0x004   ``CLK_SEL``         RW   ring 0          bit 0: clk_core source, 0 clk_a, 1 clk_b
 0x008   ``CLK_STATUS``      RO   ring 0          bit 0: clk_a active, bit 1: clk_b active, bit 4: core in reset
 0x00C   ``SCRATCH``         RW   ring 0          bits 31:0, no effect
-0x010   ``OUTER_TTL``       RW   core 64         bits 7:0: outer time to live
+0x010   ``OUTER_TTL``       RW   core 64         bits 7:0: outer time to live, bit 8: ``SOURCE_SPREAD`` from
+                                                 revision B1 of ``upe8``, reads 0 (see text)
 0x014   ``UDP_PORTS``       RW   core 0x08680868 bits 31:16: source port, 15:0: destination port
 0x018   ``SNAPSHOT``        RW   core 0          write bit 0 as 1: take a snapshot. Read bit 0: snapshot in progress
 0x020   ``PACKETS_SENT``    RO   core 0          snapshot: packets whose first beat was sent
 0x024   ``PACKETS_DROPPED`` RO   core 0          snapshot: packets dropped at ingress
 0x028   ``REFILLS``         RO   core 0          snapshot: requests ordered, both kinds
 0x02C   ``STALL_CYCLES``    RO   core 0          snapshot: advancing cycles of bank-conflict stall
-0x030   ``REVISION``        RO   ring 1 or 2     design revision, from ECO 1 of ``upe8`` (see text)
+0x030   ``REVISION``        RO   ring 1 to 3     design revision, from ECO 1 of ``upe8`` (see text)
 ======= =================== ==== ==== ========== ===================================================================
 
 ``CLK_SEL`` is reset only when both resets are asserted. The other ring
@@ -390,6 +404,17 @@ has no effect. A snapshot copies the four counters at one clk_core edge, so
 the four values belong to one instant. An event in the cycle of the copy is
 counted and appears in the next snapshot. The counters wrap and are cleared
 by a core reset.
+
+In revision B1 of ``upe8``, bit 8 of ``OUTER_TTL`` is ``SOURCE_SPREAD``,
+which makes byte 21 of the outer header carry the slot (section 4.1). It is
+a core register bit with the reset value 0. Every write of ``OUTER_TTL``
+that completes loads it together with bits 7:0, so a write with bit 8 at 0
+clears it, and a write that is answered busy or with status 1 has no
+effect on either field. The ring domain keeps an 8-bit copy of ``OUTER_TTL``,
+so bit 8 reads 0. Firmware must therefore keep its own copy of the bit and
+write it again with every write of ``OUTER_TTL``. In every other design
+bit 8 is ignored on writes, so firmware that writes it as 0 sees the same
+block in all of them.
 
 ``REVISION`` is a constant of the ring domain, so a read is answered with
 status 0 while the core is in reset too. Its value in each design is given
@@ -405,14 +430,15 @@ Design          ``REVISION``  Read of 0x030
 ``upe8``        0             status 3 (release 2.0)
 ``upe8_eco1``   1             status 0, data 0x00000001
 ``upe8b``       2             status 0, data 0x00000002
+``upe8b1``      3             status 0, data 0x00000003
 =============== ============= ==============================================
 
-In ``upe8b`` bits 7:0 come from tie cells that a change of the metal
-layers alone can reconnect, so a later metal-only revision of it reads
-another value, and bits 31:8 read 0. The hand-off of each design with the
-register includes the firmware header ``upe_revision.h``, which defines
-``UPE_REVISION_OFFSET`` as 0x030 and ``UPE_REVISION_VALUE`` as the value
-above.
+In ``upe8b`` and ``upe8b1`` bits 7:0 come from tie cells that a change of
+the metal layers alone can reconnect, so a metal-only revision reads
+another value, as ``upe8b1`` does, and bits 31:8 read 0. The hand-off of
+each design with the register includes the firmware header
+``upe_revision.h``, which defines ``UPE_REVISION_OFFSET`` as 0x030 and
+``UPE_REVISION_VALUE`` as the value above.
 
 An access to a core register while the ring node sees the core in reset is
 answered at once with status 1 (core in reset) and has no effect. An
@@ -491,9 +517,9 @@ Write of ``CLK_SEL`` during traffic                clk_core changes source witho
 Write of ``CLK_SEL`` during a switch               The mux settles on the last value written. ``CLK_STATUS`` shows the
                                                    source that is active.
 Ring access to a core register during core reset   Answered at once with status 1 (core in reset), no effect.
-Read of 0x030 (``REVISION``) during core reset     From ECO 1 of ``upe8``, status 0 and the value (1, or 2 in ``upe8b``), because
-                                                   ``REVISION`` is a ring register. In release 2.0 of ``upe8``
-                                                   and in ``upe``, status 3.
+Read of 0x030 (``REVISION``) during core reset     From ECO 1 of ``upe8``, status 0 and the value (1, 2 in ``upe8b``, 3 in
+                                                   ``upe8b1``), because ``REVISION`` is a ring register. In release
+                                                   2.0 of ``upe8`` and in ``upe``, status 3.
 Ring access in the first ring cycle after release  Answered normally if the ring node no longer sees the core in reset,
                                                    otherwise with status 1. Either way it completes.
 Snapshot against counting                          Events at or before the copy edge are in the snapshot, later ones in
@@ -501,7 +527,9 @@ Snapshot against counting                          Events at or before the copy 
 Two core-register writes close together            The second is answered busy unless the first has completed.
 Write of ``OUTER_TTL`` or ``UDP_PORTS`` during     A packet in flight carries the old or the new value of each field, and
 traffic                                            its checksum matches its TTL. Packets accepted after the write has
-                                                   completed carry the new values.
+                                                   completed carry the new values. In ``upe8b1`` the same holds for
+                                                   byte 21 when the write changes ``SOURCE_SPREAD``, and no packet
+                                                   carries the old port after an earlier packet carried the new one.
 ================================================== =====================================================================
 
 9. Clock switch sequence

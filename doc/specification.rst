@@ -1039,6 +1039,8 @@ Design          Value    Source of bits 7:0
 ``upe8``        none     unlisted address, status 3 (release 2.0)
 ``upe8_eco1``   1        constant of the ring node's read multiplexer
 ``upe8b``       2        tie cells of ``upe_revision_ties``
+``upe8b1``      3        the same tie cells, bit 0 moved in metal
+                         (section 15.3)
 =============== ======== ===================================================
 
 In revision B, bits 31:8 read 0. Each of bits 7:0 has one high and one low
@@ -1198,3 +1200,250 @@ that the value asks for, and gives the reach figures against the bounds.
 one full cluster, without one revision tie and with a spare flip-flop's
 scan enable on its tie. ``make LEVEL=upe8b handoff-lef-pins`` holds the
 pins of the hand-off LEF to those of ``upe8``'s.
+
+15. Revision B1 of upe8
+=======================
+
+15.1 Purpose
+------------
+
+Revision B1 (``upe8b1``) is a change of revision B in the metal layers
+alone, made on revision B's frozen database. It reconnects spare cells to
+add a control bit that spreads the UDP source port over the bearers, and
+moves one revision tie so that ``REVISION`` reads 3. Every base layer of
+revision B (cells, their places and fill) is kept, and so are M1, M6 to M9
+and V5 to V9. The top module and cell stay ``upe8`` with the same ports,
+outline, pins, pin order, macro places and bump phase, so revision B1
+replaces ``upe8`` or ``upe8b`` in the chip without a change around it. Every
+clock, mode, port prefix, limit and budget is that of ``upe8``. ``upe``,
+``upe8``, ``upe8_eco1`` and ``upe8b`` are not changed.
+
+15.2 Source port spread
+-----------------------
+
+With one UDP source port, every tunnel between one address pair hashes to
+one receive queue of the system under test. Revision B1 therefore lets the
+source port vary by bearer. Bit 8 of ``OUTER_TTL`` is the control bit
+``SOURCE_SPREAD`` (interface document, sections 4.1 and 6.2), a core-domain
+register (``config_source_spread`` in ``upe_ring_core``). It is loaded
+together with bits 7:0 by every write of ``OUTER_TTL`` that completes, and
+is cleared by a core reset. A ring reset alone leaves it as it is.
+
+When ``SOURCE_SPREAD`` is 1, the header builder forms byte 21, which holds
+bits 7:0 of the UDP source port, as bits 23:16 of ``UDP_PORTS`` XOR bits
+7:0 of the packet's slot. The slot bits come from the cycle-7 register
+``hdr7_slot``, which is loaded by each packet start and held for the merge
+(section 5), so the change adds no flip-flop to the pipeline and the
+schedule of section 3.1 is unchanged. Byte 20 is bits 31:24 of
+``UDP_PORTS`` as written. When the bit is 0, the header is that of
+revision B.
+
+The ring-domain copy of ``OUTER_TTL``, from which the register is read,
+stays 8 bits wide, so bit 8 reads 0 and firmware keeps its own copy of it.
+A write of ``OUTER_TTL`` that is answered busy has no effect on either
+field, as for the TTL. The bit crosses into clk_core with the held data of
+the core register write (section 7.5), so a packet in flight carries the
+old or the new port, as for a write of ``UDP_PORTS``. The UDP port lies
+outside the IPv4 header and the UDP checksum is 0, so the lengths, the IPv4
+header checksum, the first-beat latency of 8 cycles and the throughput of
+one beat and one packet start a cycle are unchanged.
+
+15.3 REVISION
+-------------
+
+``REVISION`` reads 3 in revision B1. The net of bit 0 moves in metal from
+``u_ring.u_revision.u_tie_lo_0`` to ``u_ring.u_revision.u_tie_hi_0``, whose
+output drove nothing in revision B. Bit 1 stays on its high tie and bits 2
+to 7 on their low ties. The bench and the reference model take the value
+from the ``UPE_REVISION`` define of ``designs/upe8b1.json``.
+
+15.4 Mapping
+------------
+
+The RTL change is mapped by hand onto spare cells of revision B, and the
+equivalence check proves the mapped netlist against the synthesis of the
+patched RTL. The mapping is a table in ``flow/eco_metal.tcl``. Each spare is
+found by query, as the nearest unused spare of its kind to a reference
+instance, and never by name. A spare is unused while every input of it,
+other than a flip-flop's clock, scan enable and scan input, is on the tie of
+a cluster. The kit's scan flip-flops have only QN, so each register net
+taken below carries the inverted value, and the gate functions are chosen
+for that. The spare flip-flop stores the true value of ``SOURCE_SPREAD``, so
+that equivalence matches it with the register of the RTL.
+
+The roles of the spares are given below, where *i* runs from 0 to 7.
+
+================= ======= ========================== =============================================
+Role              Cell    Taken nearest to           Function
+================= ======= ========================== =============================================
+``spread``        SDFHx1  ``config_ttl[0]``          ``SOURCE_SPREAD`` (q), D from
+                                                     ``spread_next``
+``spread_q``      INVx1   the ``spread`` flip-flop   q, from the flip-flop's QN
+``spread_next_n`` AOI22x1 the ``spread`` flip-flop   ~(load & data8 | hold & q)
+``spread_next``   INVx1   the ``spread`` flip-flop   load & data8 | hold & q, to D
+``and_<i>``       NOR2x1  ``hdr7_slot[i]``           NOR of the QN of ``hdr7_slot[i]`` and of
+                                                     ``spread``, which is ``SOURCE_SPREAD`` &
+                                                     slot[*i*]
+``and_drive_<i>`` BUFx2   ``and_<i>``                ``and_<i>`` driven to ``port_<i>``
+``port_<i>``      XOR2x2  the merge's byte-21 gate   ``udp_source[i]`` ^ ``and_<i>``, to the
+                          of bit *i*                 merge's byte-21 gate
+``spread_drive``  BUFx2   the ``spread`` flip-flop   the flip-flop's QN, driven towards the
+                                                     NOR2s
+``spread_fanout`` BUFx2   the middle of the NOR2s    the same, fanned out to the NOR2s
+================= ======= ========================== =============================================
+
+The change uses 30 spares: one SDFHx1, one AOI22x1, two INVx1, eight NOR2x1,
+eight XOR2x2 and ten BUFx2. The buffers keep the long new nets within the
+320 ps slew limit at SS, which the flip-flop's QN (620 ps at the farthest
+NOR2) and the NOR2s (up to 390 ps at their XOR2) missed without them
+(``upe8b1-01``). The load and hold terms are the two nets that the AO32
+gate ahead of ``config_ttl[0]`` ANDs with the written data bit and with the
+register's own value. Both are 0 while the core is in reset, so
+``SOURCE_SPREAD`` loads 0 at every clock edge of a core reset. data8 is
+the true value of ``transfer_data_q[8]``, the output of the inverter on its
+QN.
+
+The XOR of bit *i* sits on the branch that feeds the merge, never on the
+port register's output. The script traces from the QN of
+``config_udp_source[i]`` through its inverters to the one whose output
+reaches the merge. For six of the eight bits that inverter also feeds the
+register's own hold gate, so an XOR in its place would sit inside the hold
+loop, and the register would toggle every cycle with ``SOURCE_SPREAD`` and
+slot bit *i* at 1. The inverter's output therefore becomes the XOR's first
+input, and only the merge gate's pins (A2 and A3 of an AO32) move to the
+XOR's output. The register's hold gate, its scan input and every other load
+stay where they are.
+
+The flip-flop keeps its clock on the ungated ``clk_core`` tree, its scan
+enable and its scan input. Its QN already drives the next scan input of its
+chain and keeps that load, so the clock tree and the chains are revision
+B's. The stage writes the chain listing again from the changed database and
+fails unless it equals revision B's. Each input of a used spare leaves the
+tie of its cluster, and the other spares keep their ties. No cell is added,
+removed, resized or moved, and no fill, legalization or repair step runs.
+
+The stage writes two tables into ``build/upe8b1/eco_metal/``. ``mapping.tsv``
+gives each used spare and revision tie with the net on each pin, and the
+spare check reads it. ``changes.tsv`` gives each pin that joins, leaves or
+stays on a changed net, with its box, for the wiring steps below.
+
+15.5 Wiring
+-----------
+
+Only the nets whose connections change are routed, and only where they
+change. Several of them already run on M6 and M7 (the ``config_ttl`` load
+term ``u_ring._2159_`` has 43 um of M7, and some slot and port nets have
+M6), and a new route of a whole net on M2 to M5 would remove those shapes.
+The wiring is therefore changed on the DEF in the steps below, by
+``scripts/eco_wires.py`` and ``flow/eco_metal_route.tcl``.
+
+1. Wire that led only to pins that left a net is cut back to the nearest
+   junction. Wire on M6 and above is never cut, so where such a branch ran
+   over M6 its held part stays as an unloaded stub. Where a cut would leave
+   a via alone on M2 to M5, a short stub of the wire stays, so that the
+   via's landing keeps the minimum area.
+2. A scratch session reads the cut DEF and holds every other net as special
+   wiring, which the router leaves alone. A changed net with wire on M6 or
+   above keeps all its remaining wire and gets only a new branch, routed
+   from its old pin nearest the new pin. A changed net without wire on a
+   held layer (the new nets, the clusters' tie nets and most changed nets)
+   is routed again whole. Both are routed on M2 to M5 only.
+3. The new wiring is spliced into the cut DEF. A check against revision B's
+   DEF fails if any net changed on M6 or above, or if any net outside the
+   change table changed at all.
+
+The spliced DEF is read back and checked for opens and rule violations. The
+dead ends of the held stubs, and a new branch over its own net's old wire,
+are accepted, and any other violation stops the stage. The database, the
+reports and the GDS are made from that DEF. The masks that change are
+therefore V1 to V4 and M2 to M5, because every reconnection lands on a pin
+through V1 and no signal wire runs on M1.
+
+15.6 Budget
+-----------
+
+The base layers, and so the cell count, area, utilization, SLVT share,
+power grid and static drop, are revision B's. Timing of every other path
+moves only by the coupling of the new wires and by the loads added to
+existing nets. The plan estimated the new path from ``hdr7_slot`` through a
+NOR2 and an XOR2 to the merge's byte-21 gates at 95 to 260 um of wire and
+0.4 to 0.6 ns at SS against the 1.0 ns cycle, and the ``SOURCE_SPREAD`` net
+at about 190 um and 38 fF against the flip-flop's limit of 46 fF. The
+figures of the built layout are given below.
+
+==================================== ==========================================
+Figure                               Revision B1 (``upe8b1-01``)
+==================================== ==========================================
+spares used                          30 of 1,246
+nets whose connections change        67
+nets routed in the scratch session   66 (57 whole, 9 by a branch)
+wire of the routed nets, M2 to M5    1,975 um (M2 223, M3 323, M4 743, M5 685)
+block wire length                    898,518 um (revision B 896,907 um)
+nets rerouted (sign-off)             66, goal at most 67
+worst setup slack, func_a SS         +26.28 ps (revision B +27.30 ps)
+worst hold slack, FF                 +0.18 ps (revision B +0.17 ps)
+slew and capacitance misses          0 at SS, TT and FF in each mode
+power, func_a workload               146.28 mW (revision B 146.28 mW)
+clk_core skew, insertion             45.4 ps, 266.0 ps (revision B's)
+==================================== ==========================================
+
+15.7 Sources and build
+----------------------
+
+The released sources and the patches of ECO 1 and revision B stay as they
+are. Make applies ``eco/upe8_eco1.patch``, ``eco/upe8b.patch`` and then
+``eco/upe8b1.patch`` to a copy of the sources in ``build/upe8b1/src``, and
+``designs/upe8b1.json`` names that copy. The third patch adds
+``config_source_spread`` to ``upe_ring_core`` and its port through the ring
+node and the tops, the byte-21 XOR to ``upe_header_build``, the value 3 to
+the ring node, and the spread to the reference model and the bench.
+
+Revision B1 is declared a metal-only ECO of revision B in the
+``Makefile`` (``ECO_FROM.upe8b1`` is ``upe8b`` and ``ECO_KIND.upe8b1`` is
+``metal``), and its layout is made by the stage of ``eco/metal.mk``. The
+stage copies revision B's database after its ECO stage, which it builds
+first when it is missing, and checks the copy against
+``runs/layout-upe8b.sha256``. It then runs the mapping of section 15.4
+and the wiring of section 15.5, and writes the DEF, netlist, GDS and chain
+listing from the result. The patched sources are synthesized by the
+released synthesis script for the equivalence check of section 15.4.
+
+15.8 Verification
+-----------------
+
+The sign-off configuration ``signoff/upe8b1.toml`` includes ``upe8``'s
+limits and power configuration, and names the synthesized netlist of the
+patched sources and the stage's DEF and GDS. Its ``[frozen]`` table starts
+at ``build/upe8b1/start.def``, the copy of revision B's routed DEF, and
+keeps the ports, pins, pin order, outline, placement, base layers and
+clock tree. It also holds the layers M1, M6 to M9 and V5 to V9. Its own
+goals allow no cell added, removed, resized or moved, and no more rerouted
+nets than the nets whose connections change. The crossing of
+``transfer_data_q[8]`` into ``SOURCE_SPREAD`` is covered by the qualified
+entry of the ring transfer data. The whole sign-off runs in the three modes
+at SS, TT and FF.
+
+The spare check (``make LEVEL=upe8b1 spare-check``) reads
+``build/upe8b1/eco_metal/mapping.tsv``. Every used spare must be on the
+nets that the table gives, and every unused spare gate must have its output
+unconnected and its inputs tied. It counts the unused spares by kind, gives
+their reach figures, and reads the sixteen revision ties at value 3.
+
+The ``source_spread`` run of the patched bench covers the change
+(``tb/README.rst``, section 2.4). The design description names
+``rqi_source_spread``, which is ``rqi_revision`` followed by
+``source_spread`` in one simulation, so that the bench stays within twelve
+runs. ``make bench-upe8b1`` runs ``source_spread`` on revision B1's
+sources, where it must pass. ``make bench-upe8b1-test`` runs the same bench
+and model on revision B's RTL, where it must fail with ``REVISION`` lines
+reading 2 where 3 was expected and with byte 21 lines of slots 001 and 102
+behind the write that sets the bit.
+
+15.9 Not done
+-------------
+
+No spare flip-flop stands on the clk_ring tree. A change of a ring-domain
+register would need a spare's clock moved to clk_ring and its scan
+connection moved into the ring chain, which changes the clock tree, and a
+metal-only change of revision B does not make it. ``SOURCE_SPREAD`` therefore
+has no ring-domain copy and reads 0.
