@@ -35,6 +35,12 @@ File                         Content
                              ring node (``REVISION`` 2), and the bench and
                              model reading the expected value from the
                              design description
+``upe8b1.patch``             revision B1 of ``upe8``, on top of revision B:
+                             ``SOURCE_SPREAD`` (bit 8 of ``OUTER_TTL``),
+                             ``REVISION`` 3, the model and the bench's
+                             ``source_spread`` run
+``metal.mk``                 metal-only ECO stage on a copy of revision B's
+                             database, mapping plot and path reads
 ============================ ==================================================
 
 A design is an ECO when the ``Makefile`` declares the frozen level that it
@@ -107,7 +113,45 @@ example, and its figures stand in ``runs/upe8_eco1-01.rst``.
    (``make LEVEL=<design> handoff-lef-check``), and the firmware header of
    the change joins the folder.
 
-3. Repair without a functional change
+3. Metal-only change
+====================
+
+Revision B1 (``upe8b1``) is declared an ECO of revision B
+(``ECO_FROM.upe8b1``) of the metal kind (``ECO_KIND.upe8b1``), so the
+``Makefile`` includes ``metal.mk`` in place of ``layout.mk``. Its sources are
+revision B's with ``upe8b1.patch`` on top (``PATCHES.upe8b1``), and
+synthesis of that copy gives the netlist that equivalence proves the
+mapping against. No cell is added, removed, resized or moved. The stage
+(``make LEVEL=upe8b1 eco``, ``runs/upe8b1-01.rst``) runs in the steps below.
+
+1. Copy ``build/upe8b/eco.*``, built by a nested ``make LEVEL=upe8b eco``
+   when missing and held to ``runs/layout-upe8b.sha256``, and time it.
+2. Map the change onto unused spares (``flow/eco_metal.tcl``). The mapping
+   table names each role with its kind and the instance or role that it is
+   taken nearest to. The script moves pins between nets, writes the mapping
+   that the spare check reads (``mapping.tsv``) and a table of every pin
+   that joins, leaves or stays on a changed net (``changes.tsv``).
+3. Cut back the wires that led only to pins that left a net, never on M6 or
+   above (``scripts/eco_wires.py prune``).
+4. Route in a scratch session from the cut DEF, on M2 to M5
+   (``ECO_ROUTE_LAYERS``), with every other wire held as special wiring
+   (``flow/eco_metal_route.tcl``). Changed nets without wire on a held
+   layer are routed again whole; the others keep their wire and take a
+   branch from their old pin nearest the new pin.
+5. Splice the new wiring into the cut DEF and check it against the start:
+   no net may change its M1 wires or its wiring on M6 and above, and no net
+   outside the change table may change at all (``eco_wires.py splice`` and
+   ``held``).
+6. Read the spliced DEF back and stop on any open, short or spacing fault
+   but the held stubs' dead ends (``flow/eco_metal_load.tcl``), then make
+   the reports, the GDS, the DEF and the netlist from it, write the chain
+   listing again (it must equal revision B's) and time the result.
+
+``make LEVEL=upe8b1 eco-paths`` reads the worst paths through the merge
+pins that moved, before and after, and ``make LEVEL=upe8b1 eco-picture``
+draws the changed nets and the spares that joined them.
+
+4. Repair without a functional change
 =====================================
 
 The released ECO stage (``make eco``, ``flow/eco.tcl``) repairs what the

@@ -1,5 +1,5 @@
 #==============================================================================
-# bench.mk  Testbench runs of the patched upe8_eco1 sources
+# bench.mk  Testbench runs of the patched sources
 #==============================================================================
 
 # The patched bench and model run rqi_revision on the patched RTL, where it
