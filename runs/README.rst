@@ -84,6 +84,16 @@ upe8b-signoff-01     whole sign-off     +27.3    0.0      +0.2      0        0  
 release-3.0          whole sign-off     +27.3    0.0      +0.2      0        0   12,488 + 11,938
 ==================== ================== ======== ======== ========= ======== === ==========================
 
+Revision B1 of ``upe8`` (``upe8b1``: ``SOURCE_SPREAD`` and ``REVISION`` 3)
+is a metal-only change on revision B's database, read the same way. Its
+cells and their area are revision B's.
+
+==================== ================== ======== ======== ========= ======== === ==========================
+Run                  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (cells + macros, um2)
+==================== ================== ======== ======== ========= ======== === ==========================
+upe8b1-01            ECO after GDS      +26.3    0.0      +0.2      \-       \-  12,488 + 11,938
+==================== ================== ======== ======== ========= ======== === ==========================
+
 ``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.
 ``levels-01`` rebuilt the 7-bank layout with the scripts that take the
 level, equal to release 1.1's.
