@@ -23,6 +23,11 @@ $(RESULTS)/start.odb: $(ECO_FROM_BUILD)/eco.odb $(LAYOUT_RECORD.$(ECO_FROM))
 
 ECO_METAL_FLOW = $(FLOW) run ECO_CHANGES=$(CURDIR)/$(ECO_METAL_DIR)/changes.tsv
 
+# The layout takes no new cell from synthesis, but sign-off proves the
+# mapping against the patched netlist and reads the patched sources, so the
+# stage makes both.
+eco: $(SYNTH_NETLIST)
+
 $(RESULTS)/eco.odb: $(RESULTS)/start.odb flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_load.tcl \
                     scripts/eco_wires.py flow/scan_listing.tcl flow/eco_extract.tcl flow/eco_timing.tcl \
                     $(SDC_SOURCES)
