@@ -73,10 +73,14 @@ upe8b1,bench_latency_cycles,8
 upe8b1,cell_area_um2,12487.8
 upe8b1,core_area_um2,44565.7
 upe8b1,die_area_um2,45486.1
+upe8b1,excepted_endpoints,2004
+upe8b1,exceptions,26
 upe8b1,hold_slack_ns,0.000175
 upe8b1,latency_spread_cycles,0
+upe8b1,max_delays_ns,12.6
 upe8b1,period_ns,1
 upe8b1,power_mw,146.28
 upe8b1,setup_slack_ns,0.026283
 upe8b1,synth_cells,53928
+upe8b1,timed_endpoints,143139
 upe8b1,wire_length_um,898518
