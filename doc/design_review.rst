@@ -731,8 +731,12 @@ The findings are listed in the order in which they were raised.
        level's digests (``frozen-start`` in the ``Makefile``); ``upe8b1``'s
        ECO stage builds ``upe8b``'s database the same way.
      - ``upe8b-signoff-02`` (``make LEVEL=upe8b signoff`` from an empty
-       ``build/``), ``release-3.1`` (``upe8b1``'s views step built
-       ``upe8b`` by its nested make)
+       ``build/``: ``upe8`` built and held to its digests, ``frozen``
+       passed; the run was ended for want of memory before its verdict),
+       ``upe8b1-signoff-01`` (``upe8b`` built by ``upe8b1``'s nested make,
+       both layouts equal to their digests; the first run found the
+       patched sources missing, mended, and the second was stopped before
+       its verdict); open until a whole run passes
    * - G2
      - Revision B keeps only +0.17 ps of hold at FF, and the metal change
        must not take it below 0.
