@@ -701,7 +701,12 @@ LEF_PINS_FROM.upe8b  := upe8
 LEF_PINS_FROM.upe8b1 := upe8
 LEF_PINS_FROM       := $(LEF_PINS_FROM.$(LEVEL))
 LEF_PINS_WORK       := $(RESULTS)/lef_pins
-lef_pins = awk '/^  PIN / { pin = $$2 } pin != "" { print } pin != "" && $$1 == "END" && $$2 == pin { pin = "" }' $(1) > $(2)
+# Each line of a pin's statement is keyed by the pin and its place in the
+# statement, and the pins are sorted by name: a layout read back from its
+# DEF writes the supply pins first, and the order of the statements carries
+# nothing.
+lef_pins = awk '/^  PIN / { pin = $$2; line = 0 } pin != "" { printf "%s\t%06d\t%s\n", pin, line++, $$0 } \
+             pin != "" && $$1 == "END" && $$2 == pin { pin = "" }' $(1) | LC_ALL=C sort > $(2)
 
 ifneq ($(LEF_PINS_FROM),)
 $(BUILD)/$(LEF_PINS_FROM)/handoff/$(LEVEL_TOP).lef:
@@ -712,12 +717,13 @@ handoff-lef-pins: $(HANDOFF_DIR)/$(LEVEL_TOP).lef $(BUILD)/$(LEF_PINS_FROM)/hand
 	@mkdir -p $(LEF_PINS_WORK)
 	$(call lef_pins,$(BUILD)/$(LEF_PINS_FROM)/handoff/$(LEVEL_TOP).lef,$(LEF_PINS_WORK)/$(LEF_PINS_FROM).pins)
 	$(call lef_pins,$(HANDOFF_DIR)/$(LEVEL_TOP).lef,$(LEF_PINS_WORK)/$(LEVEL).pins)
-	test $$(grep -c '^  PIN ' $(LEF_PINS_WORK)/$(LEVEL).pins) -gt 0
+	test $$(grep -c -P '\t  PIN ' $(LEF_PINS_WORK)/$(LEVEL).pins) -gt 0
 	cmp $(LEF_PINS_WORK)/$(LEF_PINS_FROM).pins $(LEF_PINS_WORK)/$(LEVEL).pins
-	@echo "PASS  $$(grep -c '^  PIN ' $(LEF_PINS_WORK)/$(LEVEL).pins) pins of $(LEVEL) equal those of $(LEF_PINS_FROM)"
+	@echo "PASS  $$(grep -c -P '\t  PIN ' $(LEF_PINS_WORK)/$(LEVEL).pins) pins of $(LEVEL) equal those of $(LEF_PINS_FROM)"
 
 handoff-lef-pins-test: handoff-lef-pins
-	awk '!done && /^ *RECT / { $$2 = $$2 + 0.054; done = 1 } { print }' $(LEF_PINS_WORK)/$(LEVEL).pins \
+	awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$3 ~ /^ *RECT / { split($$3, word, " "); \
+	  sub(word[2], word[2] + 0.054, $$3); done = 1 } { print }' $(LEF_PINS_WORK)/$(LEVEL).pins \
 	  > $(LEF_PINS_WORK)/moved.pins
 	! cmp $(LEF_PINS_WORK)/$(LEF_PINS_FROM).pins $(LEF_PINS_WORK)/moved.pins
 endif
