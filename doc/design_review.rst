@@ -26,7 +26,7 @@ of release 2.1 added F1 to F3, a reading of the plan for revision B of
 ``upe8`` (``upe8b``) added B1 to B5, and the runs of revision B added B6 to
 B14. A reading of the plan for revision B1 (``upe8b1``), a metal-only change
 on revision B, added S1 to S3, a reading of release 3.0 added G1 to G3, and
-the runs of revision B1 added K1 to K9.
+the runs of revision B1 added K1 to K10.
 
 2. Findings
 ===========
@@ -843,3 +843,15 @@ The findings are listed in the order in which they were raised.
        scratch session; the spliced layout is read back whole and the
        sign-off's DRC and LVS judge the GDS.
      - ``upe8b1-01``, ``drc`` and ``lvs`` of ``upe8b1``
+   * - K10
+     - Revision B1's database is read back from its spliced DEF, which lists
+       the supply pins first, so its hand-off LEF writes VDD and VSS ahead
+       of the signal pins, and the LEF pin check, which compared the pins'
+       text in order, failed on equal pins.
+     - low
+     - The check keys each line by its pin and sorts the pins by name, so
+       it compares every pin's statement whatever their order. Its test
+       still fails on one pin shape moved by 54 nm.
+     - ``make LEVEL=upe8b1 handoff-lef-pins`` (2,728 pins equal to
+       ``upe8``'s) and ``handoff-lef-pins-test``; ``make LEVEL=upe8b
+       handoff-lef-pins`` (2,728 equal)
