@@ -92,9 +92,11 @@ $(ECO_DIR)/paths_%.rpt: $(RESULTS)/eco.odb $(REPORTS)/eco_timing.rpt flow/eco_me
 .PHONY: eco-paths
 eco-paths: $(ECO_PATH_READS)
 
-# The mapping table that the spare check reads
-$(ECO_METAL_DIR)/mapping.tsv: $(RESULTS)/eco.odb
-	test -s $@
+# The mapping table that the spare check reads. The check never builds the
+# layout again for it, since a rebuild would replace a layout that a fault
+# has damaged.
+$(ECO_METAL_DIR)/mapping.tsv:
+	@test -s $@ || { echo "$@ is missing: make LEVEL=$(LEVEL) eco writes it"; exit 1; }
 
 #------------------------------------------------------------------------------
 # Picture
