@@ -26,7 +26,7 @@ of release 2.1 added F1 to F3, a reading of the plan for revision B of
 ``upe8`` (``upe8b``) added B1 to B5, and the runs of revision B added B6 to
 B14. A reading of the plan for revision B1 (``upe8b1``), a metal-only change
 on revision B, added S1 to S3, a reading of release 3.0 added G1 to G3, and
-the runs of revision B1 added K1 to K10.
+the runs of revision B1 added K1 to K11.
 
 2. Findings
 ===========
@@ -855,3 +855,13 @@ The findings are listed in the order in which they were raised.
      - ``make LEVEL=upe8b1 handoff-lef-pins`` (2,728 pins equal to
        ``upe8``'s) and ``handoff-lef-pins-test``; ``make LEVEL=upe8b
        handoff-lef-pins`` (2,728 equal)
+   * - K11
+     - The spare check's rule for the mapping table depended on the
+       database, so in a fault's copy, which lacks the database, the check
+       built the layout again over the damaged DEF and passed the
+       ``spare_removed`` fault.
+     - medium
+     - The mapping table has a rule that only checks that it is there and
+       names ``make eco`` when it is not.
+     - ``upe8b1-signoff-02`` (fault missed), the faults check run again
+       with the fix
