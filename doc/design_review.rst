@@ -863,5 +863,5 @@ The findings are listed in the order in which they were raised.
      - medium
      - The mapping table has a rule that only checks that it is there and
        names ``make eco`` when it is not.
-     - ``upe8b1-signoff-02`` (fault missed), the faults check run again
-       with the fix
+     - ``upe8b1-signoff-02`` (fault missed); the faults check has not yet
+       run with the fix, open

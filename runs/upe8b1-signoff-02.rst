@@ -42,8 +42,9 @@ was missing, and the spare check's rule for the mapping table, which
 depended on the database, built the layout again in the copy, over the
 damaged DEF, and the check passed. Commit ``f560bbe`` gives the mapping
 table a rule of its own that only checks that it is there. The faults
-check was started again with that fix (``signoff run signoff/upe8b1.toml
---only faults --release``); its result is not in this record.
+check has not been run again with that fix: a run with ``--only faults``
+under ``--release`` is refused by the sign-off command, and no time was
+left for another whole run.
 
 3. Not checked
 ==============
