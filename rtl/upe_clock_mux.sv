@@ -37,7 +37,13 @@ module upe_clock_mux (
     .q     (select_a)
   );
 
-  upe_sync u_sync_enable_b (
+  // Each side's view of the other side's enable resets to open, so a side
+  // whose reset is released late, when its clock starts after a power-on
+  // reset that it missed, enables its gate only after it has seen the other
+  // gate closed through its own synchronizer.
+  upe_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_enable_b (
     .clk   (clk_a),
     .rst_n (rst_a_n),
     .d     (enable_b_q),
@@ -63,7 +69,9 @@ module upe_clock_mux (
     .q     (select_b)
   );
 
-  upe_sync u_sync_enable_a (
+  upe_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_enable_a (
     .clk   (clk_b),
     .rst_n (rst_b_n),
     .d     (enable_a_q),

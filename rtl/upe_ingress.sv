@@ -55,7 +55,10 @@ module upe_ingress #(
   logic in_packet;
   logic first_beat;
 
-  assign accept     = s_axis_tvalid & s_axis_tready;
+  // The port's ready is masked by the domain reset from the edge at which
+  // it asserts, one cycle before the ready register clears, so a beat is
+  // taken only where the port takes it.
+  assign accept     = s_axis_tvalid & s_axis_tready & ~rst;
   assign first_beat = ~in_packet;
   assign port_first = accept & first_beat;
   assign port_bank  = s_axis_tuser[27:24];

@@ -204,8 +204,11 @@ module upe_ring_node #(
     end
   end
 
-  // Writes take the data flit as it arrives, in the cycle of the decode.
-  assign write_done = request && request_write && status == STATUS_DONE && ring_in_valid;
+  // Writes take the data flit as it arrives, in the cycle of the decode. In
+  // ring reset the input stage still holds a header for one cycle, and its
+  // write is lost, since the registers that the ring reset leaves alone
+  // would otherwise take its data.
+  assign write_done = request && request_write && status == STATUS_DONE && ring_in_valid && !rst_ring;
 
   // ---------------------------------------------------------------------------
   // Output stage, two cycles from input
