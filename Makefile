@@ -6,30 +6,16 @@
 # same RTL at 8 banks). Each has its own design description, sign-off
 # configuration and build folder, with the router's work folder inside it,
 # so that levels build side by side: make LEVEL=upe8 place. A design may
-# keep another level's top (LEVEL_TOP): ECO 1 of upe8 (upe8_eco1) and
-# revision B of upe8 (upe8b) are both cell upe8. LEVEL names the design, its
-# settings and its build folder, and LEVEL_TOP the cell.
+# keep another level's top (LEVEL_TOP): revision C of upe8 (upe8c) is cell
+# upe8. LEVEL names the design, its settings and its build folder, and
+# LEVEL_TOP the cell. Every design is built in full by the flow.
 LEVEL     ?= upe
-DESCRIPTION.upe  := design.json
-DESCRIPTION.upe8 := designs/upe8.json
-DESCRIPTION.upe8_eco1 := designs/upe8_eco1.json
-DESCRIPTION.upe8b := designs/upe8b.json
-DESCRIPTION.upe8b1 := designs/upe8b1.json
+DESCRIPTION.upe   := design.json
+DESCRIPTION.upe8  := designs/upe8.json
+DESCRIPTION.upe8c := designs/upe8c.json
 DESCRIPTION := $(or $(DESCRIPTION.$(LEVEL)),$(error unknown level $(LEVEL)))
-LEVEL_TOP.upe8_eco1 := upe8
-LEVEL_TOP.upe8b     := upe8
-LEVEL_TOP.upe8b1    := upe8
+LEVEL_TOP.upe8c := upe8
 LEVEL_TOP   := $(or $(LEVEL_TOP.$(LEVEL)),$(LEVEL))
-
-# A design that declares a frozen level is an ECO on that level's database:
-# a functional ECO with new cells (eco/layout.mk), or a metal-only ECO that
-# reconnects spare cells and keeps every base layer (eco/metal.mk). Every
-# other design is built in full by the flow.
-ECO_FROM.upe8_eco1 := upe8
-ECO_FROM.upe8b1    := upe8b
-ECO_FROM           := $(ECO_FROM.$(LEVEL))
-ECO_KIND.upe8b1    := metal
-ECO_KIND           := $(or $(ECO_KIND.$(LEVEL)),functional)
 
 # The firmware revision of a design, where it has a REVISION register, is
 # the UPE_REVISION define of its bench in the design description.
@@ -37,8 +23,6 @@ LEVEL_REVISION := $(shell python3 -c 'import json; d = json.load(open("$(DESCRIP
                     print(" ".join(x.split("=")[1] for x in d["bench"]["defines"] if x.startswith("UPE_REVISION=")))')
 BUILD     := build
 
-# The spare check of a metal-only ECO reads the mapping that its stage wrote
-SPARE_MAPPING.upe8b1 := $(BUILD)/upe8b1/eco_metal/mapping.tsv
 RESULTS   := $(BUILD)/$(LEVEL)
 STAMPS    := $(RESULTS)/stamps
 REPORTS   := $(RESULTS)/reports
@@ -53,7 +37,6 @@ export FLOW_HOME
 
 include tools/tools.mk
 include eco/sources.mk
-include eco/bench.mk
 include tools/synth.mk
 include model/murphi/model.mk
 
@@ -65,9 +48,7 @@ SDC_SOURCES   := $(sort $(BLOCK_SDC) $(wildcard constraints/*.sdc constraints/*.
 # Stock flow
 #------------------------------------------------------------------------------
 
-# The flow reads the design's settings, or for an ECO those of its frozen
-# level, whose database it works on.
-FLOW_LEVEL   := $(or $(ECO_FROM),$(LEVEL))
+FLOW_LEVEL   := $(LEVEL)
 FLOW_WORK    := $(CURDIR)/$(RESULTS)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL_TOP)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL_TOP)/base
@@ -267,8 +248,6 @@ endef
 .PHONY: eco
 eco: $(RESULTS)/eco.odb $(REPORTS)/eco_timing.rpt
 
-# A functional ECO of a frozen level has a stage of its own (eco/layout.mk).
-ifeq ($(ECO_FROM),)
 $(RESULTS)/eco.odb: $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl flow/eco.tcl \
                     $(SDC_SOURCES)
 	rm -rf $(ECO_DIR)
@@ -296,7 +275,6 @@ $(RESULTS)/eco.odb: $(ECO_INPUT).odb flow/eco_extract.tcl flow/eco_timing.tcl fl
 	    STAGE_NETLIST=$(CURDIR)/$(RESULTS)/eco.v.new > /dev/null; \
 	fi
 	for kind in gds v sdc def odb; do mv $(RESULTS)/eco.$$kind.new $(RESULTS)/eco.$$kind; done
-endif
 
 # The table compares the layout before and after the ECO in each mode and
 # corner, and the ECO fails if the repaired layout still misses.
@@ -421,7 +399,7 @@ level-rtl-check:
 # The drop sources of the level's sign-off configuration are written from
 # the bump places of its floorplan (flow/bumps.tcl). The check fails when the
 # committed file differs, and must fail on a file with one point moved.
-# The file is the top's (upe8b shares upe8's outline, bumps and file).
+# The file is the top's (upe8c shares upe8's outline, bumps and file).
 POWER_SOURCES := signoff/$(LEVEL_TOP).power.toml
 
 power-sources: $(RESULTS)/floorplan.odb
@@ -453,15 +431,12 @@ netlist-checksum-test: $(SYNTH_NETLIST)
 	  > $(RESULTS)/tests/netlist_checksum.log 2>&1
 	grep "FAILED" $(RESULTS)/tests/netlist_checksum.log
 
-# The 7-bank layout after the ECO stage stays that of release 1.1
-# (runs/layout.sha256), and the 8-bank one that of its recorded sign-off
-# (runs/layout-upe8.sha256), the GDS without its dates. The check must fail
+# The layout of each design after the ECO stage stays that of its recorded
+# run (runs/layout*.sha256), the GDS without its dates. The check must fail
 # on a GDS with one changed byte.
-LAYOUT_RECORD.upe  := runs/layout.sha256
-LAYOUT_RECORD.upe8 := runs/layout-upe8.sha256
-LAYOUT_RECORD.upe8_eco1 := runs/layout-upe8_eco1.sha256
-LAYOUT_RECORD.upe8b     := runs/layout-upe8b.sha256
-LAYOUT_RECORD.upe8b1    := runs/layout-upe8b1.sha256
+LAYOUT_RECORD.upe   := runs/layout.sha256
+LAYOUT_RECORD.upe8  := runs/layout-upe8.sha256
+LAYOUT_RECORD.upe8c := runs/layout-upe8c.sha256
 LAYOUT_RECORD      := $(LAYOUT_RECORD.$(LEVEL))
 
 layout-checksum: $(RESULTS)/eco.odb
@@ -499,11 +474,6 @@ drop-estimate: $(RESULTS)/place.odb $(POWER_SOURCES) flow/drop_estimate.tcl
 # The checks run on the last netlist and layout of the flow. Each writes its
 # figures to $(CHECKS)/NAME.txt, and fails unless it prints a PASS line.
 CHECKS        := $(RESULTS)/checks
-# A metal-only ECO's checks read its own layout, never an earlier stage's
-ifeq ($(ECO_KIND),metal)
-CHECK_NETLIST ?= $(RESULTS)/eco.v
-CHECK_DEF     ?= $(RESULTS)/eco.def
-endif
 CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/eco.v $(RESULTS)/final.v) $(RESULTS)/place.v)
 CHECK_DEF     ?= $(firstword $(wildcard $(RESULTS)/eco.def $(RESULTS)/final.def) $(RESULTS)/place.def)
 CLOCK_DESIGN  ?= $(CHECK_DEF)
@@ -519,12 +489,9 @@ define judge
 grep -E '^(Mode|FIGURE|PASS|FAIL)' $(1).log > $(1).txt; cat $(1).txt; grep -q '^PASS' $(1).txt
 endef
 
-# Revision B adds the spare check (flow/spare_check.mk), and revision B1
-# checks its used spares against the mapping of its ECO stage.
-OWN_CHECKS.upe8b       := spare-check
-OWN_CHECKS_TEST.upe8b  := spare-check-test
-OWN_CHECKS.upe8b1      := spare-check
-OWN_CHECKS_TEST.upe8b1 := spare-check-test
+# Revision C adds the spare check (flow/spare_check.mk).
+OWN_CHECKS.upe8c       := spare-check
+OWN_CHECKS_TEST.upe8c  := spare-check-test
 
 own-checks: scan-shift reset-4state clock-switch clock-tree slvt $(OWN_CHECKS.$(LEVEL))
 
@@ -595,56 +562,22 @@ CI_FUNCTION.upe    := lock,design,bench,coverage,mutants
 CI_FUNCTION.upe8   := lock,design,bench
 CI_EXTRA.upe       := netlist-checksum netlist-checksum-test
 
-# ECO 1 of upe8 runs its change's bench run on the patched RTL, where it must
-# pass, and on the released RTL, where it must fail, then the function group
-# of its sign-off on the patched sources. Its layout starts from upe8's
-# routed database, which CI does not build.
-CI_FUNCTION.upe8_eco1 := lock,design,bench
+# Revision C runs its function group on its patched sources, and its flow
+# to global placement with the spare cells, their equivalence and the early
+# sign-off.
+CI_FUNCTION.upe8c := lock,design,bench
 
-# Revision B runs its REVISION bench run on its own sources, where it must
-# pass, and on ECO 1's RTL, where it must fail, then its function group and
-# its flow to global placement with the spare cells, their equivalence and
-# the early sign-off.
-CI_FUNCTION.upe8b := lock,design,bench
-
-# Revision B1 runs its SOURCE_SPREAD bench run on its own sources, where it
-# must pass, and on revision B's RTL, where it must fail, then its function
-# group. Its layout starts from revision B's routed database, which CI does
-# not build.
-CI_FUNCTION.upe8b1 := lock,design,bench
-
-.PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early ci-eco ci-eco-level \
+.PHONY: ci ci-common ci-level ci-function ci-flow ci-equivalence ci-early ci-upe8c ci-upe8c-level \
         $(addprefix ci-,$(CI_LEVELS))
-ci: ci-common ci-eco ci-upe8b ci-upe8b1 $(addprefix ci-,$(CI_LEVELS))
+ci: ci-common ci-upe8c $(addprefix ci-,$(CI_LEVELS))
 
-.PHONY: ci-upe8b1 ci-upe8b1-level
-ci-upe8b1:
-	$(MAKE) -j1 --no-print-directory LEVEL=upe8b1 ci-upe8b1-level > $(BUILD)/ci-upe8b1.log 2>&1; \
-	status=$$?; cat $(BUILD)/ci-upe8b1.log; exit $$status
+ci-upe8c:
+	$(MAKE) -j1 --no-print-directory LEVEL=upe8c ci-upe8c-level > $(BUILD)/ci-upe8c.log 2>&1; \
+	status=$$?; cat $(BUILD)/ci-upe8c.log; exit $$status
 
-ci-upe8b1-level:
-	$(MAKE) upe8b1-sources upe8b-sources
-	$(MAKE) bench-upe8b1 bench-upe8b1-test
-	$(MAKE) ci-function
-
-.PHONY: ci-upe8b ci-upe8b-level
-ci-upe8b:
-	$(MAKE) -j1 --no-print-directory LEVEL=upe8b ci-upe8b-level > $(BUILD)/ci-upe8b.log 2>&1; \
-	status=$$?; cat $(BUILD)/ci-upe8b.log; exit $$status
-
-ci-upe8b-level:
-	$(MAKE) upe8b-sources upe8_eco1-sources
-	$(MAKE) bench-upe8b bench-upe8b-test
+ci-upe8c-level:
+	$(MAKE) upe8c-sources
 	$(MAKE) ci-function ci-flow ci-equivalence ci-early power-sources-check
-
-ci-eco:
-	$(MAKE) -j1 --no-print-directory LEVEL=upe8_eco1 ci-eco-level > $(BUILD)/ci-upe8_eco1.log 2>&1; \
-	status=$$?; cat $(BUILD)/ci-upe8_eco1.log; exit $$status
-
-ci-eco-level:
-	$(MAKE) upe8_eco1-sources
-	$(MAKE) bench-eco1 bench-eco1-test
-	$(MAKE) ci-function
 
 ci-common: switch-tables level-rtl-check bench-level-test bench-stalls bench-stalls-test
 
@@ -694,11 +627,9 @@ include flow/docs.mk
 
 $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_clock_switch.h
 
-# Revision B is a drop-in for upe8: the pins of its LEF, shapes and order,
-# must be those of upe8's. The check must fail on a copy with one pin shape
-# moved.
-LEF_PINS_FROM.upe8b  := upe8
-LEF_PINS_FROM.upe8b1 := upe8
+# Revision C is a drop-in for upe8: the pins of its LEF must be those of
+# upe8's. The check must fail on a copy with one pin shape moved.
+LEF_PINS_FROM.upe8c := upe8
 LEF_PINS_FROM       := $(LEF_PINS_FROM.$(LEVEL))
 LEF_PINS_WORK       := $(RESULTS)/lef_pins
 # Each line of a pin's statement is keyed by the pin and its place in the
@@ -749,7 +680,7 @@ record: eco
 # against the recorded digests, and the hand-off views; the whole sign-off
 # under the release bars; then the own checks and the timing models against
 # that sign-off run. The own checks and the model check both always run.
-# A design with a LEF to match (upe8b) checks its pins there too.
+# A design with a LEF to match (upe8c) checks its pins there too.
 RELEASE_VIEW_CHECKS := layout-checksum handoff-views $(if $(LEF_PINS_FROM),handoff-lef-pins)
 
 release-views: eco
@@ -765,12 +696,11 @@ release-checks:
 	exit $$status
 
 # Every level from one make release. Each builds at the pinned thread count,
-# so that upe and upe8 come out equal to their recorded layouts, and the ECO
-# of upe8 builds from upe8's copy. Each step keeps its log and exit status in
+# so that it comes out equal to its recorded layout. Each step keeps its log and exit status in
 # build/release, and the release fails if any step did. The two levels
-# build side by side. At most two whole sign-offs run side by side: upe,
-# upe8 and revision B1 in turn, beside ECO 1 and then revision B.
-RELEASE_LEVELS := upe upe8 upe8_eco1 upe8b upe8b1
+# build side by side. At most two whole sign-offs run side by side: upe and
+# then upe8, beside revision C.
+RELEASE_LEVELS := upe upe8 upe8c
 RELEASE_STEPS  := views signoff checks
 RELEASE_LOGS   := $(BUILD)/release
 RELEASE_TARGETS := $(foreach level,$(RELEASE_LEVELS),$(foreach step,$(RELEASE_STEPS),release-$(step)-$(level)))
@@ -779,9 +709,7 @@ RELEASE_TARGETS := $(foreach level,$(RELEASE_LEVELS),$(foreach step,$(RELEASE_ST
 # sessions at a time to keep within memory.
 RELEASE_MODEL_THREADS.upe       := 4
 RELEASE_MODEL_THREADS.upe8      := 8
-RELEASE_MODEL_THREADS.upe8_eco1 := 8
-RELEASE_MODEL_THREADS.upe8b     := 8
-RELEASE_MODEL_THREADS.upe8b1    := 8
+RELEASE_MODEL_THREADS.upe8c     := 8
 
 .PHONY: release-levels $(RELEASE_TARGETS)
 release:
@@ -801,18 +729,12 @@ release:
 
 release-levels: $(foreach level,$(RELEASE_LEVELS),release-checks-$(level))
 
-# ECO 1's views come first and build upe8's database themselves, as from an
-# empty build folder, before upe8's views check and hand it off. Revision B1
-# then builds revision B's database by its own nested make, also as from an
-# empty build folder, and compares its pins with upe8's LEF, before revision
-# B's views check that database and compare its pins too.
-release-views-upe8: release-views-upe8_eco1
-release-views-upe8b1: release-views-upe8
-release-views-upe8b: release-views-upe8b1
+# Revision C's views come first and build upe8's database by its own
+# nested make, as from an empty build folder, and compare its pins with
+# upe8's LEF, before upe8's views check that database and hand it off.
+release-views-upe8: release-views-upe8c
 $(foreach level,$(RELEASE_LEVELS),release-signoff-$(level)): release-signoff-%: release-views-%
 release-signoff-upe8: release-signoff-upe
-release-signoff-upe8b: release-signoff-upe8_eco1
-release-signoff-upe8b1: release-signoff-upe8
 $(foreach level,$(RELEASE_LEVELS),release-checks-$(level)): release-checks-%: release-signoff-%
 
 # A released level is signed off again only if an input of its sign-off or
@@ -825,8 +747,11 @@ RELEASE_BASE.upe8      := 7ab9d76
 RELEASE_BASE_NAME      := release 2.1
 RELEASE_NOT_INPUTS     := ':(exclude)doc' ':(exclude)runs' ':(exclude)README.rst' ':(exclude).ci' \
                           ':(exclude)eco/README.rst' ':(exclude)eco/*.patch' ':(exclude)designs/*_eco*.json' \
-                          ':(exclude)signoff/*_eco*.toml' ':(exclude)designs/upe8b.json' \
-                          ':(exclude)signoff/upe8b.toml' ':(exclude)flow/levels/upe8b.mk' \
+                          ':(exclude)signoff/*_eco*.toml' ':(exclude)designs/upe8b*.json' \
+                          ':(exclude)signoff/upe8b*.toml' ':(exclude)flow/levels/upe8b.mk' \
+                          ':(exclude)designs/upe8c.json' ':(exclude)signoff/upe8c.toml' \
+                          ':(exclude)flow/levels/upe8c.mk' ':(exclude)eco/*.mk' \
+                          ':(exclude)flow/eco_metal*.tcl' ':(exclude)scripts/eco_wires.py' \
                           ':(exclude)flow/spares.tcl' ':(exclude)flow/spare_check.mk' \
                           ':(exclude)scripts/spare_check.py' ':(exclude)tests/cases/spare_*'
 
@@ -869,16 +794,11 @@ $(RELEASE_TARGETS):
 	echo $$status > $(RELEASE_LOGS)/$@.status; \
 	echo "$$(date +%H:%M:%S) end $@, exit $$status"
 
-ifeq ($(ECO_KIND),metal)
-include eco/metal.mk
-else ifneq ($(ECO_FROM),)
-include eco/layout.mk
-endif
 
 # A sign-off whose frozen table starts at another level's layout builds that
 # layout first where it is missing, held to the level's digests, as from an
-# empty build folder. Revision B is compared with upe8.
-FROZEN_FROM.upe8b := upe8
+# empty build folder. Revision C is compared with upe8.
+FROZEN_FROM.upe8c := upe8
 FROZEN_FROM       := $(FROZEN_FROM.$(LEVEL))
 ifneq ($(FROZEN_FROM),)
 $(BUILD)/$(FROZEN_FROM)/eco.def:

@@ -9,26 +9,19 @@ ECO folder
 1. Use
 ======
 
-A change that is asked for after a level is frozen is kept here as a patch,
-while the frozen RTL, model, bench, constraints and scripts stay as they
-were released. ``make LEVEL=upe8`` therefore still rebuilds release 2.0's
-database to ``runs/layout-upe8.sha256``, and ``make`` rebuilds ``upe`` to
-release 1.1's digests. Each change is a design of its own, with a name of
-the form ``<level>_eco<N>``, its own design description, sign-off
-configuration, build folder and rows in ``runs/signoff.csv``. Its top
-module and cell keep the frozen level's name.
-
-The folder holds the make includes of the ECO flow and one patch per
-change.
+The RTL in ``rtl/`` is the function of ``upe`` and ``upe8``. The changes
+that ``upe8`` took after its freeze are kept here as patches, applied in
+order to a copy of ``rtl/``, ``model/`` and ``tb/`` inside the build folder
+of revision C (``upe8c``, ``sources.mk``), which is built in full by the
+flow on ``upe8``'s outline with the spare cells (``flow/levels/upe8c.mk``).
+Revision C therefore carries every change below, and the RTL fixes that
+every design shares stand in ``rtl/`` itself.
 
 ============================ ==================================================
 File                         Content
 ============================ ==================================================
 ``sources.mk``               patched copy of ``rtl/``, ``model/`` and ``tb/`` in
-                             ``build/<design>/src`` (``make <design>-sources``)
-``bench.mk``                 the change's bench run on the patched and on the
-                             released RTL
-``layout.mk``                ECO stage, hand-off additions and picture
+                             ``build/upe8c/src`` (``make upe8c-sources``)
 ``upe8_eco1.patch``          ECO 1 of ``upe8``: reflective QoS and ``REVISION``
 ``upe8b.patch``              revision B of ``upe8``, on top of ECO 1: the
                              revision tie wrapper ``upe_revision_ties`` in the
@@ -39,25 +32,30 @@ File                         Content
                              ``SOURCE_SPREAD`` (bit 8 of ``OUTER_TTL``),
                              ``REVISION`` 3, the model and the bench's
                              ``source_spread`` run
+``upe8c.patch``              revision C of ``upe8``, on top of revision B1:
+                             ``REVISION`` 4
+``bench.mk``                 bench runs of ECO 1, revision B and revision B1
+                             on their patched and on the earlier RTL
+``layout.mk``                functional ECO stage, hand-off additions and
+                             picture
 ``metal.mk``                 metal-only ECO stage on a copy of revision B's
                              database, mapping plot and path reads
 ============================ ==================================================
 
-A design is an ECO when the ``Makefile`` declares the frozen level that it
-starts from (``ECO_FROM.<design>``, ``upe8`` for ``upe8_eco1``). Its layout
-is then made by the ECO stage of ``layout.mk`` on a copy of that level's
-database. Revision B (``upe8b``) applies both patches in order
-(``PATCHES.upe8b`` in ``sources.mk``) but declares no frozen level, so it
-is built in full by the flow, from synthesis of the patched copy to the
-released ECO stage, with its own settings (``flow/levels/upe8b.mk``: the
-outline and bump phase of ``upe8`` and the spare cells). Synthesis and the
-flow take the design's name for its settings and build folder and its top
-(``LEVEL_TOP``, ``upe8``) for the cell.
+ECO 1 (``upe8_eco1``), a functional ECO on ``upe8``'s database, revision B
+(``upe8b``), a full build, and revision B1 (``upe8b1``), a metal-only ECO
+on revision B's database, were made and signed off on the RTL before its
+fixes at clock and reset boundaries, and their layouts need that RTL.
+``bench.mk``, ``layout.mk``, ``metal.mk`` and their scripts
+(``flow/eco_patch.tcl``, ``flow/eco_metal*.tcl``, ``scripts/eco_cones.py``,
+``scripts/eco_wires.py``) are therefore outside the build and CI. They run
+at commit ``0d9a460``, whose ``Makefile`` declares those designs, and
+sections 2 and 3 describe them as they run there.
 
 2. Carrying a change
 ====================
 
-A change is carried in the steps below. ECO 1 of ``upe8`` serves as the
+At commit ``0d9a460`` a functional ECO is carried in the steps below. ECO 1 of ``upe8`` serves as the
 example, and its figures stand in ``runs/upe8_eco1-01.rst``.
 
 1. Write the change against the frozen sources, RTL, reference model and
@@ -116,7 +114,7 @@ example, and its figures stand in ``runs/upe8_eco1-01.rst``.
 3. Metal-only change
 ====================
 
-Revision B1 (``upe8b1``) is declared an ECO of revision B
+At commit ``0d9a460`` revision B1 (``upe8b1``) is declared an ECO of revision B
 (``ECO_FROM.upe8b1``) of the metal kind (``ECO_KIND.upe8b1``), so the
 ``Makefile`` includes ``metal.mk`` in place of ``layout.mk``. Its sources are
 revision B's with ``upe8b1.patch`` on top (``PATCHES.upe8b1``), and

@@ -2,15 +2,12 @@
 # sources.mk  Patched copies of the frozen sources
 #==============================================================================
 
-# The RTL, model and bench of a design that changes the released upe8 are
-# the released ones with its patches applied in order, in a copy inside the
-# design's build folder: ECO 1 (upe8_eco1) has its own patch, and revision B
-# (upe8b) has ECO 1's and its own on top. The copy is made again whenever a
-# patch or a released source changes.
-ECO_PATCHES     := upe8_eco1 upe8b upe8b1
-PATCHES.upe8_eco1 := upe8_eco1
-PATCHES.upe8b     := upe8_eco1 upe8b
-PATCHES.upe8b1    := upe8_eco1 upe8b upe8b1
+# The RTL, model and bench of revision C of upe8 (upe8c) are those of upe8
+# with the patches of its function applied in order, in a copy inside its
+# build folder: ECO 1, revision B, revision B1 and its own REVISION value.
+# The copy is made again whenever a patch or a source changes.
+ECO_PATCHES     := upe8c
+PATCHES.upe8c   := upe8_eco1 upe8b upe8b1 upe8c
 ECO_FROZEN_TREE := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 
 define eco_copy

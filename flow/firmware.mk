@@ -12,9 +12,9 @@ $(HANDOFF_DIR)/upe_clock_switch.h: doc/clock_switch.json scripts/clock_switch.py
 	@mkdir -p $(@D)
 	python3 scripts/clock_switch.py doc/clock_switch.json --header $@
 
-# Firmware reads REVISION to tell the designs apart: 1 in ECO 1 of upe8
-# (upe8_eco1) and 2 in revision B (upe8b), while upe and release 2.0 of upe8
-# answer its address with status 3, which firmware takes as revision 0.
+# Firmware reads REVISION to tell the designs apart: 4 in revision C of upe8
+# (upe8c), while upe and upe8 answer its address with status 3, which
+# firmware takes as revision 0.
 # Designs with a REVISION register hand off its value in a header.
 ifneq ($(LEVEL_REVISION),)
 $(HANDOFF_DIR)/upe_revision.h: $(DESCRIPTION) flow/firmware.mk
