@@ -15,15 +15,23 @@ module upe_tb;
   localparam real PERIOD_RING = 10.0;
   localparam real PERIOD_SCAN = 10.0;
 
-  real  period_a = 1.0;
-  logic clk_a    = 1'b0;
-  logic clk_b    = 1'b0;
-  logic clk_ring = 1'b0;
-  logic clk_scan = 1'b0;
+  real  period_a   = 1.0;
+  logic clk_a      = 1'b0;
+  logic clk_b      = 1'b0;
+  logic clk_ring   = 1'b0;
+  logic clk_scan   = 1'b0;
+  bit   clk_a_hold = 1'b0;
 
+  // clk_a_hold stops clk_a low at its next falling edge, and clk_a rises half
+  // a period after the hold is cleared
   initial begin
     void'($value$plusargs("period_ns=%f", period_a));
-    forever #(period_a / 2.0) clk_a = ~clk_a;
+    forever begin
+      #(period_a / 2.0);
+      clk_a = ~clk_a;
+      if (!clk_a && clk_a_hold)
+        wait (!clk_a_hold);
+    end
   end
 
   // source clocks are started out of phase, as they would be on the chip
@@ -198,6 +206,8 @@ module upe_tb;
   bit        in_presented;
   int        mid_idle_percent;
   int unsigned packet_id;
+  bit        fixed_later_tuser;
+  logic [27:0] later_tuser;
 
   // traffic generator
   bit        traffic_on;
@@ -308,6 +318,11 @@ module upe_tb;
   // early samples for the mid-cycle check
   logic [3:0]    early_qualifiers;
   logic [1023:0] early_data;
+
+  // times at which the core outputs changed, for the source edge check
+  bit            edge_check;
+  realtime       source_edge_time;
+  realtime       output_changes [$];
 
   // ==========================================================================
   // Small helpers
@@ -459,6 +474,7 @@ module upe_tb;
         else if (pick < 85) return $urandom_range(256, 213);
         else                return $urandom_range(84, 1);
       end
+      6:       return $urandom_range(1500, 1);
       default: return fixed_length;
     endcase
   endfunction
@@ -587,7 +603,10 @@ module upe_tb;
       s_axis_tdata  = in_current.beats[in_beat];
       s_axis_tkeep  = in_current.keeps[in_beat];
       s_axis_tlast  = in_beat == in_current.in_count() - 1;
-      s_axis_tuser  = in_beat == 0 ? {in_current.slot, 16'(in_current.length)} : 28'($urandom);
+      if (in_beat == 0)
+        s_axis_tuser = {in_current.slot, 16'(in_current.length)};
+      else
+        s_axis_tuser = fixed_later_tuser ? later_tuser : 28'($urandom);
     end
     else begin
       s_axis_tvalid = 1'b0;
@@ -1041,6 +1060,23 @@ module upe_tb;
       fail("an output changed between clock edges");
   endfunction
 
+  // The bench sees clk_core only through the outputs. A clk_core edge that the
+  // source in use did not give shows as an output change away from its edges.
+  always @(s_axis_tready or refill_ready or refill_rsp_valid or refill_rsp_slot or refill_rsp_data or
+           m_axis_tvalid or m_axis_tdata or m_axis_tkeep or m_axis_tlast or m_axis_tuser)
+    if (edge_check)
+      output_changes.push_back($realtime);
+
+  function automatic void check_output_edges();
+    foreach (output_changes[i])
+      if (output_changes[i] != source_edge_time) begin
+        fail($sformatf("core outputs changed at %0.3f ns, between rising edges of clk_%s", output_changes[i],
+                       mode_b ? "b" : "a"));
+        break;
+      end
+    output_changes.delete();
+  endfunction
+
   // ==========================================================================
   // Core cycle loop
   // ==========================================================================
@@ -1058,6 +1094,7 @@ module upe_tb;
         @(posedge clk_b);
       else
         @(posedge clk_a);
+      source_edge_time = $realtime;
       core_period = mode_b ? PERIOD_B : period_a;
       cycle++;
       #(0.2 * core_period);
@@ -1067,6 +1104,7 @@ module upe_tb;
       if (check_midcycle && ({s_axis_tready, refill_ready, refill_rsp_valid, m_axis_tvalid} !== early_qualifiers))
         fail("an output changed between clock edges");
       sample();
+      check_output_edges();
       -> cycle_event;
       if (check_midcycle) begin
         #(0.3 * core_period);
@@ -1363,9 +1401,13 @@ module upe_tb;
     repeat (count) @(cycle_event);
   endtask
 
+  // The handle is tested alone, because Verilator 5.046 gives this return
+  // true for a live handle when it is one term of the conjunction.
   function automatic bit bench_idle();
-    return ingress_queue.size() == 0 && in_current == null && expected.size() == 0 && !expect_close &&
-           refill_queue.size() == 0 && !refill_now_valid && pending.size() == 0 && answers.size() == 0;
+    if (in_current != null)
+      return 0;
+    return ingress_queue.size() == 0 && expected.size() == 0 && !expect_close && refill_queue.size() == 0 &&
+           !refill_now_valid && pending.size() == 0 && answers.size() == 0;
   endfunction
 
   task automatic wait_idle(int limit = 8000);
@@ -1576,7 +1618,98 @@ module upe_tb;
     expect_counters("workload counters");
   endtask
 
+  // Power-on reset during which clk_a stops low, either two ring cycles
+  // before the release or at it. clk_core must then stay stopped, with the
+  // core in reset, until CLK_SEL is written with 1.
+  task automatic power_on_without_clk_a(bit stop_at_release);
+    bit [1:0]  status;
+    bit [31:0] data;
+    int        tag;
+    int        waited;
+    int        polls;
+    bit        answered;
+    stop_traffic();
+    wait_cycles(20);
+    core_rst_n        = 1'b0;
+    ring_rst_n        = 1'b0;
+    core_reset_active = 1'b1;
+    ring_reset_active = 1'b1;
+    core_assert_time  = $realtime;
+    core_reset_cycle  = 64'sd1 << 40;
+    ring_reset_cycle  = ring_cycle;
+    flush_core();
+    model.power_on();
+
+    // the bench follows clk_b before clk_a stops
+    mode_b = 1'b1;
+    wait_ring_cycles(3);
+    clk_a_hold = !stop_at_release;
+    wait_ring_cycles(2);
+    clk_a_hold         = 1'b1;
+    core_rst_n         = 1'b1;
+    ring_rst_n         = 1'b1;
+    ring_reset_active  = 1'b0;
+    ring_release_cycle = ring_cycle;
+    core_reset_cycle   = cycle;
+
+    // clk_core stopped
+    wait_ring_cycles(8);
+    expect_register(REG_CLK_STATUS, 32'h10, "CLK_STATUS after power-on with clk_a stopped");
+    core_reset_cycle = 64'sd1 << 40;
+
+    // clk_b selected, and the core leaves reset on it
+    tag    = ring_send(2'd1, NODE_ID, REG_CLK_SEL, 32'd1);
+    waited = 0;
+    while (!s_axis_tready && waited < 500) begin
+      check_qualifiers_low("with clk_core stopped");
+      @(cycle_event);
+      waited++;
+    end
+    if (!s_axis_tready || !refill_ready || refill_rsp_valid || m_axis_tvalid)
+      fail($sformatf("tready %0b refill_ready %0b refill_rsp_valid %0b m_axis_tvalid %0b after CLK_SEL was written with 1 without clk_a",
+                     s_axis_tready, refill_ready, refill_rsp_valid, m_axis_tvalid));
+    core_reset_active       = 1'b0;
+    core_release_cycle      = cycle - CORE_RESET_EDGES;
+    core_release_time       = $realtime;
+    ready_rise_cycle        = cycle;
+    refill_ready_rise_cycle = cycle;
+    ring_wait(tag, answered);
+    if (!answered || ring_status[tag] != STATUS_DONE)
+      fail($sformatf("CLK_SEL write without clk_a gave status %0d", ring_status[tag]));
+    model.clock_select = 1'b1;
+    polls = 0;
+    do begin
+      read_register(REG_CLK_STATUS, status, data);
+      polls++;
+    end while (data != 32'h2 && polls < 8);
+    if (status != STATUS_DONE || data != 32'h2)
+      fail($sformatf("CLK_STATUS %08h after CLK_SEL was written with 1 without clk_a", data));
+    wait_core_ready();
+  endtask
+
+  // clk_a starts at 1.0 GHz under traffic on clk_b, its first rising edge
+  // half a period after the delay behind an edge of clk_b
+  task automatic start_clk_a_under_traffic(real delay);
+    refill_pool();
+    strict_ready   = 1;
+    avoid_spacing  = 1;
+    length_profile = 6;
+    set_banks(all_banks(), 16'h0000);
+    traffic_on = 1;
+    wait_cycles(100);
+    edge_check = 1;
+    @(posedge clk_b);
+    #(delay);
+    clk_a_hold = 1'b0;
+    for (int i = 0; i < 4; i++)
+      expect_register(REG_CLK_STATUS, 32'h2, $sformatf("CLK_STATUS after clk_a started %0.3f ns behind clk_b", delay));
+    wait_cycles(100);
+    stop_traffic();
+    edge_check = 0;
+  endtask
+
   task automatic test_mode_b();
+    real delays [4] = '{0.113, 0.613, 0.913, 1.413};
     switch_clock(1);
     setup_contexts(8);
     strict_ready  = 1;
@@ -1587,6 +1720,16 @@ module upe_tb;
     stop_traffic();
     expect_counters("mode B counters");
     expect_register(REG_CLK_STATUS, 32'h2, "clock status in mode B");
+
+    // mode B without clk_a from power-on, clk_a started later at four phases
+    foreach (delays[i]) begin
+      power_on_without_clk_a(i % 2 == 1);
+      start_clk_a_under_traffic(delays[i]);
+      expect_counters("counters after clk_a started in mode B");
+      switch_clock(0);
+      run_traffic(100, all_banks(), 16'h0000, 0, 0);
+      stop_traffic();
+    end
   endtask
 
   task automatic test_switch();
@@ -2105,11 +2248,64 @@ module upe_tb;
     wait_idle();
   endtask
 
+  // Beats placed on the clk_core edges counted from the fall of core_rst_n,
+  // with the first beat of packet A taken at the edge before it and the
+  // domain reset asserted at edge 2. A of 200 bytes ends at edge 1, B of one
+  // beat is taken at edge 2 and C of two beats waits through the reset, so C
+  // alone is dropped. With cut_last, A has 484 bytes and its last beat waits
+  // through the reset with a tuser that reads as a 100-byte packet of a slot
+  // without context, and is discarded as the rest of a cut packet.
+  task automatic core_reset_on_edges(bit cut_last);
+    upe_packet first;
+    upe_packet second;
+    upe_packet waiting;
+    longint    start;
+    stop_traffic();
+    wait_cycles(4);
+    start = cycle + 2;
+    if (cut_last) begin
+      first             = queue_packet(slot_pool[0], 484);
+      waiting           = first;
+      fixed_later_tuser = 1'b1;
+      later_tuser       = {12'h0E0, 16'd100};
+    end
+    else begin
+      first   = queue_packet(slot_pool[0], 200);
+      second  = queue_packet(12'h0E0, 25);
+      waiting = queue_packet(12'h1E1, 234);
+    end
+    first.not_before = start;
+    @(cycle_event);
+    assert_core_reset();
+    wait_cycles(3);
+    if (s_axis_tready)
+      fail("s_axis_tready high after edge 2 of a core reset");
+    if (first.accept_cycle != core_reset_cycle - 1 || in_current != waiting || in_beat != (cut_last ? 3 : 0) ||
+        (!cut_last && second.accept_cycle != core_reset_cycle + 1))
+      fail($sformatf("bench error: beats around the core reset taken at cycle %0d and %0d, beat %0d waiting",
+                     first.accept_cycle - core_reset_cycle, cut_last ? 0 : second.accept_cycle - core_reset_cycle, in_beat));
+    while (cycle < core_reset_cycle + 35)
+      @(cycle_event);
+    release_core();
+    wait_core_ready();
+    wait_idle();
+    fixed_later_tuser = 1'b0;
+    if (last_transfer_cycle != core_release_cycle + CORE_RESET_EDGES + (cut_last ? 0 : 1) ||
+        (!cut_last && waiting.accept_cycle != core_release_cycle + CORE_RESET_EDGES))
+      fail($sformatf("beats that waited through the core reset taken %0d and %0d cycles after release",
+                     waiting.accept_cycle - core_release_cycle, last_transfer_cycle - core_release_cycle));
+    expect_counters(cut_last ? "counters after the rest of a cut packet" : "counters after a packet that waited through core reset");
+  endtask
+
   task automatic test_core_reset();
     setup_contexts(8);
     core_write(REG_UDP_PORTS, 32'h1234_5678);
     core_write(REG_OUTER_TTL, 32'd17);
     core_reset_in_traffic("core reset in mode A", 1);
+    core_reset_on_edges(0);
+    refill_pool();
+    core_reset_on_edges(1);
+    refill_pool();
     switch_clock(1);
     core_write(REG_UDP_PORTS, 32'h0BAD_F00D);
     core_reset_in_traffic("core reset in mode B", 0);
@@ -2156,6 +2352,44 @@ module upe_tb;
     model.ring_reset();
   endtask
 
+  // A write to this node whose data flit arrives at the given clk_ring edge
+  // after the fall of ring_rst_n, which then stays low for 4 cycles
+  task automatic ring_reset_under_write(bit [15:0] address, bit [31:0] value, int data_edge);
+    @(ring_event);
+    void'(ring_send(2'd1, NODE_ID, address, value));
+    repeat (3 - data_edge)
+      @(ring_event);
+    #3.1;
+    ring_rst_n        = 1'b0;
+    ring_reset_active = 1'b1;
+    ring_reset_cycle  = ring_cycle;
+    wait_ring_cycles(4);
+    ring_release_request = 1'b1;
+    wait_ring_cycles(40);
+    model.ring_reset();
+  endtask
+
+  // A data flit at edge 3 comes after the ring domain reset and its write is
+  // lost. One at edge 2 may be taken, and then the core takes it too.
+  task automatic core_write_in_ring_reset(bit [15:0] address, bit [31:0] value, int data_edge);
+    bit [1:0]  status;
+    bit [31:0] data;
+    bit [31:0] old_value;
+    old_value = model.register_value(address);
+    ring_reset_under_write(address, value, data_edge);
+    read_register(address, status, data);
+    if (status != STATUS_DONE || (data !== old_value && (data_edge > 2 || data !== value)))
+      fail($sformatf("write of %08h to %03h with its data flit at edge %0d after the fall of ring_rst_n: read gives status %0d data %08h, expected %08h",
+                     value, address, data_edge, status, data, old_value));
+    else if (data !== old_value) begin
+      model.register_write(address, value);
+      note($sformatf("write of %03h with its data flit at edge %0d of ring reset taken", address, data_edge));
+    end
+    for (int i = 0; i < 8; i++)
+      void'(queue_packet(slot_pool[i], $urandom_range(300, 1)));
+    wait_idle();
+  endtask
+
   task automatic test_ring_reset();
     setup_contexts(8);
     core_write(REG_OUTER_TTL, 32'd33);
@@ -2190,6 +2424,22 @@ module upe_tb;
     expect_register(REG_OUTER_TTL, 32'd33, "OUTER_TTL after ring reset");
     expect_register(REG_CLK_SEL, 32'd0, "CLK_SEL after ring reset");
     wait_cycles(300);
+    stop_traffic();
+
+    // writes that meet the fall of ring_rst_n, then packets
+    core_write(REG_OUTER_TTL, 32'h11);
+    core_write_in_ring_reset(REG_OUTER_TTL, 32'h66, 3);
+    core_write(REG_UDP_PORTS, 32'h1122_3344);
+    core_write_in_ring_reset(REG_UDP_PORTS, 32'h5566_7788, 3);
+    core_write_in_ring_reset(REG_OUTER_TTL, 32'h22, 2);
+
+    // CLK_SEL the same way, with the traffic stopped as for a switch
+    while (cycle < last_transfer_cycle + 64)
+      @(cycle_event);
+    ring_reset_under_write(REG_CLK_SEL, 32'd1, 3);
+    expect_register(REG_CLK_SEL, 32'd0, "CLK_SEL after a write with its data flit at edge 3 of ring reset");
+    expect_register(REG_CLK_STATUS, 32'd1, "CLK_STATUS after a CLK_SEL write with its data flit at edge 3 of ring reset");
+    run_traffic(100, low_banks(), 16'h0000, 0, 0);
     stop_traffic();
 
     // the mode survives a ring reset
