@@ -416,8 +416,8 @@ power-sources-test: $(RESULTS)/floorplan.odb
 	  $(RESULTS)/tests/moved_source.toml --check > $(RESULTS)/tests/moved_source.log 2>&1
 	grep "differs from the bump places" $(RESULTS)/tests/moved_source.log
 
-# The synthesized netlist of a released level stays byte for byte that of its
-# release (runs/netlists.sha256). The check must fail on a changed copy.
+# The synthesized netlist of upe stays byte for byte that of its recorded run
+# (runs/netlists.sha256). The check must fail on a changed copy.
 NETLIST_RECORD := runs/netlists.sha256
 
 netlist-checksum: $(SYNTH_NETLIST)

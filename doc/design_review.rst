@@ -26,7 +26,9 @@ of release 2.1 added F1 to F3, a reading of the plan for revision B of
 ``upe8`` (``upe8b``) added B1 to B5, and the runs of revision B added B6 to
 B14. A reading of the plan for revision B1 (``upe8b1``), a metal-only change
 on revision B, added S1 to S3, a reading of release 3.0 added G1 to G3, and
-the runs of revision B1 added K1 to K11.
+the runs of revision B1 added K1 to K11. Faults at clock and reset
+boundaries found in the RTL that every design shares, and their mend by
+revision C of ``upe8`` (``upe8c``), added C1 to C4.
 
 2. Findings
 ===========
@@ -865,3 +867,50 @@ The findings are listed in the order in which they were raised.
        names ``make eco`` when it is not.
      - ``upe8b1-signoff-02`` (fault missed); the faults check has not yet
        run with the fix, open
+   * - C1
+     - The clk_a side of the clock mux reset its view of gate B's enable to
+       0 by the power-on reset synchronized in clk_a, which a stopped clk_a
+       releases only at its 2nd edge after it starts. A clk_a that started
+       after a power-on reset that it missed, while clk_core ran on clk_b,
+       opened gate A beside the open gate B, and clk_core carried phases
+       down to 300 ps. The clk_b side had the same structure.
+     - high
+     - Both sides' synchronizers of the other side's enable reset to 1
+       (specification, section 7.3). After a power-on the first ingress and
+       refill transfers move two clk_a edges later (integration notes,
+       section 6.2).
+     - ``mode_b`` (four power-on resets without clk_a, clk_a started under
+       traffic at four phases, ``tb/README.rst``, section 2.5), failing on
+       the RTL before the mend; own clock switch check
+   * - C2
+     - A ring write whose data flit arrived in the first cycle of the ring
+       domain reset was taken by the registers that the ring reset leaves
+       alone (``CLK_SEL`` and the shadows of ``OUTER_TTL`` and
+       ``UDP_PORTS``), while the core kept the old value.
+     - high
+     - The write is qualified by the ring domain reset and is lost, as the
+       interface document, section 7, gives for flits in flight.
+     - ``ring_reset`` (writes of ``OUTER_TTL``, ``UDP_PORTS`` and
+       ``CLK_SEL`` in ring reset), failing on the RTL before the mend
+   * - C3
+     - In the cycle after the core domain reset asserted, the ingress took
+       a beat that the port, whose ready the reset already masked, had not
+       accepted, so the in-packet flag counted the rest of a cut packet or
+       discarded a new one, depending on the phase of the reset.
+     - medium
+     - The ingress's accept is qualified by the core domain reset. The
+       refill queue's push has the same late ready, but the queue's count
+       and pointers are cleared at the same edge, so it needs no change.
+     - ``core_reset`` (beats on the edges around the assertion, the rest
+       of a cut packet), failing on the RTL before the mend
+   * - C4
+     - ECO 1, revision B and revision B1 were built on the RTL before the
+       mends, and revision B1's metal-only stage cannot carry the mend of
+       the clock mux, which changes two synchronizers' reset value.
+     - medium
+     - Revision C (``upe8c``) is a full new build with revision B1's
+       function, the mends and ``REVISION`` 4 (specification, section 16).
+       The earlier revisions' stages stay in the tree, outside the build
+       and CI, and run at commit ``0d9a460``.
+     - ``mends-01`` (the three layouts, each rebuilt equal in a clean
+       clone), ``mends-signoff-01``

@@ -330,6 +330,10 @@ clk_core     of the mode  clock mux output                every other register a
 
 Setup uncertainty is 3 % of each period, and hold uncertainty 8 ps.
 
+A source that does not run must be held low from power-up. clk_ring may
+stop while neither reset is asserted. Traffic goes on, and the ring node
+works again when clk_ring returns.
+
 4.2 Clock mux and tree
 ----------------------
 
@@ -429,8 +433,10 @@ shift  1             1           either       clk_scan       10 ns
 ====== ============= =========== ============ ============== ========
 
 The block comes out of power-on in func_a. func_b is entered and left by the
-clock switch sequence of section 5.2. ``test_mode`` and ``scan_en`` are
-constants of each mode, and their changes are not timed.
+clock switch sequence of section 5.2. The block can start in func_b without
+clk_a, when ``CLK_SEL`` is written with 1 after the power-on reset while
+clk_b runs. clk_a can start later at any time. ``test_mode`` and ``scan_en``
+are constants of each mode, and their changes are not timed.
 
 ``test_mode`` switches clk_core through a plain AND-OR gate without glitch
 protection. Shift is therefore entered with both resets asserted, which
@@ -524,14 +530,13 @@ Event                     Edge                  Effect
                                                 ``ring_out_valid`` low from edge 3
 ``ring_rst_n`` rises      clk_ring 4            ring domain reset ends
 ``ring_rst_n`` rises      clk_ring 5            first flit taken, earlier flits lost
-first of both rises       clk_a 4               first rising edge of clk_core, on clk_a
+first of both rises       clk_a 6               first rising edge of clk_core, on clk_a
 ========================= ===================== ===============================================
 
 After power-on, the counts of the core reset start at the first edge of
 clk_core. With both pins released together, the first ingress and refill
-transfers therefore take place at the 9th rising edge of clk_a. clk_core
-starts only if clk_a runs. Without clk_a it stays stopped until ``CLK_SEL``
-is written with 1 while clk_b runs.
+transfers therefore take place at the 11th rising edge of clk_a. Without
+clk_a, clk_core starts only as section 5.1 gives.
 
 7. Scan
 =======

@@ -101,8 +101,10 @@ clk_core, and chain 31 by clk_ring. In functional modes ``test_mode`` and
 An inner packet of *L* bytes takes ``ceil(L/128)`` beats. Every beat but the
 last carries 128 bytes with ``s_axis_tkeep`` all ones. The last beat has
 ``s_axis_tlast`` high and ``s_axis_tkeep`` set for bytes 0 to ``r-1``, where
-``r = L mod 128``, or all ones when that is 0. On the first beat,
-``s_axis_tuser`` carries the following fields. It is ignored on later beats.
+``r = L mod 128``, or all ones when that is 0. A packet with *L* of 0 is
+one beat with ``s_axis_tlast`` high, and its ``s_axis_tkeep`` is ignored. On
+the first beat, ``s_axis_tuser`` carries the following fields. It is ignored
+on later beats.
 
 ========== ======= ==================================================
 Bits       Field   Meaning
@@ -127,6 +129,9 @@ are accepted, nothing is sent, the bearer's state is not changed, and
 - The slot holds no valid context (section 5.3).
 - *L* is 0, or ``H + L`` exceeds 65,535, where *H* is the slot's header size.
 
+A dropped packet reads and writes no SRAM, so it adds nothing to a write
+buffer.
+
 3.3 Ready
 ---------
 
@@ -141,6 +146,8 @@ cycle. It is low in these cycles, and only in these.
   ``(L mod 128 == 0 ? 128 : L mod 128) + H > 128``. Such an inner packet
   of one beat has *L* from 1 to 128 and needs the extra beat for *L* above
   ``128 - H``, that is above 92, 88 or 84 bytes for *H* of 36, 40 or 44.
+  A dropped packet, and the rest of a packet cut by a core reset, cause no
+  extra-beat stall.
 - From the cycle after the oldest refill request has waited 16 advancing
   cycles without being ordered, until it is ordered. That is one advancing
   cycle unless the request's bank is at its throttle level.
@@ -233,8 +240,9 @@ The first outer beat of a packet is transferred exactly 8 clk_core cycles
 after the first inner beat was accepted, in both modes, whenever
 ``m_axis_tready`` is high from that acceptance to that transfer. The cycle of
 acceptance is cycle 0 and the transfer takes place at the edge that ends
-cycle 8. Each later beat follows one cycle after the one before it unless
-the egress is held.
+cycle 8. Each later outer beat *k* is transferred 8 cycles after inner beat
+*k* was accepted, and an extra beat 8 cycles after the cycle that follows
+the last inner beat, under the same condition on ``m_axis_tready``.
 
 4.3 Backpressure
 ----------------
@@ -380,7 +388,7 @@ Address Name                Type Dom  Reset      Content
 ======= =================== ==== ==== ========== ===================================================================
 0x000   ``ID``              RO   ring see text   ``0x5550_4500 | NUM_BANKS``
 0x004   ``CLK_SEL``         RW   ring 0          bit 0: clk_core source, 0 clk_a, 1 clk_b
-0x008   ``CLK_STATUS``      RO   ring 0          bit 0: clk_a active, bit 1: clk_b active, bit 4: core in reset
+0x008   ``CLK_STATUS``      RO   ring 0          bit 0: gate A enabled, bit 1: gate B enabled, bit 4: core in reset
 0x00C   ``SCRATCH``         RW   ring 0          bits 31:0, no effect
 0x010   ``OUTER_TTL``       RW   core 64         bits 7:0: outer time to live, bit 8: ``SOURCE_SPREAD`` from
                                                  revision B1 of ``upe8``, reads 0 (see text)
@@ -398,9 +406,11 @@ registers are reset by ``ring_rst_n``. The core registers are reset by
 ``core_rst_n``, and their values as read over the ring follow that reset.
 
 A write to ``OUTER_TTL``, ``UDP_PORTS`` or ``SNAPSHOT`` is answered at once
-and completes in the core domain within 8 cycles of clk_ring. A second write
-to any of them before the first completes is answered with status busy and
-has no effect. A snapshot copies the four counters at one clk_core edge, so
+and completes in the core domain within 8 cycles of clk_ring after its
+header arrives. An answered write completes through a ring reset, and is
+lost if a core reset comes before it completes. A second write to any of
+them before the first completes is answered with status busy and has no
+effect. A snapshot copies the four counters at one clk_core edge, so
 the four values belong to one instant. An event in the cycle of the copy is
 counted and appears in the next snapshot. The counters wrap and are cleared
 by a core reset.
@@ -469,24 +479,32 @@ Event                        Outcome
                              are dropped, requests not yet responded to get no response, every
                              slot is left without a valid context, the counters are cleared and
                              the core registers return to their reset values. SRAM contents, the
-                             mode and clk_core are kept.
+                             mode and clk_core are kept. An address pair write in flight leaves
+                             the old or the new pair.
 After a core reset           An ingress packet that was cut by the reset is discarded up to and
-                             including its ``s_axis_tlast`` beat. An egress packet that was cut
+                             including its ``s_axis_tlast`` beat. The rest of a cut ingress packet
+                             is not counted in ``PACKETS_DROPPED``. An egress packet that was cut
                              (some of its beats were transferred, but not its ``m_axis_tlast``
                              beat) is closed by one beat with ``m_axis_tlast`` high,
                              ``m_axis_tkeep`` 0, ``m_axis_tdata`` 0 and ``m_axis_tuser`` 0, before
                              any other packet.
 ``ring_rst_n`` low alone     Ring flits in flight are lost, ``ring_out_valid`` is 0, and the ring
-                             registers other than ``CLK_SEL`` return to their reset values. Traffic
-                             and the mode are not disturbed. Flits that arrive before the 5th
-                             rising edge of clk_ring after release are lost. A data flit whose
-                             header was lost is taken as the header of a new frame.
+                             registers other than ``CLK_SEL`` return to their reset values. A
+                             frame that is passing when ``ring_rst_n`` falls can leave as its
+                             header alone, and a write whose data flit arrives by the 2nd edge of
+                             clk_ring after the fall can still take effect. Traffic and the mode
+                             are not disturbed. Flits that arrive before the 5th rising edge of
+                             clk_ring after release are lost. A data flit whose header was lost
+                             is taken as the header of a new frame.
 Both low (power-on)          Also resets ``CLK_SEL`` and the clock mux. clk_core stops cleanly and
-                             starts on clk_a when the first of the two resets is released.
+                             starts on clk_a when the first of the two resets is released, if
+                             clk_a runs, and unless a source stopped high with its gate open
+                             (section 9.2).
 ============================ =========================================================================
 
-Both resets must stay asserted for at least 3 cycles of clk_ring, so that
-the ring node sees every core reset.
+``core_rst_n`` alone acts at edges of clk_core. It must stay asserted for at
+least 3 cycles of clk_ring while clk_core runs, and while clk_core is
+stopped only the power-on reset acts.
 
 8. Requests that meet
 =====================
@@ -515,15 +533,14 @@ Write of ``CLK_SEL`` during traffic                clk_core changes source witho
                                                    not switched with it. Transfers during the switch are outside this
                                                    interface. Follow the sequence in section 9.
 Write of ``CLK_SEL`` during a switch               The mux settles on the last value written. ``CLK_STATUS`` shows the
-                                                   source that is active.
+                                                   gate that is enabled.
 Ring access to a core register during core reset   Answered at once with status 1 (core in reset), no effect.
 Read of 0x030 (``REVISION``) during core reset     From ECO 1 of ``upe8``, status 0 and the value (1, 2 in ``upe8b``, 3 in
                                                    ``upe8b1``), because ``REVISION`` is a ring register. In release
                                                    2.0 of ``upe8`` and in ``upe``, status 3.
 Ring access in the first ring cycle after release  Answered normally if the ring node no longer sees the core in reset,
                                                    otherwise with status 1. Either way it completes.
-Snapshot against counting                          Events at or before the copy edge are in the snapshot, later ones in
-                                                   the next. No event is lost or counted twice.
+Snapshot against counting                          No event is lost or counted twice.
 Two core-register writes close together            The second is answered busy unless the first has completed.
 Write of ``OUTER_TTL`` or ``UDP_PORTS`` during     A packet in flight carries the old or the new value of each field, and
 traffic                                            its checksum matches its TTL. Packets accepted after the write has

@@ -104,10 +104,10 @@ core area             40,679.1 um2
 
 After the freeze, every RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its commit names that reason. A
-change that is asked for after a release is made as an ECO. The released
-RTL and scripts then stay as they are, so that make still rebuilds the
-released database, and the change is a patch that make applies to a copy of
-the sources (section 13.3).
+change of function that is asked for after a release is a patch that make
+applies to a copy of the sources (section 13.3). A fault that every design
+shares is mended in the RTL itself, and every design is then built again
+(section 16).
 
 2. Units
 ========
@@ -424,6 +424,10 @@ domain. Each side enables its gate only after it has seen the other side's
 enable low through its own two-flop synchronizer. An ICG takes a new enable
 only while its clock is low, so clk_core never carries a truncated phase.
 Both enables are synchronized into clk_ring as ``CLK_STATUS``.
+Each side's synchronizer of the other side's enable resets to 1. A side
+whose power-on reset is released late, because its clock starts after the
+reset, therefore opens its gate only after it has seen the other gate
+closed.
 
 The mux handshake is reset only by the power-on reset, which is both
 ``core_rst_n`` and ``ring_rst_n`` asserted. After it, clk_a's gate opens
@@ -1041,6 +1045,7 @@ Design          Value    Source of bits 7:0
 ``upe8b``       2        tie cells of ``upe_revision_ties``
 ``upe8b1``      3        the same tie cells, bit 0 moved in metal
                          (section 15.3)
+``upe8c``       4        the same tie cells (section 16)
 =============== ======== ===================================================
 
 In revision B, bits 31:8 read 0. Each of bits 7:0 has one high and one low
@@ -1447,3 +1452,51 @@ register would need a spare's clock moved to clk_ring and its scan
 connection moved into the ring chain, which changes the clock tree, and a
 metal-only change of revision B does not make it. ``SOURCE_SPREAD`` therefore
 has no ring-domain copy and reads 0.
+
+16. Revision C of upe8
+======================
+
+16.1 Purpose
+------------
+
+Three faults at clock and reset boundaries were found in the RTL that every
+design shares, after revision B1 was built. A clk_a that started after a
+power-on reset that it missed opened gate A while gate B was open, a ring
+write whose data flit arrived in the first cycle of the ring domain reset
+was taken by the ring registers, and the ingress took a beat in the cycle
+after the core domain reset asserted, which the port had not accepted. The
+mends stand in ``rtl/`` (sections 7.3 and 7.4), so ``upe`` and ``upe8`` are
+built again from it.
+
+Revision C (``upe8c``) is a full new build of ``upe8`` with revision B1's
+function, the mends and ``REVISION`` 4. A metal-only change cannot carry
+the mend of the clock mux, whose synchronizers take a different reset
+value. The top module and cell stay ``upe8`` with the same ports, outline,
+pins, pin order, macro places and bump phase, and the spare cells stand as
+in revision B (section 14.3). Every clock, mode, port prefix, limit and
+budget is that of ``upe8``.
+
+ECO 1, revision B and revision B1 were built on the RTL before the mends,
+and their ECO stages and layouts need that RTL. They build at commit
+``0d9a460`` (``eco/README.rst``).
+
+16.2 Sources and build
+----------------------
+
+Make applies ``eco/upe8_eco1.patch``, ``eco/upe8b.patch``,
+``eco/upe8b1.patch`` and then ``eco/upe8c.patch`` to a copy of the sources
+in ``build/upe8c/src``, and ``designs/upe8c.json`` names that copy. The
+last patch sets the ``REVISION`` value to 4. The flow builds revision C in
+full, as revision B was built (section 14.6), with
+``flow/levels/upe8c.mk``.
+
+16.3 Verification
+-----------------
+
+The bench runs of revision B1 check ``REVISION`` against the value 4 of
+the design description, and the bench's ``core_reset``, ``ring_reset`` and
+``mode_b`` runs cover the three mends in every design (``tb/README.rst``,
+section 2). The whole sign-off of ``signoff/upe8c.toml`` runs every check
+in the three modes at SS, TT and FF, and its ``[frozen]`` table compares
+ports, pin shapes, pin order and outline with ``upe8``'s layout after its
+ECO stage. The spare check and the LEF pin check run as for revision B.
