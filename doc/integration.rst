@@ -30,17 +30,20 @@ core             231.174 x 192.780 um, 1.08 um       220.914 x 184.140 um, 1.08 
                  inside the die                      inside the die
 macros           17 ``fakeram_256x64``, 8 in the     15 ``fakeram_256x64``, 6 in the
                  north row and 9 in the south row    north row and 9 in the south row
-placed cells     63,421 without taps or fill         59,327 without taps or fill
+placed cells     63,330 without taps or fill         57,532 without taps or fill
 signal layers    M1 to M7, routed on M2 to M7        M1 to M7, routed on M2 to M7
 supply layers    M8 and M9, pins on both             M8 and M9, pins on both
 bump phase       VDD column 5.13 um west of the      VDD column on the die's centre
                  die's centre line                   line
-power, workload  145.4 mW                            130.0 mW
+power, workload  145.9 mW                            129.7 mW
 ================ =================================== ===================================
 
 Both levels have one supply domain (VDD and VSS) and are signed off at the
-corners SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The figures of
-this document come from run ``release-2.0`` unless another run is named.
+corners SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The placed
+cells and power above come from run ``mends-01``, on the RTL with its
+mends at clock and reset boundaries. The other figures of this document
+come from run ``release-2.0``, on the layouts before those mends, unless
+another run is named.
 Where a section gives one figure, it holds for both levels.
 
 2. Views
@@ -846,3 +849,21 @@ over the 68 full clusters that hold no used cell, the farthest band cell lies
 Every unused spare keeps its inputs on its
 cluster's tie and its output unconnected, as in revision B. The used SDFHx1
 stays on the ungated ``clk_core`` tree and in its scan chain.
+
+12. Revision C of upe8
+======================
+
+Revision C (``upe8c``) replaces ``upe8``, ``upe8b`` or ``upe8b1`` in the
+chip without a change around it. Its cell is ``upe8``, with the same ports,
+outline, pin shapes, pin order, macro places and bump phase. It is a full
+new build with revision B1's function, the mends of the RTL at clock and
+reset boundaries and ``REVISION`` 4, which the hand-off's
+``upe_revision.h`` gives. Firmware uses ``SOURCE_SPREAD`` as section 11.2
+gives for revision B1. Sign-off compares the ports, pins, pin order and
+outline with ``upe8``'s layout (``[frozen]`` of ``signoff/upe8c.toml``).
+Its spare cells stand as in revision B (section 10.2), all 1,246 unused,
+with a reach of 13.3 of 15 um in the band and 21.0 of 25 um in the
+channels. Every layer is new, so a chip that moves to revision C needs a
+full mask set. Its clock insertion and skew in func_a are 243.6 and
+42.7 ps and its power 145.4 mW (run ``mends-01``). Its hand-off views and
+timing models were not written for this layout.

@@ -38,7 +38,8 @@ gives both: from ECO 1 of ``upe8``, and in release 2.0 of ``upe8`` and in
 ports and registers only in the value of ``REVISION`` (section 6.2).
 Revision B1 of ``upe8`` (``upe8b1``) adds to revision B the control bit
 ``SOURCE_SPREAD`` in ``OUTER_TTL``, which changes byte 21 of the outer
-header (sections 4.1 and 6.2), and reads 3 from ``REVISION``.
+header (sections 4.1 and 6.2), and reads 3 from ``REVISION``. Revision C of
+``upe8`` (``upe8c``) has revision B1's function and reads 4.
 
 2. Ports
 ========
@@ -219,7 +220,7 @@ outside the checksummed bytes and leaves the UDP checksum at 0, so every
 other header byte, the latency and the throughput are the same in both
 states. A bearer with ``rqi`` at 0 gets the same header in both.
 
-In revision B1 of ``upe8``, when ``SOURCE_SPREAD`` (bit 8 of ``OUTER_TTL``)
+In revisions B1 and C of ``upe8``, when ``SOURCE_SPREAD`` (bit 8 of ``OUTER_TTL``)
 is 1, byte 21, which holds bits 7:0 of the UDP source port, is bits 23:16
 of ``UDP_PORTS`` XOR bits 7:0 of the packet's slot (its index in the bank).
 Byte 20 is bits 31:24 of ``UDP_PORTS`` as written. When the bit is 0, and
@@ -398,7 +399,7 @@ Address Name                Type Dom  Reset      Content
 0x024   ``PACKETS_DROPPED`` RO   core 0          snapshot: packets dropped at ingress
 0x028   ``REFILLS``         RO   core 0          snapshot: requests ordered, both kinds
 0x02C   ``STALL_CYCLES``    RO   core 0          snapshot: advancing cycles of bank-conflict stall
-0x030   ``REVISION``        RO   ring 1 to 3     design revision, from ECO 1 of ``upe8`` (see text)
+0x030   ``REVISION``        RO   ring 1 to 4     design revision, from ECO 1 of ``upe8`` (see text)
 ======= =================== ==== ==== ========== ===================================================================
 
 ``CLK_SEL`` is reset only when both resets are asserted. The other ring
@@ -415,7 +416,7 @@ the four values belong to one instant. An event in the cycle of the copy is
 counted and appears in the next snapshot. The counters wrap and are cleared
 by a core reset.
 
-In revision B1 of ``upe8``, bit 8 of ``OUTER_TTL`` is ``SOURCE_SPREAD``,
+In revisions B1 and C of ``upe8``, bit 8 of ``OUTER_TTL`` is ``SOURCE_SPREAD``,
 which makes byte 21 of the outer header carry the slot (section 4.1). It is
 a core register bit with the reset value 0. Every write of ``OUTER_TTL``
 that completes loads it together with bits 7:0, so a write with bit 8 at 0
@@ -441,9 +442,10 @@ Design          ``REVISION``  Read of 0x030
 ``upe8_eco1``   1             status 0, data 0x00000001
 ``upe8b``       2             status 0, data 0x00000002
 ``upe8b1``      3             status 0, data 0x00000003
+``upe8c``       4             status 0, data 0x00000004
 =============== ============= ==============================================
 
-In ``upe8b`` and ``upe8b1`` bits 7:0 come from tie cells that a change of
+In ``upe8b``, ``upe8b1`` and ``upe8c`` bits 7:0 come from tie cells that a change of
 the metal layers alone can reconnect, so a metal-only revision reads
 another value, as ``upe8b1`` does, and bits 31:8 read 0. The hand-off of
 each design with the register includes the firmware header
@@ -536,7 +538,7 @@ Write of ``CLK_SEL`` during a switch               The mux settles on the last v
                                                    gate that is enabled.
 Ring access to a core register during core reset   Answered at once with status 1 (core in reset), no effect.
 Read of 0x030 (``REVISION``) during core reset     From ECO 1 of ``upe8``, status 0 and the value (1, 2 in ``upe8b``, 3 in
-                                                   ``upe8b1``), because ``REVISION`` is a ring register. In release
+                                                   ``upe8b1``, 4 in ``upe8c``), because ``REVISION`` is a ring register. In release
                                                    2.0 of ``upe8`` and in ``upe``, status 3.
 Ring access in the first ring cycle after release  Answered normally if the ring node no longer sees the core in reset,
                                                    otherwise with status 1. Either way it completes.
