@@ -462,6 +462,12 @@ ring           ring node frame state and ring registers except ``CLK_SEL``
 power-on       clock mux handshake, ``CLK_SEL``, ingress and egress in-packet flags
 ============== ===================================================================
 
+The core domain reset masks ``s_axis_tready``, ``refill_ready``,
+``refill_rsp_valid`` and ``m_axis_tvalid`` from the edge at which it
+asserts, one cycle before the registers behind them clear, and the ingress
+takes no beat in that cycle. A ring write whose data flit arrives in the
+first cycle of the ring domain reset is lost.
+
 The ring node sees the core reset through a two-flop synchronizer into
 clk_ring. While it sees it, every access to a core register is answered at
 once with status 1, so no ring access waits on a domain in reset.
@@ -1459,26 +1465,17 @@ has no ring-domain copy and reads 0.
 16.1 Purpose
 ------------
 
-Three faults at clock and reset boundaries were found in the RTL that every
-design shares, after revision B1 was built. A clk_a that started after a
-power-on reset that it missed opened gate A while gate B was open, a ring
-write whose data flit arrived in the first cycle of the ring domain reset
-was taken by the ring registers, and the ingress took a beat in the cycle
-after the core domain reset asserted, which the port had not accepted. The
-mends stand in ``rtl/`` (sections 7.3 and 7.4), so ``upe`` and ``upe8`` are
-built again from it.
-
 Revision C (``upe8c``) is a full new build of ``upe8`` with revision B1's
-function, the mends and ``REVISION`` 4. A metal-only change cannot carry
-the mend of the clock mux, whose synchronizers take a different reset
-value. The top module and cell stay ``upe8`` with the same ports, outline,
+function, the RTL's handling of clock and reset boundaries of sections 7.3
+and 7.4, which every design shares, and ``REVISION`` 4. A metal-only change
+of revision B1 could not carry the clock mux's synchronizers with their
+reset value of 1. The top module and cell stay ``upe8`` with the same ports, outline,
 pins, pin order, macro places and bump phase, and the spare cells stand as
 in revision B (section 14.3). Every clock, mode, port prefix, limit and
 budget is that of ``upe8``.
 
-ECO 1, revision B and revision B1 were built on the RTL before the mends,
-and their ECO stages and layouts need that RTL. They build at commit
-``0d9a460`` (``eco/README.rst``).
+The layouts of ECO 1, revision B and revision B1 need the RTL as it was
+at commit ``0d9a460``, where they build (``eco/README.rst``).
 
 16.2 Sources and build
 ----------------------

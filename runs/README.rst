@@ -94,6 +94,21 @@ Run                  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC
 upe8b1-01            ECO after GDS      +26.3    0.0      +0.2      \-       \-  12,488 + 11,938
 ==================== ================== ======== ======== ========= ======== === ==========================
 
+The RTL with its mends at clock and reset boundaries was built again in
+full for ``upe``, ``upe8`` and revision C of ``upe8`` (``upe8c``: revision
+B1's function with ``REVISION`` 4), read the same way.
+
+======================= ================== ======== ======== ========= ======== === ==========================
+Run                     Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (cells + macros, um2)
+======================= ================== ======== ======== ========= ======== === ==========================
+mends-01, upe           ECO after GDS      +37.2    0.0      +1.6      0        0   11,398 + 10,534
+mends-01, upe8          ECO after GDS      +33.8    0.0      +1.9      0        0   12,278 + 11,938
+mends-01, upe8c         ECO after GDS      +38.2    0.0      +1.7      0        0   12,421 + 11,938
+mends-signoff-01, upe   whole sign-off     +37.2    0.0      +1.6      0        0   11,398 + 10,534
+mends-signoff-01, upe8  whole sign-off     +33.8    0.0      +1.9      0        0   12,278 + 11,938
+mends-signoff-01, upe8c whole sign-off     +38.2    0.0      +1.7      0        0   12,421 + 11,938
+======================= ================== ======== ======== ========= ======== === ==========================
+
 ``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.
 ``levels-01`` rebuilt the 7-bank layout with the scripts that take the
 level, equal to release 1.1's.
