@@ -694,6 +694,10 @@ slots                      2,048 in 8 banks in ``upe8``, as first asked for. 1,7
 10. Revision B of upe8
 ======================
 
+Sections 10 and 11 describe revision B, handed off in release 3.0, and
+revision B1, which was built and checked at commit ``0d9a460`` and never
+handed off. Revision C (section 12) replaces both.
+
 10.1 Drop-in
 ------------
 

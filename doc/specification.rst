@@ -906,6 +906,10 @@ count, so the two sizes saw different traffic, and they are not used.
 13. ECO 1 of upe8
 =================
 
+Sections 13 to 15 describe ECO 1, revision B and revision B1 with the
+targets that build and check them at commit ``0d9a460``. Their function is
+carried by revision C (section 16).
+
 13.1 Change
 -----------
 
