@@ -658,6 +658,32 @@ handoff-lef-pins-test: handoff-lef-pins
 	  > $(LEF_PINS_WORK)/moved.pins
 	! cmp $(LEF_PINS_WORK)/$(LEF_PINS_FROM).pins $(LEF_PINS_WORK)/moved.pins
 endif
+
+# The integration notes' figures of one layout, read from the layout held
+# to its recorded digests, its hand-off views and the outputs of its whole
+# sign-off, own checks and timing model check, which must have run. The
+# reading must fail on a model check log without its verdict.
+NOTES_FIGURES := $(RESULTS)/notes_figures.txt
+NOTES_READ     = python3 scripts/notes_figures.py $(RESULTS) $(SIGNOFF_OUT)/whole $(LEVEL_TOP) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
+
+.PHONY: notes-figures notes-figures-test
+notes-figures: layout-checksum
+	$(NOTES_READ) > $(NOTES_FIGURES).new
+	mv $(NOTES_FIGURES).new $(NOTES_FIGURES)
+	cat $(NOTES_FIGURES)
+
+notes-figures-test:
+	rm -rf $(RESULTS)/tests/notes
+	mkdir -p $(RESULTS)/tests/notes/checks/models $(RESULTS)/tests/notes/handoff $(RESULTS)/tests/notes/handoff_work/models
+	cp $(RESULTS)/eco.def $(RESULTS)/scan_chains.txt $(RESULTS)/tests/notes/
+	cp $(HANDOFF_DIR)/*.lib $(RESULTS)/tests/notes/handoff/
+	cp $(HANDOFF_WORK)/models/*.lib $(RESULTS)/tests/notes/handoff_work/models/
+	cp $(RESULTS)/checks/*.txt $(RESULTS)/tests/notes/checks/
+	grep -v '^PASS  timing models' $(RESULTS)/checks/models/check_models.log \
+	  > $(RESULTS)/tests/notes/checks/models/check_models.log
+	! $(subst $(RESULTS) ,$(RESULTS)/tests/notes ,$(NOTES_READ)) > $(RESULTS)/tests/notes/read.log 2>&1
+	grep "no passing model check" $(RESULTS)/tests/notes/read.log
 ifneq ($(LEVEL_REVISION),)
 $(HANDOFF_MANIFEST): $(HANDOFF_DIR)/upe_revision.h
 endif
