@@ -39,11 +39,15 @@ power, workload  145.9 mW                            129.7 mW
 ================ =================================== ===================================
 
 Both levels have one supply domain (VDD and VSS) and are signed off at the
-corners SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The placed
-cells and power above come from run ``mends-01``, on the RTL with its
-mends at clock and reset boundaries. The other figures of this document
-come from run ``release-2.0``, on the layouts before those mends, unless
-another run is named.
+corners SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The figures
+of this document are those of the layouts that are handed off: the layouts
+of run ``mends-01``, on the RTL with its mends at clock and reset
+boundaries, and their whole sign-off, own checks, hand-off views and timing
+model check in run ``mends-signoff-01``, unless another run is named. The
+figures that the records of those runs do not give were read from their
+databases and outputs by ``make LEVEL=<level> notes-figures``, whose
+output is in the record ``runs/mends-figures-01.rst``. Constraints,
+budgets and the grid do not depend on a layout.
 Where a section gives one figure, it holds for both levels.
 
 2. Views
@@ -107,20 +111,20 @@ are timed in the open timer with every port budget at zero and sign-off's
 drivers, loads and derates, and each check and output arc of a port is
 moved by the difference of the two slacks at that port and edge. The
 tables keep the slew and load dependence that the router wrote. The
-correction and its diagnosis are given in run ``release-1.1``. Since
-release 2.0 the scan chain ports are corrected in the same way, because
-they keep budgets in the functional modes (section 3.2).
+correction and its diagnosis are given in run ``release-1.1``. The scan
+chain ports are corrected in the same way, because they keep budgets in
+the functional modes (section 3.2).
 
-Three more changes were made to the router's models in release 2.0.
+Three more changes are made to the router's models.
 
 * The arcs of ``core_rst_n`` and ``ring_rst_n`` are left out (section 3.4).
   The router had written recovery checks of both pins against clk_a, clk_b
   and clk_ring, which the block's flat timing does not make.
 * The minimum period of each clock pin is the block's own, from the paths
   of the clocks that the pin sources in the mode. The router counted only
-  the registers that a pin clocks directly, so clk_a read 482.7 ps in
-  ``upe8``'s func_a model at SS, where clk_core, which clk_a sources, needs
-  924.7 ps.
+  the registers that a pin clocks directly, so clk_a reads 472.6 ps in
+  ``upe8``'s func_a model at SS as the router writes it, where clk_core,
+  which clk_a sources, needs 915.6 ps.
 * In each functional mode the other source clock (clk_b in func_a, clk_a in
   func_b) clocks only the handshake of its own gate in the clock mux. With
   the reset arcs gone no port arc relates to it, and the timer then skips
@@ -128,8 +132,8 @@ Three more changes were made to the router's models in release 2.0.
   the mode's model, and the pin's limits stand in the other mode's model
   (section 4.4).
 
-A model of ``upe`` therefore differs from release 1.1's in these arcs and
-in the scan ports, and in nothing else.
+The models are therefore made as in release 1.1, apart from these arcs
+and the scan ports.
 
 The chip reads one model for each mode and corner, for both setup and hold
 analysis, because the late and early arcs stand in the same file. The
@@ -163,17 +167,18 @@ from the block's by more than 5 ps, and where a pulse width check at those
 pins reads more than 5 ps wider in the model than sign-off's worst pulse
 width at the pin's registers. The largest difference of any port group at
 either operating point is given below in ps for each level, from run
-``release-2.0``. The full tables are in that run's record.
+``mends-signoff-01``. The check writes its full tables to
+``build/<level>/checks/models/check_models.log``.
 
 ======= ====== ============= =============
 Mode    Corner ``upe8`` (ps) ``upe`` (ps)
 ======= ====== ============= =============
-func_a  SS     2.0           1.2
-func_a  TT     1.0           1.8
-func_a  FF     0.4           0.8
-func_b  SS     1.4           1.3
-func_b  TT     0.8           1.7
-func_b  FF     0.3           1.1
+func_a  SS     2.3           1.3
+func_a  TT     1.6           1.1
+func_a  FF     0.6           0.6
+func_b  SS     1.8           1.3
+func_b  TT     1.4           1.0
+func_b  FF     0.6           0.6
 ======= ====== ============= =============
 
 The LEF is loaded by a trial top together with the kit's technology and cell
@@ -201,7 +206,8 @@ Each edge carries its ports in bit order from the lower coordinate up, on
 two layers in turn. The west and east edges share one order, so a data bit
 leaves at the height at which it arrives. The north and south pins stand at
 the middle of their edges. Both levels have the same pins in the same order and pitch. The
-pins of each edge are given below, with their span at each level.
+pins of each edge are given below, with the span of their centres at each
+level in the layouts of run ``mends-01``.
 
 ======= ============================== ===== ====== ================== ================== ===============
 Edge    Ports                          Pins  Layers Span, ``upe8``     Span, ``upe``      Pitch (um)
@@ -222,8 +228,8 @@ The west and east pitches are means, because each pin is moved to the
 nearest track of its layer, which leaves 0.128 to 0.192 um between pins of
 one layer. The west and east pins stand between the macro rows, so their
 span grows with the taller core of ``upe8``. The four clock pins stand
-together in the middle of the north edge (x = 116.35 to 116.96 um in
-``upe8``, 111.23 to 111.82 um in ``upe``). The supply pins are described in
+together in the middle of the north edge (centres at x = 116.36 to
+116.94 um in ``upe8``, 111.23 to 111.82 um in ``upe``). The supply pins are described in
 section 8.
 
 3.2 Budgets
@@ -264,9 +270,10 @@ which differs between SS and FF. An input must settle within its budget
 after that arrival and must not change before it.
 
 The 8 ps of hold uncertainty are included in the block's figures. The worst
-hold slack at the input ports is at the ingress ports at FF, +2.0 ps in
-``upe8`` and +3.5 ps in ``upe`` (model check of run ``release-2.0``), and
-this is all the margin that these ports have. The timing models carry the
+hold slack of a port group is at FF: +3.2 ps at the ingress ports of
+``upe8``, and +2.2 ps at the scan chain ports on clk_core of ``upe``, whose
+ingress ports have +3.5 ps (model check of run ``mends-signoff-01``). This
+is all the margin that these ports have. The timing models carry the
 requirement, with the block's variation, as setup and hold arcs against the
 clock pin, so a chip timed with them sees it directly.
 
@@ -299,15 +306,15 @@ Port           Reason
 ============== ================================================================
 
 The worst slack of the reset pins' maximum delay in flat timing is given
-below in ps, from the model check of run ``release-2.0``. It is the same in
-both functional modes.
+below in ps, from the model check of run ``mends-signoff-01``. It is the
+same in both functional modes.
 
 ====== ============= =============
 Corner ``upe8`` (ps) ``upe`` (ps)
 ====== ============= =============
-SS     842.5         908.7
-TT     888.1         935.3
-FF     912.7         947.4
+SS     891.9         902.7
+TT     923.8         930.7
+FF     938.6         944.1
 ====== ============= =============
 
 4. Clocks
@@ -343,7 +350,8 @@ works again when clk_ring returns.
 The clock mux (``u_clock_mux``) has one gate on each source, an OR of the
 two gated clocks and a test mux that passes clk_scan in shift. Its five
 cells are fixed in one row at the die centre (y = 97.47 um, x = 115.13 to
-118.21 um in ``upe8``; y = 93.15 um, x = 110.00 to 113.08 um in ``upe``).
+118.21 um in ``upe8``; y = 93.15 um, x = 110.00 to 113.08 um in ``upe``;
+layouts of run ``mends-01``).
 From the north edge, clk_a and clk_b therefore run about 95 um to the
 centre before the tree starts.
 
@@ -356,22 +364,23 @@ hang on the register tree rather than on a separate tree.
 
 The insertion from each clock pin to the block's registers is given below
 at SS and FF, as the shortest and longest clock tree path of the timing
-models of run ``release-2.0`` at the smallest input slew, rise or fall. It is the latency
-against which the chip's tree balances the block. In func_b the shortest
-clk_a path and in func_a the clk_b paths reach only the handshake
-registers of the clock mux. clk_scan times only shift, which has no timing
+models of run ``mends-signoff-01`` at the smallest input slew, rise or
+fall. It is the latency against which the chip's tree balances the block.
+In func_a the clk_b paths, and in func_b the clk_a paths and the shortest
+clk_b path, reach only the handshake registers of the clock mux, so the
+table leaves them out. clk_scan times only shift, which has no timing
 model.
 
 ============ ====== ====================== ====================== ====================== ======================
 Clock pin    Mode   ``upe8`` SS (ps)       ``upe8`` FF (ps)       ``upe`` SS (ps)        ``upe`` FF (ps)
 ============ ====== ====================== ====================== ====================== ======================
-clk_a        func_a 283.5 to 378.6         173.3 to 223.5         268.0 to 369.0         162.7 to 214.6
-clk_b        func_b 366.5 (longest)        222.0 (longest)        351.9 (longest)        214.8 (longest)
-clk_ring     all    59.1 to 72.8           37.9 to 45.7           60.6 to 73.1           39.2 to 46.2
+clk_a        func_a 294.1 to 380.7         180.1 to 233.1         271.8 to 353.3         165.2 to 215.9
+clk_b        func_b 378.8 (longest)        229.6 (longest)        351.1 (longest)        213.3 (longest)
+clk_ring     all    60.8 to 73.5           39.7 to 46.2           59.3 to 71.6           38.2 to 44.6
 ============ ====== ====================== ====================== ====================== ======================
 
 The clk_core tree, measured from the mux output at SS by the project's
-clock tree check in run ``release-2.0``, is given below against the
+clock tree check in run ``mends-01``, is given below against the
 specification's limits of 80 ps of skew and 350 ps of insertion in each
 mode. The insertion is the latest arrival at a register or SRAM clock pin.
 
@@ -379,9 +388,9 @@ mode. The insertion is the latest arrival at a register or SRAM clock pin.
 Mode   ``upe8`` skew, insertion  ``upe`` skew, insertion
        (ps)                      (ps)
 ====== ========================= =========================
-func_a 39.1, 257.1               42.9, 245.6
-func_b 39.1, 257.1               42.9, 245.6
-shift  39.1, 257.2               42.9, 245.7
+func_a 43.7, 266.3               38.4, 245.8
+func_b 43.7, 266.3               38.4, 245.8
+shift  43.7, 266.4               38.4, 245.9
 ====== ========================= =========================
 
 4.4 Period and pulse width
@@ -394,7 +403,7 @@ clock that the pin sources in the mode, clk_core included, without the
 port paths. The pulse width checks are the router's, and read narrower
 than sign-off's worst pulse width at the pin's registers, so they are
 pessimistic by the amounts below. The figures are from the model check of
-run ``release-2.0`` at SS and FF (TT lies between them). The model's
+run ``mends-signoff-01`` at SS and FF (TT lies between them). The model's
 period equals the block's at every corner.
 
 ====== ====== ======== =================== ================= =================== =================
@@ -402,21 +411,22 @@ Mode   Corner Pin      ``upe8`` minimum    ``upe8`` pulse    ``upe`` minimum    
                        period (ps)         width, model -    period (ps)         width, model -
                                            sign-off (ps)                         sign-off (ps)
 ====== ====== ======== =================== ================= =================== =================
-func_a SS     clk_a    924.7               -53.0             938.7               -50.9
-func_a SS     clk_ring 1,149.4             -13.5             1,145.0             -13.2
-func_a FF     clk_a    639.0               -42.5             645.5               -30.9
-func_a FF     clk_ring 754.9               -7.5              752.6               -7.6
-func_b SS     clk_b    942.7               -54.7             956.7               -53.8
-func_b SS     clk_ring 1,149.4             -13.5             1,145.0             -13.2
-func_b FF     clk_b    657.0               -42.2             663.5               -31.0
-func_b FF     clk_ring 754.9               -7.5              752.6               -7.6
+func_a SS     clk_a    915.6               -51.4             911.5               -48.9
+func_a SS     clk_ring 1,257.3             -13.1             1,431.3             -13.3
+func_a FF     clk_a    624.0               -33.6             646.5               -38.5
+func_a FF     clk_ring 811.0               -7.7              900.4               -7.2
+func_b SS     clk_b    933.6               -55.8             929.5               -52.2
+func_b SS     clk_ring 1,257.3             -13.1             1,431.3             -13.3
+func_b FF     clk_b    642.0               -33.1             664.5               -38.2
+func_b FF     clk_ring 811.0               -7.7              900.4               -7.2
 ====== ====== ======== =================== ================= =================== =================
 
 The other source clock has no period or pulse width check in a mode's
 model. In func_a clk_b clocks only the handshake registers of gate B, which
 are also clk_b registers in func_b, so the func_b model's checks at clk_b
-cover them, and likewise for clk_a. The periods of the specification (1,000
-and 1,600 ps) lie far above every minimum period of the table.
+cover them, and likewise for clk_a. The periods of the specification
+(1,000 ps at clk_a, 1,600 ps at clk_b and 10,000 ps at clk_ring) lie far
+above the minimum periods of their pins in the table.
 
 5. Modes
 ========
@@ -476,8 +486,8 @@ for at least two periods of the new source, and none of its phases is
 shorter than those of the source in use (500 ps at clk_a). The netlist clock
 switch simulation drives the same steps from A to B and back to A with both
 clocks running. Its shortest clk_core phase was
-500 ps high and low, with no zero-width pulse, at both levels (run
-``release-2.0``).
+500 ps high and low, with no zero-width pulse, at both levels (own checks
+of run ``mends-signoff-01``).
 
 6. Resets
 =========
@@ -550,7 +560,8 @@ so that consecutive flip-flops share a leaf net of the tree. Chains 0 to 30 shif
 clk_scan in shift, and chain 31 on clk_ring, so no chain mixes clocks.
 Chains 0 to 29 have one length and chain 30 takes the rest. The
 synchronizers, the reset synchronizers and the clock mux flip-flops are left
-out. Both clocks shift at 100 MHz. The chains are given below.
+out. Both clocks shift at 100 MHz. The chains are given below, as the
+layouts of run ``mends-01`` stitch them.
 
 ======== ========== ======================================== ============== ==============
 Chains   Clock      Ports                                    Length,        Length,
@@ -575,7 +586,8 @@ on common edges at 100 MHz, with ``test_mode`` and ``scan_en`` at 1, both
 resets asserted, and clk_a and clk_b low. It changes ``scan_in`` at the
 falling edge and compares ``scan_out`` before the rising edge over twice the
 longest chain, with the inversion above. It passed on
-all 32 chains of both levels in run ``release-2.0``.
+all 32 chains of both levels in the own checks of run
+``mends-signoff-01``.
 
 In func_a and func_b, ``scan_en`` must be 0 and the scan inputs are ignored.
 ``scan_out`` then follows the last stage of each chain, and is unknown after
@@ -639,16 +651,17 @@ The power and the static drop at SS are given below. The power is that of
 the testbench's sustained workload in func_a. The drop is that of the block
 alone, from the bump points to the cells, at that power. The chip's drop
 ahead of the bumps adds to it, so the chip must share the limit of 3 %
-between the two.
+between the two. The figures are those of the whole sign-off of run
+``mends-signoff-01``.
 
 ================ ============================================ ============================================ =============
 Figure           ``upe8``                                     ``upe``                                      Limit
 ================ ============================================ ============================================ =============
-power, workload  145.4 mW                                     130.0 mW                                     \-
-SRAM power       115.5 mW, with 4 mW added to each            102.0 mW, with 4 mW added to each            \-
-leakage          3.6 mW                                       3.1 mW                                       \-
+power, workload  145.9 mW                                     129.7 mW                                     \-
+SRAM power       115.5 mW, with 4 mW added to each            101.9 mW, with 4 mW added to each            \-
+leakage          3.6 mW                                       3.2 mW                                       \-
 static drop, VDD 2.17 % (13.7 mV)                             2.27 % (14.3 mV)                             3 % (18.9 mV)
-static drop, VSS 2.31 % (14.6 mV)                             2.19 % (13.8 mV)                             3 % (18.9 mV)
+static drop, VSS 2.30 % (14.5 mV)                             2.19 % (13.8 mV)                             3 % (18.9 mV)
 worst place, VDD SRAM of bank 4 (static), at x 9.4,           SRAM of bank 4 (static), at x 9.4,           \-
                  y 173.0 um                                   y 164.4 um
 worst place, VSS SRAM of bank 3 (dynamic), at x 223.9,        header address table SRAM, at x 111.5,       \-
@@ -675,8 +688,10 @@ variation                  5 % on cell and net delays, early and late.
 activity                   From the workload run of the testbench without cell delays,
                            so glitch power is not counted.
 DRC                        Run on the sample of windows that sign-off draws
-                           (run ``release-2.0``: see its record). Markers
-                           of rules that stock blocks also break are not judged.
+                           (run ``mends-signoff-01``: 96 of the die's 480
+                           windows in ``upe8`` and ``upe8c``, 88 of 437 in
+                           ``upe``). Markers of rules that stock blocks also
+                           break are not judged.
 LVS                        The kit has no deck with device extraction. LVS traces metal
                            and vias to the cells' pins and extracts no device.
 SRAM layout                Black boxes in DRC and LVS, taken as their LEF pins.
@@ -787,8 +802,8 @@ revision B's layout (``[frozen]`` of ``signoff/upe8b1.toml``), and
 ``SOURCE_SPREAD`` added (interface document, sections 4.1 and 6.2), and
 ``REVISION`` reads 3, which the hand-off's ``upe_revision.h`` gives. Its
 clock insertion and skew (266.0 and 45.4 ps), power (146.28 mW) and drop are
-revision B's in run ``upe8b1-01``, and its timing models are checked in the
-release that hands it off.
+revision B's in run ``upe8b1-01``. Its hand-off views and timing models
+were not written.
 
 11.2 Firmware
 -------------
@@ -864,10 +879,43 @@ new build with revision B1's function, the mends of the RTL at clock and
 reset boundaries and ``REVISION`` 4, which the hand-off's
 ``upe_revision.h`` gives. Firmware uses ``SOURCE_SPREAD`` as section 11.2
 gives for revision B1. Sign-off compares the ports, pins, pin order and
-outline with ``upe8``'s layout (``[frozen]`` of ``signoff/upe8c.toml``).
-Its spare cells stand as in revision B (section 10.2), all 1,246 unused,
-with a reach of 13.3 of 15 um in the band and 21.0 of 25 um in the
-channels. Every layer is new, so a chip that moves to revision C needs a
-full mask set. Its clock insertion and skew in func_a are 243.6 and
-42.7 ps and its power 145.4 mW (run ``mends-01``). Its hand-off views and
-timing models were not written for this layout.
+outline with ``upe8``'s layout (``[frozen]`` of ``signoff/upe8c.toml``),
+and ``make LEVEL=upe8c handoff-lef-pins`` holds every pin of its hand-off
+LEF to ``upe8``'s. Its spare cells stand as in revision B (section 10.2),
+all 1,246 unused, with a reach of 13.3 of 15 um in the band and 21.0 of
+25 um in the channels. Repair upsized five of its 168 spare flip-flops,
+four to ``SDFHx2`` and one to ``SDFHx3``. Every layer is new, so a chip
+that moves to revision C needs a full mask set.
+
+Its pins, clock mux places, grid, bumps and models are made as those of
+``upe8`` in sections 2 to 8. The figures in which it differs from
+``upe8`` are given below, from its layout of run ``mends-01`` and from
+run ``mends-signoff-01``, which wrote its hand-off views and checked its
+timing models.
+
+====================================== ==============================================
+Figure                                 ``upe8c``
+====================================== ==============================================
+placed cells                           64,924 without taps or fill
+clk_a insertion, func_a (ps)           276.1 to 375.2 at SS, 168.3 to 216.7 at FF
+clk_b insertion, func_b (ps)           355.1 at SS, 213.1 at FF (longest)
+clk_ring insertion (ps)                60.1 to 72.0 at SS, 38.8 to 45.0 at FF
+clk_core skew, insertion (ps)          42.7, 243.6 in func_a and func_b; 42.7,
+                                       243.7 in shift
+model check, largest gap (ps)          2.5 (func_a, SS)
+worst hold of a port group (ps)        +2.0 at the ingress ports at FF
+reset pins' maximum delay slack (ps)   902.2 at SS, 931.5 at TT, 945.0 at FF
+minimum period at SS (ps)              892.8 at clk_a, 910.8 at clk_b, 1,224.3 at
+                                       clk_ring
+minimum period at FF (ps)              602.3 at clk_a, 620.3 at clk_b, 788.9 at
+                                       clk_ring
+pulse width, model - sign-off (ps)     -53.7 at worst, at clk_b in func_b at SS
+scan chains                            0 to 30 of 715 each, 31 of 336
+power, workload                        145.4 mW, SRAM 115.5 mW, leakage 3.7 mW
+static drop, VDD                       2.17 % (13.7 mV), SRAM of bank 4 (static)
+static drop, VSS                       2.32 % (14.6 mV), SRAM of bank 3 (dynamic)
+====================================== ==============================================
+
+The clock switch simulation's shortest clk_core phase was 500 ps high and
+low, and the scan shift simulation passed on all 32 chains (own checks of
+run ``mends-signoff-01``).

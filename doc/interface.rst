@@ -408,8 +408,10 @@ registers are reset by ``ring_rst_n``. The core registers are reset by
 
 A write to ``OUTER_TTL``, ``UDP_PORTS`` or ``SNAPSHOT`` is answered at once
 and completes in the core domain within 8 cycles of clk_ring after its
-header arrives. An answered write completes through a ring reset, and is
-lost if a core reset comes before it completes. A second write to any of
+header arrives. A write whose data flit arrives before ``ring_rst_n`` falls
+completes through a ring reset, and one whose data flit arrives after the
+fall can be lost although it is answered. An answered write is lost if a
+core reset comes before it completes. A second write to any of
 them before the first completes is answered with status busy and has no
 effect. A snapshot copies the four counters at one clk_core edge, so
 the four values belong to one instant. An event in the cycle of the copy is

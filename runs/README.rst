@@ -109,6 +109,9 @@ mends-signoff-01, upe8  whole sign-off     +33.8    0.0      +1.9      0        
 mends-signoff-01, upe8c whole sign-off     +38.2    0.0      +1.7      0        0   12,421 + 11,938
 ======================= ================== ======== ======== ========= ======== === ==========================
 
+``mends-figures-01`` records the figures of the integration notes that
+``make notes-figures`` read from these layouts and their sign-off outputs.
+
 ``upe8-place-01`` read -29.2 ps at detailed placement, before the tree.
 ``levels-01`` rebuilt the 7-bank layout with the scripts that take the
 level, equal to release 1.1's.

@@ -132,5 +132,6 @@ threads, both beside ``upe8``'s sign-off, then ``upe8`` in 15 min 9 s. ``make LE
            largest gap of a port group 2.3 ps
 
 ``make LEVEL=upe8c handoff-lef-pins-test`` failed as it must on a copy with
-one pin shape moved. The pulse-width slack of the models stays up to about
-54 ps below sign-off's, as in the earlier releases (README, open items).
+one pin shape moved. The pulse-width slack of the models stays up to
+55.8 ps below sign-off's (``upe8``, clk_b in func_b at SS), as in the
+earlier releases (README, open items).
