@@ -664,7 +664,8 @@ endif
 # sign-off, own checks and timing model check, which must have run. The
 # reading must fail on a model check log without its verdict.
 NOTES_FIGURES := $(RESULTS)/notes_figures.txt
-NOTES_READ     = python3 scripts/notes_figures.py $(RESULTS) $(SIGNOFF_OUT)/whole $(LEVEL_TOP) \
+NOTES_READ     = python3 scripts/notes_figures.py $(if $(filter spare-check,$(OWN_CHECKS.$(LEVEL))),--spares) \
+	$(RESULTS) $(SIGNOFF_OUT)/whole $(LEVEL_TOP) \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 
 .PHONY: notes-figures notes-figures-test
@@ -678,7 +679,7 @@ notes-figures-test:
 	mkdir -p $(RESULTS)/tests/notes/checks/models $(RESULTS)/tests/notes/handoff $(RESULTS)/tests/notes/handoff_work/models
 	cp $(RESULTS)/eco.def $(RESULTS)/scan_chains.txt $(RESULTS)/tests/notes/
 	cp $(HANDOFF_DIR)/*.lib $(RESULTS)/tests/notes/handoff/
-	cp $(HANDOFF_WORK)/models/*.lib $(RESULTS)/tests/notes/handoff_work/models/
+	cp $(HANDOFF_WORK)/models/*.lib $(HANDOFF_WORK)/models/*.tsv $(RESULTS)/tests/notes/handoff_work/models/
 	cp $(RESULTS)/checks/*.txt $(RESULTS)/tests/notes/checks/
 	grep -v '^PASS  timing models' $(RESULTS)/checks/models/check_models.log \
 	  > $(RESULTS)/tests/notes/checks/models/check_models.log

@@ -6,11 +6,12 @@
 from its layout, its hand-off views and the outputs of its whole sign-off,
 own checks and timing model check.
 
-    notes_figures.py RESULTS SIGNOFF TOP CELL_LEF...
+    notes_figures.py [--spares] RESULTS SIGNOFF TOP CELL_LEF...
 
 RESULTS is the design's build folder (build/<design>), SIGNOFF the folder
 of its whole sign-off (build/signoff/<design>/whole), TOP the cell name of
 its views and CELL_LEF the kit's cell LEFs, which give the cells' widths.
+--spares adds the figures of the spare check, for a design that has one.
 Every figure must be found: a missing file, a missing figure or a line that
 cannot be read stops the script with an error and prints nothing further.
 """
@@ -71,6 +72,20 @@ def layout(results, lef_paths):
     x0, y0, x1, y1 = (int(v) / units for v in die.groups())
     print(f"die               {x1 - x0:.3f} x {y1 - y0:.3f} um ({(x1 - x0) * (y1 - y0):,.1f} um2), "
           f"origin at {x0:g}, {y0:g}")
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0",
+                      text, re.M)
+    if not rows:
+        fail(f"no rows in {path}")
+    left = min(int(row[0]) for row in rows) / units
+    right = max(int(row[0]) + int(row[2]) * int(row[3]) for row in rows) / units
+    bottom = min(int(row[1]) for row in rows) / units
+    heights = sorted({int(row[1]) for row in rows})
+    if len(heights) < 2:
+        fail(f"a single row height in {path}")
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    top = (heights[-1] + row_height) / units
+    print(f"core              {right - left:.3f} x {top - bottom:.3f} um from the rows, inside the die by "
+          f"{left - x0:.3f}, {bottom - y0:.3f}, {x1 - right:.3f} and {y1 - top:.3f} um (west, south, east, north)")
 
     try:
         components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
@@ -100,9 +115,14 @@ def layout(results, lef_paths):
           f"x {min(row[0] for row in mux):.2f} to {max(row[1] for row in mux):.2f} um")
 
     edges = defaultdict(list)
+    directions = {}
     for name, rest in re.findall(r"-\s+(\S+)\s+\+\s+NET(.*?);", pins, re.S):
         if "USE POWER" in rest or "USE GROUND" in rest:
             continue
+        direction = re.search(r"DIRECTION\s+(\S+)", rest)
+        if not direction:
+            fail(f"pin {name} without a direction in {path}")
+        directions[name] = direction.group(1)
         place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
         layer = re.search(r"LAYER\s+(\S+)", rest)
         if not place or not layer:
@@ -119,12 +139,20 @@ def layout(results, lef_paths):
         axis = 2 if edge in ("west", "east") else 1
         values = [pin[axis] for pin in found]
         layers = ", ".join(sorted({pin[3] for pin in found}))
+        spacing = []
+        for layer in sorted({pin[3] for pin in found}):
+            places = sorted(pin[axis] for pin in found if pin[3] == layer)
+            spacing += [later - earlier for earlier, later in zip(places, places[1:])]
+        pitch = (max(values) - min(values)) / (len(values) - 1)
         print(f"pins, {edge:<11} {len(found)} on {layers}, centres "
-              f"{'y' if axis == 2 else 'x'} {min(values):.2f} to {max(values):.2f} um")
+              f"{'y' if axis == 2 else 'x'} {min(values):.2f} to {max(values):.2f} um, "
+              f"mean pitch {pitch:.3f} um, on one layer {2 * pitch:.3f} um with "
+              f"{min(spacing):.3f} to {max(spacing):.3f} um between pins")
     clocks = sorted(pin[1] for pin in edges["north"] if pin[0] in ("clk_a", "clk_b", "clk_ring", "clk_scan"))
     if len(clocks) != 4:
         fail(f"{len(clocks)} clock pins on the north edge of {path}")
     print(f"clock pins        centres x {clocks[0]:.2f} to {clocks[-1]:.2f} um")
+    return directions
 
 
 def scan_chains(results):
@@ -163,8 +191,6 @@ def own_checks(results):
     if not cells:
         fail(f"no cell count in {checks / 'slvt.txt'}")
     print(f"placed cells      {int(cells.group(1)):,} without taps or fill")
-    print(f"core              {figure(text, 'core_width_um', checks / 'slvt.txt'):.3f} x "
-          f"{figure(text, 'core_height_um', checks / 'slvt.txt'):.3f} um")
     for mode in ("func_a", "func_b", "shift"):
         path = checks / f"clock_tree_{mode}.txt"
         text = read(path)
@@ -208,8 +234,8 @@ def tree_paths(path, pin):
 
 
 def insertion(results, top):
-    for mode, source in (("func_a", "clk_a"), ("func_b", "clk_b")):
-        for pin in (source, "clk_ring"):
+    for mode in MODES:
+        for pin in ("clk_a", "clk_b", "clk_ring"):
             line = []
             for corner in ("ss", "ff"):
                 paths = tree_paths(Path(results) / "handoff" / f"{top}_{mode}_{corner}.lib", pin)
@@ -230,6 +256,54 @@ def raw_period(results, top):
     if not period:
         fail(f"no minimum period at clk_a in {path}")
     print(f"router's model    func_a ss clk_a minimum period {float(period.group(1)):.1f} ps, as written")
+
+
+def raw_differences(results, directions):
+    folder = Path(results) / "handoff_work" / "models"
+    spread = {"INPUT": [], "OUTPUT": []}
+    for mode in MODES:
+        for corner in CORNERS:
+            tables = []
+            for side in ("model", "block"):
+                path = folder / f"{side}_{mode}_{corner}.tsv"
+                lines = read(path).splitlines()
+                if not lines or lines[0].split("\t")[0] != "port":
+                    fail(f"no header in {path}")
+                heads = lines[0].split("\t")
+                tables.append({fields[0]: dict(zip(heads[1:], fields[1:]))
+                               for fields in (line.split("\t") for line in lines[1:])})
+            model, block = tables
+            for port, slacks in block.items():
+                if port not in model or port not in directions:
+                    continue
+                for name, value in slacks.items():
+                    try:
+                        difference = float(model[port][name]) - float(value)
+                    except (KeyError, ValueError):
+                        continue
+                    spread.setdefault(directions[port], []).append(difference)
+    for direction in ("INPUT", "OUTPUT"):
+        if not spread[direction]:
+            fail(f"no {direction.lower()} port compared in {folder}")
+        print(f"router's model    {direction.lower()} ports, slack as written minus the block's: "
+              f"{min(spread[direction]):+.1f} to {max(spread[direction]):+.1f} ps")
+
+
+def spares(results):
+    path = Path(results) / "checks" / "spares.txt"
+    text = read(path)
+    if not re.search(r"^PASS  \d+ spare cells", text, re.M):
+        fail(f"no passing spare check in {path}")
+    kinds = re.findall(r"^FIGURE spare_cells_(SDFH\w+) (\d+) unused (\d+)$", text, re.M)
+    if not kinds:
+        fail(f"no spare flip-flops in {path}")
+    print("spare flip-flops  " + ", ".join(f"{count} {cell}" for cell, count, _ in kinds))
+    for name in ("reach_band_full_um", "reach_middle_full_um", "reach_channel_gate_only_um",
+                 "reach_channel_full_um", "reach_pair_gap_gate_only_um", "reach_pair_gap_full_um"):
+        found = re.search(rf"^FIGURE {name} (\S+ of \S+)", text, re.M)
+        if not found:
+            fail(f"no figure {name} in {path}")
+        print(f"spare reach       {name[6:-3].replace('_', ' ')}: {found.group(1)} um")
 
 
 def model_check(results):
@@ -253,8 +327,7 @@ def model_check(results):
         elif section == "ports" and len(fields) == 10:
             key = (fields[0], fields[1])
             gaps[key] = max(gaps[key], abs(float(fields[6])), abs(float(fields[9])))
-            if fields[2] == "specification":
-                holds[key].append((float(fields[8]), fields[3]))
+            holds[key + (fields[2],)].append((float(fields[8]), fields[3]))
         elif section == "clocks" and len(fields) == 9:
             periods.append(fields)
         elif section == "resets" and len(fields) == 4 and fields[3] == "ps":
@@ -265,9 +338,12 @@ def model_check(results):
         fail(f"{path}: {len(gaps)} port tables, {len(periods)} clock pin rows, {len(resets)} reset rows")
     for mode in MODES:
         for corner in CORNERS:
-            hold, group = min(holds[(mode, corner)])
+            worst = []
+            for point in sorted({key[2] for key in holds}, key=lambda name: name != "specification"):
+                hold, group = min(holds[(mode, corner, point)])
+                worst.append(f"{hold:+.1f} ps ({group}) at {point}")
             print(f"model check       {mode} {corner}: largest gap {gaps[(mode, corner)]:.1f} ps, "
-                  f"worst hold of a port group {hold:+.1f} ps ({group})")
+                  f"worst block hold of a port group " + ", ".join(worst))
     print(f"model check       largest gap {max(gaps.values()):.1f} ps")
     for mode, corner, pin, period, _, _, _, _, width_gap in periods:
         print(f"clock pin         {mode} {corner} {pin:<8} minimum period {float(period):.1f} ps, "
@@ -308,14 +384,19 @@ def signoff(folder):
 
 
 def main(argv):
+    with_spares = argv[:1] == ["--spares"]
+    argv = argv[1:] if with_spares else argv
     if len(argv) < 4:
         sys.exit(__doc__)
     results, folder, top, lefs = argv[0], argv[1], argv[2], argv[3:]
-    layout(results, lefs)
+    directions = layout(results, lefs)
     own_checks(results)
+    if with_spares:
+        spares(results)
     scan_chains(results)
     insertion(results, top)
     raw_period(results, top)
+    raw_differences(results, directions)
     model_check(results)
     signoff(folder)
 
