@@ -63,28 +63,28 @@ files are listed below, where *level* is ``upe8`` or ``upe``, *mode* is
 ``func_a`` or ``func_b`` and *corner* is ``ss``, ``tt`` or ``ff``. The
 firmware header is the same for both levels.
 
-============================= ==============================================
-File                          Content
-============================= ==============================================
-``<level>.gds``               layout with filler cells, merged with the
-                              kit's cell layouts
-``<level>.lef``               abstract with the outline, the signal pins on
-                              their edges and layers, obstructions on M1 to
-                              M7, and the VDD and VSS pins on M8 and M9
-``<level>_<mode>_<corner>``   timing model of one functional mode at one
-``.lib``                      corner
-``<level>.v``                 final netlist with scan chains and clock tree,
-                              without tap and filler cells
-``<level>.spef``              parasitics extracted from the routed layout,
-                              one extraction for SS, TT and FF as at
-                              sign-off
-``<level>_func_a.sdc``        stand-alone constraints of mode A
-``<level>_func_b.sdc``        stand-alone constraints of mode B
-``<level>_shift.sdc``         stand-alone constraints of scan shift
-``upe_clock_switch.h``        clock switch sequence for firmware
-``MANIFEST.txt``              every file of the folder with its SHA-256
-                              checksum, and the commit it was built from
-============================= ==============================================
+================================= ==============================================
+File                              Content
+================================= ==============================================
+``<level>.gds``                   layout with filler cells, merged with the
+                                  kit's cell layouts
+``<level>.lef``                   abstract with the outline, the signal pins on
+                                  their edges and layers, obstructions on M1 to
+                                  M7, and the VDD and VSS pins on M8 and M9
+``<level>_<mode>_<corner>.lib``   timing model of one functional mode at one
+                                  corner
+``<level>.v``                     final netlist with scan chains and clock tree,
+                                  without tap and filler cells
+``<level>.spef``                  parasitics extracted from the routed layout,
+                                  one extraction for SS, TT and FF as at
+                                  sign-off
+``<level>_func_a.sdc``            stand-alone constraints of mode A
+``<level>_func_b.sdc``            stand-alone constraints of mode B
+``<level>_shift.sdc``             stand-alone constraints of scan shift
+``upe_clock_switch.h``            clock switch sequence for firmware
+``MANIFEST.txt``                  every file of the folder with its SHA-256
+                                  checksum, and the commit it was built from
+================================= ==============================================
 
 The commit in the manifest carries ``-dirty`` when the work tree differed
 from it. The order of the scan chains is written by the flow to
@@ -105,11 +105,14 @@ early clock-to-output arc in one file.
 
 The router writes the input checks with the 5 % OCV derates of the
 constraints, but its clock-to-output arcs without them, so the outputs of
-its models read 5 to 30 ps optimistic in setup and hold. Each model is
-therefore corrected port by port. The block and the model in the trial top
-are timed in the open timer with every port budget at zero and sign-off's
-drivers, loads and derates, and each check and output arc of a port is
-moved by the difference of the two slacks at that port and edge. The
+its models read 4.3 to 35.8 ps optimistic in setup and hold. Its input
+checks also differ from the block's, by -22.1 to +13.1 ps. Both ranges
+cover the three layouts, both modes and the three corners of run
+``mends-signoff-01``. Each model is therefore corrected port by port. The
+block and the model in the trial top are timed in the open timer with
+every port budget at zero and sign-off's drivers, loads and derates, and
+each check and output arc of a port is moved by the difference of the two
+slacks at that port and edge. The
 tables keep the slew and load dependence that the router wrote. The
 correction and its diagnosis are given in run ``release-1.1``. The scan
 chain ports are corrected in the same way, because they keep budgets in
@@ -118,15 +121,16 @@ the functional modes (section 3.2).
 Three more changes are made to the router's models.
 
 * The arcs of ``core_rst_n`` and ``ring_rst_n`` are left out (section 3.4).
-  The router had written recovery checks of both pins against clk_a, clk_b
-  and clk_ring, which the block's flat timing does not make.
+  The router writes setup checks of both pins against clk_a, clk_b and
+  clk_ring, which the block's flat timing does not make.
 * The minimum period of each clock pin is the block's own, from the paths
-  of the clocks that the pin sources in the mode. The router counted only
+  of the clocks that the pin sources in the mode. The router counts only
   the registers that a pin clocks directly, so clk_a reads 472.6 ps in
   ``upe8``'s func_a model at SS as the router writes it, where clk_core,
   which clk_a sources, needs 915.6 ps.
 * In each functional mode the other source clock (clk_b in func_a, clk_a in
-  func_b) clocks only the handshake of its own gate in the clock mux. With
+  func_b) clocks only the handshake of its own gate in the clock mux and the
+  power-on reset synchronizer of that gate's side. With
   the reset arcs gone no port arc relates to it, and the timer then skips
   the pulse width and period arcs of that pin. These arcs are left out of
   the mode's model, and the pin's limits stand in the other mode's model
@@ -205,32 +209,33 @@ switch sequence that also drives the netlist clock switch simulation
 Each edge carries its ports in bit order from the lower coordinate up, on
 two layers in turn. The west and east edges share one order, so a data bit
 leaves at the height at which it arrives. The north and south pins stand at
-the middle of their edges. Both levels have the same pins in the same order and pitch. The
-pins of each edge are given below, with the span of their centres at each
-level in the layouts of run ``mends-01``.
+the middle of their edges. Both levels have the same pins in the same
+order, and the same pitch on the south and north edges. The pins of each
+edge are given below, with the span of their centres and their pitch at
+each level in the layouts of run ``mends-01``.
 
-======= ============================== ===== ====== ================== ================== ===============
+======= ============================== ===== ====== ================== ================== ====================
 Edge    Ports                          Pins  Layers Span, ``upe8``     Span, ``upe``      Pitch (um)
                                                     (um)               (um)
-======= ============================== ===== ====== ================== ================== ===============
-west    ``s_axis_*``                   1,183 M4, M6 y 45.13 to 149.82  y 45.13 to 141.18  0.081, 0.163 on
-                                                                                          one layer
-east    ``m_axis_*``                   1,183 M4, M6 y 45.13 to 149.82  y 45.13 to 141.18  0.081, 0.163 on
-                                                                                          one layer
-south   ``refill_*``                   220   M5, M7 x 95.63 to 137.68  x 90.49 to 132.56  0.192, 0.384 on
-                                                                                          one layer
-north   ``ring_*``, ``clk_*``,         140   M5, M7 x 103.31 to 130.00 x 98.17 to 124.88  0.192, 0.384 on
-        resets, ``test_mode``,                                                            one layer
+======= ============================== ===== ====== ================== ================== ====================
+west    ``s_axis_*``                   1,183 M4, M6 y 45.13 to 149.82  y 45.13 to 141.18  ``upe8`` 0.089, 0.177
+                                                                                          on one layer, and
+                                                                                          ``upe`` 0.081, 0.163
+east    ``m_axis_*``                   1,183 M4, M6 y 45.13 to 149.82  y 45.13 to 141.18  as west
+south   ``refill_*``                   220   M5, M7 x 95.63 to 137.68  x 90.49 to 132.56  0.192, 0.384 on one
+                                                                                          layer
+north   ``ring_*``, ``clk_*``,         140   M5, M7 x 103.31 to 130.00 x 98.17 to 124.88  0.192, 0.384 on one
+        resets, ``test_mode``,                                                            layer
         ``scan_*``
-======= ============================== ===== ====== ================== ================== ===============
+======= ============================== ===== ====== ================== ================== ====================
 
 The west and east pitches are means, because each pin is moved to the
 nearest track of its layer, which leaves 0.128 to 0.192 um between pins of
 one layer. The west and east pins stand between the macro rows, so their
-span grows with the taller core of ``upe8``. The four clock pins stand
-together in the middle of the north edge (centres at x = 116.36 to
-116.94 um in ``upe8``, 111.23 to 111.82 um in ``upe``). The supply pins are described in
-section 8.
+span and pitch grow with the taller core of ``upe8``. The four clock pins
+stand together in the middle of the north edge (centres at x = 116.36 to
+116.94 um in ``upe8``, 111.23 to 111.82 um in ``upe``). The supply pins
+are described in section 8.
 
 3.2 Budgets
 -----------
@@ -269,12 +274,15 @@ the budgets lies later than the pin's edge by the insertion of section 4.3,
 which differs between SS and FF. An input must settle within its budget
 after that arrival and must not change before it.
 
-The 8 ps of hold uncertainty are included in the block's figures. The worst
-hold slack of a port group is at FF: +3.2 ps at the ingress ports of
-``upe8``, and +2.2 ps at the scan chain ports on clk_core of ``upe``, whose
-ingress ports have +3.5 ps (model check of run ``mends-signoff-01``). This
-is all the margin that these ports have. The timing models carry the
-requirement, with the block's variation, as setup and hold arcs against the
+The 8 ps of hold uncertainty are included in the block's figures. With
+sign-off's drivers and loads, the worst hold slack of a port group is at
+FF: +3.2 ps at the ingress ports of ``upe8``, and +2.2 ps at the scan
+chain ports on clk_core of ``upe``, whose ingress ports have +3.5 ps. With
+a ``BUFx2_ASAP7_75t_L`` driver and 10 fF on every port, the ring ports are
+the worst at FF, with +2.9 ps in ``upe8`` and +3.8 ps in ``upe`` (model
+check of run ``mends-signoff-01``). This is all the margin that these
+ports have. The timing models carry the requirement, with the block's
+variation, as setup and hold arcs against the
 clock pin, so a chip timed with them sees it directly.
 
 3.4 Ports without arcs
@@ -289,7 +297,7 @@ model check.
 Port           Reason
 ============== ================================================================
 ``core_rst_n`` asynchronous: asserted at once, and released through two-flop
-``ring_rst_n`` synchronizers in every domain that it resets (section 6), so a
+               synchronizers in every domain that it resets (section 6), so a
                release may come at any time relative to every clock. Flat
                timing bounds the paths from each pin to the synchronizers'
                first stages by a maximum delay of 1 ns that ignores clock
@@ -299,6 +307,7 @@ Port           Reason
                outputs. None of this puts a time on the chip relative to a
                clock, so an arc against a clock pin would ask for a check
                that the block's sign-off does not make.
+``ring_rst_n`` as ``core_rst_n``
 ``test_mode``  held at 0 by case analysis in both functional modes
 ``scan_en``    held at 0 by case analysis in both functional modes
 ``clk_scan``   deselected by ``test_mode`` in both functional modes, so it
@@ -329,8 +338,10 @@ asynchronous to one another, as given below.
 ============ ============ =============================== ==========================================
 Clock        Frequency    Source                          Drives
 ============ ============ =============================== ==========================================
-clk_a        1.0 GHz      port PLL, 800GbE plan           gate A of the clock mux and its handshake
-clk_b        625 MHz      second PLL, 400GbE plan         gate B of the clock mux and its handshake
+clk_a        1.0 GHz      port PLL, 800GbE plan           gate A of the clock mux, its handshake and
+                                                          its power-on reset synchronizer
+clk_b        625 MHz      second PLL, 400GbE plan         gate B of the clock mux, its handshake and
+                                                          its power-on reset synchronizer
 clk_ring     100 MHz      register ring                   ring node on a tree of its own, scan
                                                           chain 31
 clk_scan     100 MHz      tester, shift only              test input of the clock mux
@@ -348,12 +359,13 @@ works again when clk_ring returns.
 ----------------------
 
 The clock mux (``u_clock_mux``) has one gate on each source, an OR of the
-two gated clocks and a test mux that passes clk_scan in shift. Its five
-cells are fixed in one row at the die centre (y = 97.47 um, x = 115.13 to
-118.21 um in ``upe8``; y = 93.15 um, x = 110.00 to 113.08 um in ``upe``;
-layouts of run ``mends-01``).
-From the north edge, clk_a and clk_b therefore run about 95 um to the
-centre before the tree starts.
+two gated clocks and a test mux that passes clk_scan in shift. The five
+cells of its clock path (the two gates, the OR, the test inverter and the
+test mux) are fixed in one row at the die centre (y = 97.47 um, x = 115.13
+to 118.21 um in ``upe8``, and y = 93.15 um, x = 110.00 to 113.08 um in
+``upe``, in the layouts of run ``mends-01``). Its handshake flip-flops are placed with the
+other logic, about 50 um north of that row. From the north edge, clk_a and
+clk_b therefore run about 95 um to the centre before the tree starts.
 
 The clk_core tree is rooted on the mux output (``u_clock_mux.u_select/Y``).
 It reaches all clk_core registers and the clock pins of the SRAMs, which
@@ -366,10 +378,14 @@ The insertion from each clock pin to the block's registers is given below
 at SS and FF, as the shortest and longest clock tree path of the timing
 models of run ``mends-signoff-01`` at the smallest input slew, rise or
 fall. It is the latency against which the chip's tree balances the block.
-In func_a the clk_b paths, and in func_b the clk_a paths and the shortest
-clk_b path, reach only the handshake registers of the clock mux, so the
-table leaves them out. clk_scan times only shift, which has no timing
-model.
+Each source clock also clocks the handshake flip-flops of its gate and its
+own power-on reset synchronizer (section 4.1). In func_a the clk_b paths,
+and in func_b the clk_a paths and the shortest clk_b path, reach only
+these flip-flops, so the table leaves them out. In func_a they lie among
+the clk_a paths, and at SS the longest clk_a path of ``upe`` (353.3 ps)
+ends at them, not at a clk_core register, since the func_b model's longest
+clk_a path has the same delay. clk_scan times only shift, which has no
+timing model.
 
 ============ ====== ====================== ====================== ====================== ======================
 Clock pin    Mode   ``upe8`` SS (ps)       ``upe8`` FF (ps)       ``upe`` SS (ps)        ``upe`` FF (ps)
@@ -422,11 +438,13 @@ func_b FF     clk_ring 811.0               -7.7              900.4              
 ====== ====== ======== =================== ================= =================== =================
 
 The other source clock has no period or pulse width check in a mode's
-model. In func_a clk_b clocks only the handshake registers of gate B, which
-are also clk_b registers in func_b, so the func_b model's checks at clk_b
-cover them, and likewise for clk_a. The periods of the specification
-(1,000 ps at clk_a, 1,600 ps at clk_b and 10,000 ps at clk_ring) lie far
-above the minimum periods of their pins in the table.
+model. In func_a clk_b clocks only the handshake flip-flops of gate B and
+its power-on reset synchronizer, which are also clk_b registers in func_b,
+so the func_b model's checks at clk_b cover them, and likewise for clk_a.
+The periods of the specification (1,000 ps at clk_a, 1,600 ps at clk_b and
+10,000 ps at clk_ring) lie above the minimum periods of their pins in the
+table. The closest is clk_a at SS, 84.4 ps above in ``upe8`` and 88.5 ps
+above in ``upe``.
 
 5. Modes
 ========
@@ -735,22 +753,22 @@ Spare cells stand in clusters whose instance names begin with ``spare_``:
 gate-only ones, where ``<cell>`` is one of the names below. Every cell is
 LVT. The table gives the kinds and counts.
 
-=========== ========================= ============= ===========
-Name        Cell                      Full cluster  Gate-only
-=========== ========================= ============= ===========
-inv0, inv1  INVx1                     2             2
-buf         BUFx2                     1             1
-nand2       NAND2x1                   1             1
-nor2        NOR2x1                    1             1
-and2        AND2x2                    1             1
-or2         OR2x2                     1             1
-xor2        XOR2x2                    1             1
-aoi22       AOI22x1                   1             1
-oai22       OAI22x1                   1             1
-flop0,      SDFHx1 (two upsized to    2             0
-flop1       SDFHx2 by repair)
-tie         TIELOx1                   1             1
-=========== ========================= ============= ===========
+============ ========================= ============= ===========
+Name         Cell                      Full cluster  Gate-only
+============ ========================= ============= ===========
+inv0, inv1   INVx1                     2             2
+buf          BUFx2                     1             1
+nand2        NAND2x1                   1             1
+nor2         NOR2x1                    1             1
+and2         AND2x2                    1             1
+or2          OR2x2                     1             1
+xor2         XOR2x2                    1             1
+aoi22        AOI22x1                   1             1
+oai22        OAI22x1                   1             1
+flop0, flop1 SDFHx1 (two upsized to    2             0
+             SDFHx2 by repair)
+tie          TIELOx1                   1             1
+============ ========================= ============= ===========
 
 There are 84 full and 14 gate-only clusters, 1,246 cells in all. Full
 clusters stand on a grid of about 19 by 18 um over the band between the
@@ -882,16 +900,16 @@ gives for revision B1. Sign-off compares the ports, pins, pin order and
 outline with ``upe8``'s layout (``[frozen]`` of ``signoff/upe8c.toml``),
 and ``make LEVEL=upe8c handoff-lef-pins`` holds every pin of its hand-off
 LEF to ``upe8``'s. Its spare cells stand as in revision B (section 10.2),
-all 1,246 unused, with a reach of 13.3 of 15 um in the band and 21.0 of
-25 um in the channels. Repair upsized five of its 168 spare flip-flops,
-four to ``SDFHx2`` and one to ``SDFHx3``. Every layer is new, so a chip
-that moves to revision C needs a full mask set.
+all 1,246 unused, with a reach of 13.3 of 15 um to a full cluster in the
+band and, to a gate-only cluster, 21.0 of 25 um in the channels and
+21.3 of 25 um in the gaps between bank pairs. Repair upsized five of its
+168 spare flip-flops, four to ``SDFHx2`` and one to ``SDFHx3``. Every
+layer is new, so a chip that moves to revision C needs a full mask set.
 
 Its pins, clock mux places, grid, bumps and models are made as those of
-``upe8`` in sections 2 to 8. The figures in which it differs from
-``upe8`` are given below, from its layout of run ``mends-01`` and from
-run ``mends-signoff-01``, which wrote its hand-off views and checked its
-timing models.
+``upe8`` in sections 2 to 8. Its own main figures are given below, from
+its layout of run ``mends-01`` and from run ``mends-signoff-01``, which
+wrote its hand-off views and checked its timing models.
 
 ====================================== ==============================================
 Figure                                 ``upe8c``
@@ -900,16 +918,19 @@ placed cells                           64,924 without taps or fill
 clk_a insertion, func_a (ps)           276.1 to 375.2 at SS, 168.3 to 216.7 at FF
 clk_b insertion, func_b (ps)           355.1 at SS, 213.1 at FF (longest)
 clk_ring insertion (ps)                60.1 to 72.0 at SS, 38.8 to 45.0 at FF
-clk_core skew, insertion (ps)          42.7, 243.6 in func_a and func_b; 42.7,
-                                       243.7 in shift
-model check, largest gap (ps)          2.5 (func_a, SS)
-worst hold of a port group (ps)        +2.0 at the ingress ports at FF
+clk_core skew, insertion (ps)          42.7 and 243.6 in func_a and func_b,
+                                       42.7 and 243.7 in shift
+model check, largest gap (ps)          2.5 in func_a and 2.0 in func_b at SS, 1.4
+                                       and 1.1 at TT, 0.6 at FF
+worst hold of a port group (ps)        +2.0 at the ingress ports at FF, with
+                                       sign-off's drivers and loads
 reset pins' maximum delay slack (ps)   902.2 at SS, 931.5 at TT, 945.0 at FF
 minimum period at SS (ps)              892.8 at clk_a, 910.8 at clk_b, 1,224.3 at
                                        clk_ring
 minimum period at FF (ps)              602.3 at clk_a, 620.3 at clk_b, 788.9 at
                                        clk_ring
-pulse width, model - sign-off (ps)     -53.7 at worst, at clk_b in func_b at SS
+pulse width, model - sign-off (ps)     -50.4 at clk_a and -53.7 at clk_b at SS,
+                                       -12.4 and -7.0 at clk_ring at SS and FF
 scan chains                            0 to 30 of 715 each, 31 of 336
 power, workload                        145.4 mW, SRAM 115.5 mW, leakage 3.7 mW
 static drop, VDD                       2.17 % (13.7 mV), SRAM of bank 4 (static)
