@@ -915,7 +915,9 @@ wrote its hand-off views and checked its timing models.
 Figure                                 ``upe8c``
 ====================================== ==============================================
 placed cells                           64,924 without taps or fill
-clk_a insertion, func_a (ps)           276.1 to 375.2 at SS, 168.3 to 216.7 at FF
+clk_a insertion, func_a (ps)           276.1 to 375.2 at SS, 168.3 to 216.7 at FF,
+                                       where 375.2 ends at clk_a's own flip-flops
+                                       (section 4.3)
 clk_b insertion, func_b (ps)           355.1 at SS, 213.1 at FF (longest)
 clk_ring insertion (ps)                60.1 to 72.0 at SS, 38.8 to 45.0 at FF
 clk_core skew, insertion (ps)          42.7 and 243.6 in func_a and func_b,
